@@ -1,0 +1,693 @@
+Aarau-RIC specification
+=======================
+
+Aarau-RIC cancels the downlink of a distant base station that ducting couples into
+the uplink of a four-antenna TDD radio. The top level ``aarau_ric`` receives the
+known aggressor symbols over AXI4-Stream, rebuilds the aggressor waveform with
+cyclic prefixes and a coarse delay, and broadcasts it to four copies of the
+hardened partition ``ric_antenna`` (``u_ant0`` to ``u_ant3``). Each partition
+aligns the waveform with a cubic Farrow interpolator, filters it with ``TAPS``
+complex taps, subtracts the estimate from its received samples and offers
+snapshots of reference and error to a shared recursive-least-squares (RLS)
+engine at the top. The engine keeps each antenna's inverse correlation matrix
+and taps in SRAM and writes new taps back to the partitions.
+
+``TAPS`` (N) is a parameter of ``ric_pkg``. It is 16 in this build and the
+design is correct for every N from 12 to 20.
+
+Number formats
+--------------
+
+Every sample is complex with a signed 16-bit real part (I) and imaginary part
+(Q), both Q1.15. In every 32-bit sample field, I is in bits 31:16 and Q in bits
+15:0. The notation below is used for all arithmetic; the reference model
+implements it literally.
+
+* ``a >>> s`` is an arithmetic shift right, which rounds towards minus infinity.
+* ``rnd(a, s) = (a + 2**(s-1)) >>> s`` for s > 0.
+* ``sat(a, b)`` clamps a to the signed b-bit range.
+* ``conj(z)`` negates Q. A complex product is
+  ``(a.i*b.i - a.q*b.q, a.i*b.q + a.q*b.i)`` computed exactly.
+
+Clocks
+------
+
+========== ============================== ============ =======================================
+clock      source                         period       loads
+========== ============================== ============ =======================================
+clk_root   pin, chip sampling PLL         813.802 ps   FIR lanes, sync capture, dividers
+clk_d2     divide-by-2 in ``ric_clkgen``  1627.604 ps  Farrow, taps, snapshot, buffer, engine
+clk_d4     divide-by-4 in ``ric_clkgen``  3255.208 ps  sample I/O, cancellation
+pclk       pin                            10 ns        APB, asynchronous to the others
+scan_clk   pin                            10 ns        every domain in scan shift
+========== ============================== ============ =======================================
+
+The dividers are a 2-bit counter ``div_count`` in the clk_root domain that
+counts 0, 1, 2, 3 continuously. clk_d2 is ``~div_count[0]`` and clk_d4 is
+``div_count[1]``, both taken from flops, so a rising edge of clk_d4 is always a
+rising edge of clk_d2 and of clk_root. The counter has no reset. Only the
+sync strobe sets its phase: when ``sync_in`` is first seen high at the pin
+register, the counter holds (does not count) for as many clk_root cycles as are
+needed to make clk_d4 rise exactly ``SYNC_TO_D4 = 6`` clk_root edges after the
+edge that first captured ``sync_in`` high. Holding only stretches a divided
+cycle, never shortens it. A strobe that finds the phase already right changes
+nothing. After power-up the dividers are unknown until the first strobe, so
+one strobe is required after power-up and before or during the first datapath
+reset.
+
+``phase_d2`` and ``phase_d4`` are clk_root output registers that are high in
+the clk_root cycle that ends with a rising edge of clk_d2 and clk_d4.
+
+In ``shift`` mode (``scan_mode`` = 1) ``ric_clock_mux`` selects scan_clk for
+every domain, bypassing the dividers. The sample cadence (below) is derived
+from the dividers and the sync event, never from a port.
+
+Sample timeline
+---------------
+
+A sample lasts 10 clk_root, 5 clk_d2 or 2.5 clk_d4 cycles. The DFE delivers the
+four antennas together (``dfe_valid`` with all four samples) on two clk_d4
+cycles in five. The top counts received samples with an 8-bit tag ``rx_tag``.
+The sync event clears it, so the first sample received after the strobe has
+tag 0.
+
+The waveform generator in the top produces one reference sample every fifth
+clk_d2 cycle. The sync event restarts that cadence and sets the reference tag
+to ``LEAD = 4``, so the reference sample tagged n is produced about four
+sample periods before the received sample tagged n arrives. Every estimate
+carries the tag of the received sample that it cancels, and ``ric_cancel``
+pairs them by tag (see below), so the alignment of a given delay setting never
+depends on when symbols arrive over AXI or on a missing estimate.
+
+Reference slots. Counting reference tags as a 32-bit unwrapped count c (the
+count that the tag is the low 8 bits of), slot k spans
+``c = COARSE_DELAY + k*L`` to ``COARSE_DELAY + (k+1)*L - 1`` with
+``L = 4096 + CP_LEN``. At the start of each slot, if a complete symbol is
+waiting in the buffer, it plays across the slot and its buffer half is freed
+at the end of the slot. Otherwise the slot plays zeros with ``ref_live`` = 0.
+At slot position p the played sample is symbol sample ``4096 - CP_LEN + p``
+for p < CP_LEN and ``p - CP_LEN`` otherwise. A slot whose start lies before
+the first reference tag after the strobe is not played.
+
+Partition data path
+-------------------
+
+``ric_ref_align`` (clk_d2). A delay line holds the last 20 reference samples,
+``r[0]`` the newest. With the antenna's integer delay D (0 to 15) and fraction
+mu (8 bits, mu/256), the aligned sample for the tag of ``r[0]`` is the cubic
+Lagrange interpolation between ``p0 = r[D+1]`` and ``p1 = r[D+2]``, with
+``pm = r[D]`` and ``p2 = r[D+3]``, per component::
+
+    c1 = -2*pm - 3*p0 + 6*p1 - p2        (17+3 bit integers, exact)
+    c2 =  3*pm - 6*p0 + 3*p1
+    c3 =   -pm + 3*p0 - 3*p1 + p2
+    t3 = (c3 * mu) >>> 8
+    t2 = ((t3 + c2) * mu) >>> 8
+    t1 = ((t2 + c1) * mu) >>> 8
+    y  = sat(p0 + rnd(t1 * 10923, 16), 16)
+
+10923 is round(2**16/6). The aligned sample is live when all four samples used
+were live. The total delay is D + 1 + mu/256 samples after the top's coarse
+delay. The last N aligned samples form the reference vector
+``x[0..N-1]`` (x[0] newest), which shifts once a sample.
+
+``ric_tap_bank`` (clk_d2). A shadow bank and an active bank of N taps, each
+16-bit I and Q in Q2.14. ``tap_valid`` writes ``tap_data`` into shadow tap
+``tap_addr``. ``tap_commit`` copies the whole shadow bank into the active bank
+at the next sample boundary, the clk_d2 cycle in which the reference vector
+shifts. All four partitions receive the same commit and the same boundary, so
+they switch on one sample (see Latencies).
+
+``ric_fir`` (clk_root). Two complex MAC lanes, lane 0 taking even k and lane 1
+odd k, one tap a clk_root cycle, ten cycles a sample (up to 20 taps). For each
+new reference vector it computes::
+
+    acc = sum over k of conj(w[k]) * x[k]      (Q3.29, exact, 38 bits)
+    y   = sat(rnd(acc, 14), 16)
+
+The multiply is pipelined over three clk_root stages. The estimate y carries
+the tag of x[0] and is handed to the clk_d4 domain.
+
+``ric_cancel`` (clk_d4). A queue of up to eight estimates. When a received
+sample d with tag t arrives, estimates older than t (``(t - tag) mod 256`` in 1
+to 127) are dropped; if the head then has tag t, it is removed and the output
+is ``sat(d - y, 16)``. Otherwise the output is d and the sticky status bit
+``EST_MISSING`` of that antenna is set. The output carries the same tag and a
+flag saying whether an estimate was subtracted.
+
+``ric_snapshot`` (clk_d2). ``snap_strobe`` arms the snapshot. At the next
+sample boundary it copies the reference vector (after the shift), its tag and
+its live flag, then waits for the cancelled sample with that tag, and keeps
+its error e and whether an estimate was present. It then computes
+``power = sum over k of (x.i**2 + x.q**2)`` (unsigned, exact) and sets
+
+* ``valid = live and estimate present and (power >>> 16) > POWER_THRESHOLD``.
+
+``snap_done`` rises when the snapshot is complete. Reads: ``snap_addr`` k < N
+gives x[k], N gives e, N+1 gives ``{30'b0, live_and_present, valid}``. Read
+data appears on ``snap_data`` two clk_d2 cycles after the address, counting the
+registers at both ends. A strobe while a snapshot is held discards it and arms
+a new one.
+
+RLS engine
+----------
+
+The engine keeps each antenna's inverse correlation matrix P and taps w in
+that antenna's 256x64 SRAM. One word is one complex value, I in bits 63:32 and
+Q in 31:0, each a signed 32-bit integer. P is Q8.24 and w is Q2.30. The upper
+triangle of P is stored row by row: entry (i, j), j >= i, at address
+``i*N - i*(i-1)/2 + (j - i)``. Tap i is at ``N*(N+1)/2 + i`` and the completion
+word at ``N*(N+1)/2 + N`` holds ``COMPLETE = {32'h5249_434D, 32'(N)}``.
+
+The forgetting factor is ``lambda = 1 - 2**-m`` with m = ``LAMBDA_SHIFT``
+(3 to 10, so lambda from 0.875 to 0.99902). Its inverse is applied as
+``div_lambda(v) = v + (v >>> m) + (v >>> 2m) + (v >>> 3m)``.
+
+For one antenna, with snapshot x (Q1.15) and e (Q1.15)::
+
+    u[i]  = sat(rnd(sum_j P(i,j) * x[j], 15), 32)        P(i,j) = conj(P(j,i)) for j < i
+    s     = rnd(sum_i (x[i].i*u[i].i + x[i].q*u[i].q), 15)  (Q8.24, 40 bits)
+    alpha = lambda + s                                     (lambda as 2**24 - 2**(24-m))
+    if s < 0: reinitialise the antenna (below), count REINIT, stop
+    r     = recip(alpha)                                   (Q2.30, below)
+    k[i]  = sat(rnd(u[i] * r, 30), 32)                     (complex times real, Q8.24)
+    w[i]  = sat(w[i] + rnd(k[i] * conj(e), 9), 32)         (Q2.30)
+    big   = any diagonal P(i,i).i >= 2**30  (read during the product)
+    P(i,j) = sat(f(P(i,j) - rnd(k[i] * conj(u[j]), 24)), 32)   for j >= i
+             f = identity when big, else div_lambda
+
+Skipping the 1/lambda growth when a diagonal entry is near its limit keeps P
+from saturating entry by entry, which would make it indefinite.
+
+``recip(alpha)`` for alpha > 0 (integer A of up to 40 bits): let L be the
+index of A's leading one. ``mant = A << (23 - L)`` or ``A >> (L - 23)``, so
+bit 23 of mant is 1 (Q1.23 in [1, 2)). The seed is
+``r0 = SEED[mant[22:18]]`` with ``SEED[i] = floor(2**23 / (1 + (i + 0.5)/32) + 0.5)``.
+Two Newton steps follow, each
+``t = (mant * r) >> 23``, ``r = (r * (2**24 - t)) >> 23``. The result is
+``r << (31 - L)`` or ``r >> (L - 31)``, truncated to 32 bits (Q2.30).
+
+Partition taps are ``sat(rnd(w, 16), 16)`` in Q2.14.
+
+Initialisation writes P = DELTA_INV * I (DELTA_INV as Q8.24, I part; Q part
+zero; off-diagonal zero), w = 0 and the completion word. An update first
+clears the completion word, then writes all P words and taps, and writes the
+completion word last, so an update torn by a reset leaves no mark.
+
+Round. A round starts when the engine is enabled and idle. It raises
+``snap_strobe`` to all four partitions for one cycle on a round tick, so the
+snapshot is taken at the sample boundary at which the taps of the last commit
+take effect (see Cycle relations inside clk_d2). It waits for
+``snap_done`` from all four, reads the four snapshots (lane 0 antennas 0 and
+1, lane 1 antennas 2 and 3), and then per lane: product of the first antenna, alpha, reciprocal and gain; rank-one and
+tap update of the first antenna while the product of the second runs; the
+second antenna's reciprocal, gain and update. An antenna whose snapshot is
+not valid is skipped: neither P nor w is written and a counter is raised. Tap
+writes to the partitions go with the SRAM tap writes; the last burst is
+delayed by up to four cycles so the last write leaves the engine three edges
+before a sample boundary, and carries ``tap_commit``. The round ends with the
+commit. The engine counts round length in clk_d2 cycles from ``snap_strobe``
+to the commit.
+
+After every datapath reset, and on an APB ``INIT`` command, the engine runs a
+restore pass before any round: for each antenna it reads the completion word.
+With the mark it reads the N taps and writes them to the partition; without
+it (or on ``INIT``) it initialises the SRAM and writes zero taps. The restore
+pass ends with a commit, and ``RESTORED`` status bits show which antennas had
+no mark. Snapshots are taken only after that commit has switched the taps.
+
+Cycle relations inside clk_d2
+-----------------------------
+
+The clk_d2 units meet at fixed edges. Let E be the clk_d2 edge at which the
+waveform's output register loads reference sample n (``ref_valid`` high after
+E, together with the one-cycle ``sample_tick`` to the engine). Then:
+
+* the partition input register loads it at E+1,
+* the reference vector shifts (the sample boundary of n) at E + ``REF_TO_SHIFT`` = E+6,
+* the FIR in the clk_root domain starts on the first clk_root edge after it
+  sees the boundary, through a toggle that changes at the boundary.
+
+The engine loads ``snap_strobe`` at E+1 to take the snapshot of sample n. It
+loads the last tap write of a round, with ``tap_commit``, at B-3, where B is
+the boundary at which the new taps take effect. The partition input register
+loads it at B-2, the shadow bank at B-1 and the active bank at B.
+
+Round timing. The engine counts reference samples from the sync event as the
+waveform does (the first tag after sync is LEAD). Round k takes its snapshot
+at sample ``s_k = ROUND_ORIGIN + j*ROUND_SAMPLES`` for the first j at which
+the engine is enabled, restored and idle, and its taps take effect at the
+boundary of ``s_k + ROUND_SAMPLES``, the snapshot sample of the next round. So
+samples s_k + ROUND_SAMPLES onwards are filtered with round k's taps, and the
+snapshot of round k+1 is filtered with them. The engine begins reading
+snapshots at the boundary of ``s_k + LEAD + 3``. A partition that is not done
+by then counts as an invalid snapshot. ``ROUND_SAMPLES`` is
+``(3N**2 + 10N + 118) / 5`` rounded down. Its values are listed under Round
+schedule.
+
+The waveform gives the engine ``sample_tick`` (high in the cycle after E of
+every sample) and ``round_tick`` (the same, for samples with count
+``ROUND_ORIGIN + j*ROUND_SAMPLES``). On a round tick the engine loads
+``snap_strobe`` at the next edge (E+1) if it may start a round, and loads the
+commit of the previous round, with its last tap write if any, at E+3. A
+commit is issued even when every antenna skipped. The round length
+(ROUND_CYCLES) counts clk_d2 cycles from loading ``snap_strobe`` to loading
+``tap_commit``, which is ``5*ROUND_SAMPLES + 2``.
+
+Round schedule
+--------------
+
+A round has a fixed length on the sample grid, ROUND_CYCLES clk_d2 cycles
+from ``snap_strobe`` to ``tap_commit``, and the engine's work is scheduled
+inside it. The two lanes run the same schedule side by side, each on
+its own two antennas. Two terms dominate. The product u = Px is bound by the
+multiplier and takes N**2 cycles. The rank-one and tap update is bound by the
+single SRAM port, because every one of the N(N+1)/2 upper-triangle words is
+read and written once, and takes N(N+1) cycles. Since N(N+1) > N**2, the
+product of the second antenna hides completely behind the update of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 18 24
+
+   * - step
+     - work on one lane
+     - bound by
+     - clk_d2 cycles
+   * - 1
+     - wait from ``snap_strobe`` to the boundary of s_k + LEAD + 3
+     - sample grid
+     - 5*(LEAD + 4) = 40
+   * - 2
+     - read the snapshots of both antennas
+     - snapshot port
+     - see below
+   * - 3
+     - product, s and alpha of the first antenna
+     - multiplier
+     - N**2
+   * - 4
+     - reciprocal and gain of the first antenna
+     - pipeline
+     - see below
+   * - 5
+     - update of the first antenna, product of the second alongside
+     - SRAM port
+     - N(N+1)
+   * - 6
+     - reciprocal and gain of the second antenna
+     - pipeline
+     - see below
+   * - 7
+     - update of the second antenna
+     - SRAM port
+     - N(N+1)
+   * - 8
+     - hold of the last tap-write burst, commit
+     - sample grid
+     - 0 to 4
+
+Steps 1, 3, 5 and 7 take ``5*(LEAD + 4) + 3N**2 + 2N`` cycles. What is left of
+the round covers steps 2, 4, 6 and 8 together with the completion-word writes
+and the pipeline fill, and the engine's pipeline sets how it is shared out.
+
+===== ============= ============ =========== ======== ================ ==========
+N     ROUND_SAMPLES ROUND_CYCLES 4.7*N**2    margin   steps 1, 3, 5, 7 remainder
+===== ============= ============ =========== ======== ================ ==========
+12    134           672          676.8       4.8      496              176
+16    209           1,047        1,203.2     156.2    840              207
+20    303           1,517        1,880.0     363.0    1,280            237
+===== ============= ============ =========== ======== ================ ==========
+
+N = 12 has the least margin against the requirement (under one sample), so
+any cycle added to the engine's schedule must be checked at N = 12 first. The
+testbench reports the longest round as ``FIGURE update_cycles``.
+
+Latencies
+---------
+
+Two latencies are fixed by the requirements and one by the sync rule. They
+are counted in whole cycles of the clock named, through the registers
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - path
+     - registers
+     - cycles
+     - limit
+   * - received to cleaned
+     - top input register, partition input register, subtraction register,
+       partition output register, top output register
+     - 5 clk_d4
+     - 6 clk_d4
+   * - last tap write to tap switch
+     - engine output register (B-3), partition input register (B-2), shadow
+       bank (B-1), active bank (B)
+     - exactly 3 clk_d2
+     - 4 clk_d2
+   * - sync capture to clk_d4 rise
+     - pin register of ``sync_in``, divider
+     - exactly ``SYNC_TO_D4`` = 6 clk_root edges
+     - fixed
+
+The received-to-cleaned figure holds only if the estimate is waiting in
+``ric_cancel`` when the received sample arrives. The waveform runs LEAD samples
+ahead of the received stream to make sure of that, and a late estimate leaves
+the sample uncancelled rather than delaying it. The testbench reports the
+longest time as ``FIGURE clean_latency``.
+
+Modes
+-----
+
+The block has two modes, and each level has one constraint set per mode.
+
+* ``func``. clk_root comes from its pin, clk_d2 and clk_d4 from the dividers,
+  and pclk from its pin. Setup is checked at SS, hold at SS and FF.
+* ``shift``. ``scan_mode`` = 1 makes every ``ric_clock_mux`` select scan_clk,
+  so all domains, the dividers' domain included, shift at 100 MHz from one
+  clock. ``scan_en`` = 1 shifts the chains and opens every clock gate through
+  its test enable. Only shift is timed in this mode, because the block has no
+  capture mode of its own.
+
+``scan_mode`` is static within a mode. The dividers hold no phase across a
+return to ``func``, so a sync strobe is needed after it, as after power-up.
+
+Resets
+------
+
+``rst_n`` (datapath) and ``presetn`` (APB) are asynchronous at the pins and
+synchronized in ``ric_clkgen`` by two-flop ``ric_sync`` chains onto each clock:
+``rst_root_n``, ``rst_d2_n``, ``rst_d4_n``, ``rst_p_n`` (rst_n onto pclk, to
+refuse clk_d2-side accesses) and ``preset_sync_n``. Every other flop uses a
+synchronous reset. The dividers and the SRAM contents are never reset, and
+``rst_n`` leaves the divider phase exactly as the last sync strobe set it. A
+clock gate is forced open while its domain's reset is asserted.
+
+Minimum pulse widths: ``rst_n`` low for 64 clk_root cycles, ``presetn`` low for
+4 pclk cycles.
+
+While the datapath is in reset, ``agg_tready`` is low, ``fh_valid`` is low, and
+an APB access to a clk_d2-side register completes at once with
+``apb_pslverr``; an access already waiting for clk_d2 ends the same way.
+After a datapath reset ``ric_agg_rx`` discards beats through the first
+``agg_tlast``, because the source may be in the middle of a symbol.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset is long enough when every flop behind it has loaded its reset value
+and no handshake can still deliver an event from before the reset. We count
+each chain in cycles of its own clock and take the longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - chain
+     - clock
+     - cycles
+     - ns
+     - clk_root cycles
+   * - ``rst_n`` to the last gated flop of clk_d4: capture and two-flop
+       synchronizer (3), partition input register (1), clock gate latch opens
+       and the gated flops load (1)
+     - clk_d4
+     - 5
+     - 16.3
+     - 20
+   * - ``rst_n`` to the pclk side of the APB crossing: capture and two-flop
+       synchronizer onto pclk (3), then an acknowledge already in the pclk
+       synchronizer must arrive while ``rst_p_n`` is still low (2)
+     - pclk
+     - 5
+     - 50.0
+     - 61.4
+   * - ``presetn`` to the pclk flops: capture and two-flop synchronizer (3),
+       one edge in reset (1)
+     - pclk
+     - 4
+     - 40.0
+     - n/a
+
+The APB chain sets the length of ``rst_n``. 61.4 clk_root cycles are rounded
+up to 64 (52.1 ns), which holds for any pclk down to 96 MHz. clk_root and
+clk_d2 take less time than clk_d4, since their synchronizers and gates have
+the same depth on a faster clock. A shorter ``rst_n`` would let a stale
+acknowledge end the first APB access after the reset, which would then
+complete without ever reaching its register.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - item
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - dividers, ``phase_d2``, ``phase_d4``, sync capture
+     - keep running, phase unchanged, a strobe is still honoured
+     - no effect
+   * - datapath logic (clk_root, clk_d2, clk_d4, top and partitions)
+     - reset, clock gates open
+     - no effect
+   * - ``agg_*``
+     - ``agg_tready`` low, beats then discarded through the first
+       ``agg_tlast``
+     - no effect
+   * - ``dfe_*``, ``fh_*``
+     - input samples ignored, ``fh_valid`` low
+     - no effect
+   * - aggressor buffer
+     - both halves freed, SRAM contents kept but never played
+     - no effect
+   * - partition taps
+     - shadow and active banks cleared, so samples pass uncancelled until
+       the restore pass commits
+     - no effect
+   * - engine
+     - restore pass after the reset, rounds only after its commit
+     - no effect
+   * - clk_d2-side registers (CTRL to MEM_STATUS)
+     - take their reset values, accesses refused with ``apb_pslverr``
+     - keep their values
+   * - pclk-side registers (ID, SCRATCH)
+     - keep their values and stay accessible
+     - take their reset values
+   * - APB port
+     - pclk-side accesses served, clk_d2-side refused
+     - ``apb_pready`` low, no access completes
+   * - SRAM contents (symbols, P, w, completion words)
+     - kept
+     - kept
+
+Both resets together act as the union of the two columns. Because
+``rst_n`` clears CTRL and the other clk_d2-side registers, software writes
+the configuration again after every datapath reset, and checks the
+``RESTORED`` bits to learn which antennas restarted from P = DELTA_INV * I.
+
+Scan
+----
+
+Sixteen chains, one per clock domain and level: top clk_root, clk_d2, clk_d4
+and pclk (``scan_in[3:0]``/``scan_out[3:0]``), then three for each partition a
+(clk_root, clk_d2, clk_d4 on ``scan_in[4+3a+2:4+3a]``). Partitions have
+``scan_en``, ``scan_in[2:0]`` and ``scan_out[2:0]``. In RTL the scan outputs are
+tied low; the flow stitches the chains.
+
+Floorplan
+---------
+
+The block is a quad of partitions under a band of SRAMs. The four partitions
+are one layout placed in four orientations (``u_ant0`` R0, ``u_ant1`` MY,
+``u_ant2`` MX, ``u_ant3`` R180), so that every partition's clock, tap and
+snapshot pins face the centre of the quad and its sample pins face the middle
+channel. The band across the north edge holds the twelve SRAMs and the PLL
+keep-out in its northeast corner. The engine sits in the channel cross at the
+centre of the quad, next to every partition's snapshot and tap pins, and
+reaches its matrix SRAMs through one register stage.
+
+::
+
+   north: clocks, resets, sync_in, phase outputs (west of the keep-out)
+   +----------------------------------------------------------------+
+   | A ch A | A ch A | A ch A | A ch A | B |clkgen| PLL keep-out     |
+   |        |        |        |        |   |      +------------------+
+   |        |        |        |        | B |      |  B   B  (pocket) |
+   +-------------------------------+--+--------------------------+--+
+   | u_ant0 (R0)        clk/bus    |  |    clk/bus    u_ant1 (MY)   |
+   |              samples          |  |          samples            |
+   +-------------------------------+  +-----------------------------+
+   dfe regs    middle channel: samples, engine lanes        fh regs
+   +-------------------------------+  +-----------------------------+
+   |              samples          |  |          samples            |
+   | u_ant2 (MX)        clk/bus    |  |    clk/bus    u_ant3 (R180) |
+   +-------------------------------+--+-----------------------------+
+   south: agg_*, apb_*, scan_* at the foot of the central channel
+
+   A  256x128 SRAM, pins on the shared channel (ch) of its pair
+   B  256x64 SRAM
+
+Sizes
+~~~~~
+
+Until the first synthesis we size from the planned cell counts, 24,000 cells
+per partition and 17,000 at the top, with an average placed cell of
+0.13 µm² (about nine placement sites). The first synthesis figures replace
+these counts, and every size below is then derived again in the same way.
+
+A partition holds 24,000 × 0.13 = 3,120 µm² of cells. At 58% that needs
+5,380 µm², and a 2:1 rectangle of that area is 103.7 × 51.9 µm. We use
+104 × 52 µm (5,408 µm², 57.7%), snapped to the row and site grid by the
+floorplan script.
+
+The top's utilization is its standard-cell area (taps included, fill and
+decap excluded) over the core less the partitions, the SRAMs and the keep-out.
+The core area therefore follows from the 52% target and is not chosen first.
+
+================================================ =============
+item                                             area (µm²)
+================================================ =============
+four partitions, 104 × 52 µm                     21,632
+eight 256x128 SRAMs, 16.72 × 84 µm               11,236
+four 256x64 SRAMs, 16.72 × 42 µm                 2,809
+PLL keep-out, 40 × 40 µm                         1,600
+top cells, 17,000 × 0.13 µm² / 0.52              4,250
+core                                             41,527
+================================================ =============
+
+The quad is two partitions and one 6 µm channel wide, 2 × 104 + 6 = 214 µm,
+so the core is 214 × 194 µm (aspect 1.10, limit 1.2). The quad is
+2 × 52 + 6 = 110 µm high, which leaves a band of 84 µm, exactly the height of a
+standing 256x128.
+
+The band contains, from west to east, the eight 256x128 in four facing pairs
+(133.8 µm), two 256x64 stacked in one column (16.7 µm) and the keep-out
+(40 µm). That is 190.5 µm, so 23.5 µm of the band's width remains for the
+five SRAM pin channels and ``ric_clkgen``. The other two 256x64 stand side by
+side in the 40 × 44 µm pocket under the keep-out. The top's free area is then
+the quad's channels (1,908 µm²), the band's pin channels (1,976 µm²) and the
+rest of the pocket (356 µm²), 4,240 µm² in all, which puts the top at 52.1%.
+
+The band and the quad already fill the core's width, so every extra micron of
+channel or band width lowers the top's utilization. If synthesis gives, for
+example, 25,000 top cells, the free area becomes 6,250 µm², the core
+43,527 µm² and the width 224 µm at the same height, and the extra 10 µm goes to
+the partition channels and the SRAM pin channels. Channels stay between 6 and
+12 µm.
+
+Placement of the top's cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has no logic strip of its own. Its cells go into the partition
+channels, the SRAM pin channels and the pocket.
+
+* The buffer's interface registers and the waveform's read path sit in the
+  SRAM pin channels.
+* The engine sits at the channel cross.
+* The DFE input registers sit at the west end of the middle channel and the
+  fronthaul output registers at its east end.
+* The AXI4-Stream, APB and scan port registers and ``ric_apb_regs`` sit at the
+  foot of the central channel. The AXI words climb that channel to the buffer
+  through a register slice.
+* ``ric_clkgen`` sits beside the clock pins, between the east-end 256x64
+  column and the pocket.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. Over a
+partition the top can only use M7, which runs north-south, so every east-west
+top-level bus runs in a channel. Over the SRAMs the top routes on M5 to M7.
+The keep-out holds no cells and no routing below M8.
+
+Clock tree
+----------
+
+The clocks enter on the north edge just west of the keep-out, where
+``ric_clkgen`` sits. The root passes through a delay matched to the divider
+flops, so clk_root, clk_d2 and clk_d4 leave ``ric_clkgen`` aligned. Three
+matched trunks then run west along the band (on M6 and M7 over the SRAMs, with
+buffers in the pin channels) and down the central channel to the centre of
+the quad. There an H-tree feeds the four partitions' clock pin groups, which
+all face the centre. Each partition balances its three trees to one insertion
+delay, and the top hangs its own registers and SRAM clock pins off the trunks
+at the matching delay. The trunks are matched by construction and not left to
+the tree builder, because the farthest partition (``u_ant2``) must still see
+its crossings within one clk_root cycle.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - figure
+     - limit
+     - top
+     - partition
+     - spare
+   * - clk_root insertion, pin to any flop
+     - 595 ps
+     - 330 ps
+     - 220 ps
+     - 45 ps
+   * - clk_d2 and clk_d4 insertion
+     - 714 ps
+     - 330 ps, divider included
+     - 220 ps
+     - 164 ps
+   * - skew within one domain, both levels together
+     - 100 ps
+     - 40 ps
+     - 50 ps
+     - 10 ps
+   * - divided clock against clk_root at a crossing flop
+     - 80 ps
+     - 30 ps
+     - 40 ps
+     - 10 ps
+
+The top's share of the skew is the spread of arrival times at the four
+partitions' clock pins and at its own flops, and the partition's share is its
+own tree's skew. The crossing figure is split the same way, between the
+matching of the trunks and the matching of the three trees inside a
+partition.
+
+Because the root is delayed to match the dividers, the divided clocks arrive
+within 80 ps of the root at every crossing flop, and so their insertion
+cannot exceed 595 + 80 = 675 ps. The 714 ps limit is therefore met whenever
+the root limit and the crossing rule are. Every figure is measured on the
+flat design after routing, at SS and FF.
+
+Power grid and IR drop
+----------------------
+
+Partitions bring their supplies out as M6 straps. The top's grid runs M7
+straps over everything, joined to the partitions' M6 pins, and M8 and M9
+above them. Only M8 and M9 cross the PLL keep-out. The chip feeds the block
+from bumps on a 50 µm grid for each rail, with VDD and VSS offset by 25 µm,
+each bump landing on a 16 µm pad over the M9 straps. At that pitch the
+214 × 194 µm core lies under roughly 16 bumps of each rail.
+
+The drops of the two levels add, so the limit of 3% per rail is shared out.
+
+======================== ========== =================
+level                    share      at 0.70 V nominal
+======================== ========== =================
+partition, pins to cells 1%         7 mV
+top, bumps to pins       2%         14 mV
+total                    3%         21 mV
+======================== ========== =================
+
+A partition is analysed on its own with its M6 pins as ideal sources. The
+top is analysed with each partition as a load at its pins. In the IR analysis
+every 256x128 counts 4 mW and every 256x64 2 mW, 40 mW for all twelve. Logic
+power comes from the activity of the testbench's workload run. The SRAM
+Liberty is typical only, so every figure that rests on SRAM power or timing
+is an estimate.

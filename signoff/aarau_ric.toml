@@ -1,0 +1,44 @@
+# Top level with four antenna partitions
+include = "signoff/aarau_ric.limits.toml"
+design = "designs/aarau_ric.json"
+patience = 4
+
+[files]
+synth = "build/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v"
+odb = "build/aarau_ric/results/asap7/aarau_ric/base/6_final.odb"
+gds = "build/aarau_ric/results/asap7/aarau_ric/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aarau_ric/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aarau_ric/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "ric_antenna"
+lef = "build/ric_antenna/views/ric_antenna.lef"
+gds = "build/ric_antenna/results/asap7/ric_antenna/base/6_final.gds"
+lib = { slow = "build/ric_antenna/views/ric_antenna_slow.lib", fast = "build/ric_antenna/views/ric_antenna_fast.lib", typical = "build/ric_antenna/views/ric_antenna_typical.lib" }
+
+# scan flops and chains are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after floorplan and global placement"
+
+# asynchronous pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asynchronous at the pins and synchronized onto every clock in ric_clkgen"
