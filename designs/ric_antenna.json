@@ -58,6 +58,9 @@
       "rtl/ric_agg_buffer.sv",
       "rtl/ric_waveform.sv",
       "rtl/ric_apb_regs.sv",
+      "rtl/ric_rls_cmul.sv",
+      "rtl/ric_rls_lane.sv",
+      "rtl/ric_rls_recip.sv",
       "rtl/ric_rls_engine.sv",
       "rtl/aarau_ric.sv",
       "tb/aarau_ric_tb.sv"
@@ -70,7 +73,14 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_ant0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +seed=3",
+      "+test=sync +seed=5",
+      "+test=axi +seed=7",
+      "+test=stall",
+      "+test=restore",
+      "+test=late +seed=11",
+      "+test=narrowband"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,7 @@ tag 0.
 
 The waveform generator in the top produces one reference sample every fifth
 clk_d2 cycle. The sync event restarts that cadence and sets the reference tag
-to ``LEAD = 4``, so the reference sample tagged n is produced about four
+to ``LEAD = 5``, so the reference sample tagged n is produced about five
 sample periods before the received sample tagged n arrives. Every estimate
 carries the tag of the received sample that it cancels, and ``ric_cancel``
 pairs them by tag (see below), so the alignment of a given delay setting never
@@ -277,7 +277,7 @@ product of the second antenna hides completely behind the update of the first.
    * - 1
      - wait from ``snap_strobe`` to the boundary of s_k + LEAD + 3
      - sample grid
-     - 5*(LEAD + 4) = 40
+     - 5*(LEAD + 4) = 45
    * - 2
      - read the snapshots of both antennas
      - snapshot port
@@ -314,9 +314,9 @@ and the pipeline fill, and the engine's pipeline sets how it is shared out.
 ===== ============= ============ =========== ======== ================ ==========
 N     ROUND_SAMPLES ROUND_CYCLES 4.7*N**2    margin   steps 1, 3, 5, 7 remainder
 ===== ============= ============ =========== ======== ================ ==========
-12    134           672          676.8       4.8      496              176
-16    209           1,047        1,203.2     156.2    840              207
-20    303           1,517        1,880.0     363.0    1,280            237
+12    134           672          676.8       4.8      501              171
+16    209           1,047        1,203.2     156.2    845              202
+20    303           1,517        1,880.0     363.0    1,285            232
 ===== ============= ============ =========== ======== ================ ==========
 
 N = 12 has the least margin against the requirement (under one sample), so

@@ -58,6 +58,15 @@ def quantize(values):
     return [(int(a), int(b)) for a, b in zip(real, imag)]
 
 
+def tone_symbol(rng, level_dbfs, subcarrier=37):
+    """One subcarrier only, so the reference excites a single direction of P."""
+    bins = np.zeros(FFT_SIZE, complex)
+    bins[subcarrier] = np.exp(2j * np.pi * rng.random())
+    waveform = np.fft.ifft(bins)
+    waveform *= 10 ** (level_dbfs / 20) * FULL_SCALE / np.sqrt(np.mean(np.abs(waveform) ** 2))
+    return waveform
+
+
 # channel
 
 def fractional_delay(tau, length):
@@ -83,22 +92,27 @@ def apply_channel(stream, paths, main_delay):
 
 # workload
 
-def build_workload(seed=2718):
-    rng = np.random.default_rng(seed)
-    config = model.Config(
-        coarse_delay=700,
+def workload_config(coarse_delay=700):
+    return model.Config(
+        coarse_delay=coarse_delay,
         cp_len=288,
         lambda_shift=6,
         delta_inv=100 << 24,
-        power_threshold=0x400,
+        power_threshold=0x200,
         ant_delay=[(3 << 8) | 0x40, (9 << 8) | 0xA3, (5 << 8) | 0x1C, (12 << 8) | 0xD0],
     )
-    num_symbols = 3
-    num_samples = 14200
+
+
+def build_workload(seed=2718, config=None, num_symbols=3, num_samples=14200, plan=None, make_symbol=None):
+    rng = np.random.default_rng(seed)
+    if config is None:
+        config = workload_config()
+    if make_symbol is None:
+        make_symbol = ofdm_symbol
     main_tap = 2
 
-    symbols = [quantize(ofdm_symbol(rng, AGGRESSOR_DBFS)) for _ in range(num_symbols)]
-    reference, _ = model.reference_stream(symbols, config.coarse_delay, config.cp_len, num_samples)
+    symbols = [quantize(make_symbol(rng, AGGRESSOR_DBFS)) for _ in range(num_symbols)]
+    reference, _ = model.reference_stream(symbols, config.coarse_delay, config.cp_len, num_samples, plan)
     stream = np.array([complex(*z) for z in reference])
 
     # multipath per antenna, main path on tap main_tap after the Farrow delay
@@ -215,6 +229,130 @@ def check_workload(workload, result):
     return problems
 
 
+# reset in mid-update and the restore pass
+
+RESTORE_COARSE_DELAY = 60
+RESTORE_ROUND = 4
+RESTORE_SAMPLES = 1000
+RESTORE_AFTER_SAMPLES = 700
+RESTORE_DELTA_AT_RESET = 0x01000000
+
+
+def state_from_image(image, taps=model.TAPS):
+    words = [model.unpack_word(word) for word in image]
+    return words[:model.matrix_words(taps)], words[model.matrix_words(taps):model.matrix_words(taps) + taps]
+
+
+def write_extra(directory, words):
+    write_memh(directory / "extra.memh", words, 16)
+
+
+def build_restore(directory):
+    """Rounds on one symbol, rst_n in the second antenna's update of each lane, then a fresh start.
+
+    The reset lands inside the update of antennas 1 and 3 (the second antenna of each lane),
+    so only antennas 0 and 2 keep their completion word and restore round RESTORE_ROUND. The
+    others restart from P = I at the reset value of DELTA_INV with zero taps.
+    """
+    config = workload_config(RESTORE_COARSE_DELAY)
+    before = build_workload(seed=31, config=config, num_symbols=2, num_samples=RESTORE_SAMPLES,
+                            plan={0: 0})
+    result = model.simulate(config, before.symbols, before.received, plan={0: 0})
+    problems = check_workload(before, result)
+    reset_round = result.rounds[RESTORE_ROUND]
+    if not all(reset_round.valid):
+        problems.append("restore: the round hit by the reset is not valid on every antenna")
+    write_workload(directory / "before", before, result)
+
+    torn = [1, 3]
+    states = []
+    for antenna in range(4):
+        if antenna in torn:
+            states.append(model.initial_state(RESTORE_DELTA_AT_RESET))
+        else:
+            states.append(state_from_image(result.sram[antenna]))
+    restored_taps = [[model.tap_from_weight(w_i) for w_i in state[1]] for state in states]
+
+    after = build_workload(seed=32, config=config, num_symbols=1, num_samples=RESTORE_AFTER_SAMPLES,
+                           plan={0: 0})
+    result_after = model.simulate(config, after.symbols, after.received, plan={0: 0},
+                                  initial_states=states, initial_taps=restored_taps)
+    problems += check_workload(after, result_after)
+    if all(result_after.output[tag] == after.received[tag] for tag in range(RESTORE_COARSE_DELAY + 20, RESTORE_AFTER_SAMPLES)):
+        problems.append("restore: restored taps leave the output unchanged")
+    write_workload(directory / "after", after, result_after)
+
+    restored_mask = sum(1 << antenna for antenna in torn)
+    write_extra(directory, [model.round_sample(RESTORE_ROUND), restored_mask])
+    return problems
+
+
+# reference stopped and late for many rounds
+
+STALL_COARSE_DELAY = 100
+STALL_SAMPLES = 10068
+STALL_PLAN = {0: 0, 2: 1}
+STALL_WORDS = [(0, model.PACKAGE["TAP_BASE"]), (1, model.PACKAGE["TAP_BASE"] + 5), (2, 0), (3, model.matrix_address(2, 5)),
+               (1, model.PACKAGE["MARK_ADDR"]), (2, model.PACKAGE["TAP_BASE"] + model.TAPS - 1)]
+
+
+def build_stall(directory):
+    """Slot 1 gets no symbol in time and PLAY is cleared across it, so its rounds all skip."""
+    config = workload_config(STALL_COARSE_DELAY)
+    slot_length = model.SYMBOL_SAMPLES + config.cp_len
+    workload = build_workload(seed=41, config=config, num_symbols=2, num_samples=STALL_SAMPLES, plan=STALL_PLAN)
+    result = model.simulate(config, workload.symbols, workload.received, plan=STALL_PLAN)
+    problems = check_workload(workload, result)
+
+    # state held through the stall; the aligned stream stays live up to D + 3 samples into slot 1
+    slot1 = config.coarse_delay + slot_length
+    held = model.simulate(config, workload.symbols, workload.received[:slot1 + model.ROUND_SAMPLES],
+                          plan=STALL_PLAN)
+    for r in result.rounds:
+        if slot1 + 20 <= r.sample < slot1 + slot_length and any(r.valid):
+            problems.append(f"stall: round {r.index} valid inside the empty slot")
+    write_workload(directory, workload, result)
+
+    extra = [
+        slot1 + 150,                      # push the late symbol
+        slot1 + 200,                      # PLAY cleared
+        slot1 + 300,                      # first read-back
+        slot1 + slot_length - 1900,       # second read-back
+        slot1 + slot_length - 300,        # PLAY set again
+        len(STALL_WORDS),
+    ]
+    for antenna, word in STALL_WORDS:
+        extra.append((antenna << 8) | word)
+        extra.append(held.sram[antenna][word])
+    write_extra(directory, extra)
+    return problems
+
+
+# narrow-band reference: P grows until its diagonal reaches the limit
+
+NARROW_SAMPLES = 5000
+NARROW_DELTA_INV = 1 << 28
+NARROW_LAMBDA_SHIFT = 3
+
+
+def build_narrowband(directory):
+    config = workload_config(RESTORE_COARSE_DELAY)
+    config.delta_inv = NARROW_DELTA_INV
+    config.lambda_shift = NARROW_LAMBDA_SHIFT
+    workload = build_workload(seed=51, config=config, num_symbols=1, num_samples=NARROW_SAMPLES, plan={0: 0},
+                              make_symbol=tone_symbol)
+    result = model.simulate(config, workload.symbols, workload.received, plan={0: 0})
+    problems = check_workload(workload, result)
+    limit = 1 << 30
+    diagonal = [model.unpack_word(image[model.matrix_address(i, i)])[0] for image in result.sram for i in range(model.TAPS)]
+    if max(diagonal) < limit:
+        problems.append("narrowband: no diagonal entry of P reaches the limit")
+    if any(outcome == model.REINIT for r in result.rounds for outcome in r.outcome):
+        problems.append("narrowband: an antenna reinitialises")
+    write_workload(directory, workload, result)
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
@@ -229,6 +367,14 @@ def main():
         return 1
     all_valid = write_workload(args.out / "workload", workload, result)
     print(f"workload: {workload.num_samples} samples, {len(result.rounds)} rounds, {all_valid} valid on every antenna")
+
+    problems = build_restore(args.out / "restore") + build_stall(args.out / "stall")
+    problems += build_narrowband(args.out / "narrowband")
+    if problems:
+        for problem in problems:
+            print("gen_cases:", problem, file=sys.stderr)
+        return 1
+    print("restore, stall, narrowband: written")
     return 0
 
 

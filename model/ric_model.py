@@ -362,7 +362,7 @@ def round_sample(j):
     return ROUND_ORIGIN + j * ROUND_SAMPLES
 
 
-def simulate(config, symbols, received, plan=None, first_round=0):
+def simulate(config, symbols, received, plan=None, first_round=0, initial_states=None, initial_taps=None):
     """Sample-level run from the sync event with the engine initialised beforehand.
 
     received[t] is a list of four (I, Q) tuples for received tag t. Rounds run for
@@ -410,9 +410,15 @@ def simulate(config, symbols, received, plan=None, first_round=0):
                 live = False
         return x, live
 
-    states = [list(initial_state(config.delta_inv, taps)) for _ in range(4)]
+    if initial_states is None:
+        states = [list(initial_state(config.delta_inv, taps)) for _ in range(4)]
+    else:
+        states = [[list(P), list(w)] for P, w in initial_states]
     sram = [sram_image(*state) for state in states]
-    active = [[(0, 0)] * taps for _ in range(4)]
+    if initial_taps is None:
+        active = [[(0, 0)] * taps for _ in range(4)]
+    else:
+        active = [list(row) for row in initial_taps]
     pending = None
     output = []
     present = []

@@ -1,7 +1,7 @@
 package ric_pkg;
 
   // filter length, accepted 12 to 20
-  localparam int TAPS = 16;
+  localparam int TAPS = 12;
 
   // sample timeline
   localparam int LEAD = 5;
