@@ -9,13 +9,13 @@ export TMPDIR := /tmp
 
 -include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help cases cases-check bench bench-antenna early ci signoff
+.PHONY: help cases cases-check bench early early-ric_antenna early-aarau_ric ci
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        front-end sign-off (lock, design, bench) at both levels"
+	@echo "make early        early sign-off of both levels (partition placed, top synthesized)"
 	@echo "make ci           what continuous integration runs"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
 
 # reference model and bench data
 cases:
@@ -29,3 +29,15 @@ cases-check:
 bench:
 	$(SIGNOFF) run signoff/ric_antenna.toml --only lock,design,bench --out $(BUILD)/signoff/ric_antenna.bench
 	$(SIGNOFF) run signoff/aarau_ric.toml --only lock,design,bench --out $(BUILD)/signoff/aarau_ric.bench
+
+# early sign-off: constraints and taps before routing
+early: early-ric_antenna early-aarau_ric
+
+early-ric_antenna: ric_antenna-gp
+	$(SIGNOFF) run signoff/ric_antenna.toml --early $(BUILD)/ric_antenna/results/asap7/ric_antenna/base/3_3_place_gp.odb
+
+early-aarau_ric: aarau_ric-synth
+	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_synth.v
+
+# continuous integration
+ci: cases-check bench ric_antenna-gp ric_antenna-check early

@@ -30,3 +30,59 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# port budgets against the top
+# Every port is registered at its pin, so the top takes 60% of the period of
+# the port's clock. scan_en is static in func and gets 20% of a clk_root
+# cycle, which leaves its fan-out tree the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.16276]
+output_ns = [0.0, 0.48828]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_root_n"
+modes = ["func"]
+input_ns = [0.0, 0.48828]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func"]
+input_ns = [0.0, 0.97656]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+input_ns = [0.0, 0.97656]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.97656]
+
+[[timing.port]]
+name = "snap_*"
+modes = ["func"]
+input_ns = [0.0, 0.97656]
+output_ns = [0.0, 0.97656]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 1.95312]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 1.95312]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

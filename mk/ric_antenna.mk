@@ -1,0 +1,74 @@
+# ric_antenna partition: ORFS stages, views and checks
+
+RA_WORK := $(BUILD)/ric_antenna
+RA_RESULTS := $(RA_WORK)/results/asap7/ric_antenna/base
+RA_LOGS := $(RA_WORK)/logs/asap7/ric_antenna/base
+RA_VIEWS := $(RA_WORK)/views
+RA_CONFIG := $(CURDIR)/flow/ric_antenna/config.mk
+RA_TIMEOUT ?= 3h
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin and must stay out of the netlist.
+RA_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RA_ORFS = mkdir -p $(RA_WORK) && cd $(RA_WORK) && timeout $(RA_TIMEOUT) \
+  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RA_CONFIG) \
+  NUM_CORES=6 DONT_USE_CELLS='$(RA_DONT_USE)'
+
+RA_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ric_antenna.json'))['files']))" 2>/dev/null)
+
+.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-route \
+  ric_antenna-views ric_antenna-views-place ric_antenna-check-floorplan
+
+# synthesis
+ric_antenna-synth: $(RA_RESULTS)/1_synth.odb
+
+$(RA_RESULTS)/1_synth.odb: $(RA_RTL) constraints/ric_antenna/func.sdc flow/ric_antenna/config.mk
+	$(RA_ORFS) synth
+
+# floorplan and global placement, then the own check of the tool's reports
+ric_antenna-gp: $(RA_WORK)/gp.ok
+
+$(RA_WORK)/gp.ok: $(RA_RESULTS)/1_synth.odb $(addprefix flow/ric_antenna/,floorplan.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl post_gp.tcl setrc.tcl check_gp.py)
+	rm -f $@
+	$(RA_ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	python3 flow/ric_antenna/check_gp.py --logs $(RA_LOGS)
+	touch $@
+
+# detailed placement, from the global placement's database
+ric_antenna-place: $(RA_RESULTS)/3_place.odb
+
+$(RA_RESULTS)/3_place.odb: $(RA_WORK)/gp.ok
+	$(RA_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, route, final report and GDS
+ric_antenna-route: $(RA_RESULTS)/6_final.gds
+
+$(RA_RESULTS)/6_final.gds: $(RA_RESULTS)/3_place.odb
+	$(RA_ORFS) do-cts do-route do-finish do-gds
+
+# timing and abstract views, one openroad session a corner
+define ra_views
+	mkdir -p $(RA_VIEWS)
+	rm -f $(RA_VIEWS)/ric_antenna.lef $(RA_VIEWS)/ric_antenna_*.lib
+	for corner in slow fast typical; do \
+	  ( export RIC_DB=$(1) RIC_CORNER=$$corner RIC_VIEWS=$(abspath $(RA_VIEWS)); \
+	    $(RA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$$corner ); \
+	  test -s $(RA_VIEWS)/ric_antenna_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
+	done
+	test -s $(RA_VIEWS)/ric_antenna.lef
+endef
+
+ric_antenna-views: $(RA_RESULTS)/6_final.gds
+	$(call ra_views,6_final)
+
+ric_antenna-views-place: $(RA_RESULTS)/3_place.odb
+	$(call ra_views,3_place)
+
+# floorplan and scan targets on the placed design
+ric_antenna-check-floorplan: $(RA_RESULTS)/3_place.odb
+	cd $(RA_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
+	  --odb $(abspath $(RA_RESULTS))/3_place.odb --config $(RA_CONFIG) \
+	  --utilization 58 --tolerance 3 --aspect 2 --max-layer M6 --chains 3 \
+	  --pins 'clk_*,rst_*,ref_*,tap_*,snap_*,cfg_*,stat_tap_switch,scan_*=E' \
+	  --pins 'rx_*,tx_*,stat_est_missing=S'

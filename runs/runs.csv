@@ -1,0 +1,6 @@
+level,run,stage,corner,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+ric_antenna,ric_antenna_place_01,place,SS,-273.8,-159558.2,,0.0995,,7209.1
+ric_antenna,ric_antenna_place_02,place,SS,-316.5,-57116.3,11.0,0.1000,,6347.1
+ric_antenna,ric_antenna_place_03,place,SS,-78.2,-7182.6,11.3,0.0998,,6582
+ric_antenna,ric_antenna_place_03,place_repair_timing,SS,-11.6,-43.7,,0.0998,,6606
+ric_antenna,ric_antenna_place_04,place,SS,-96.8,-9485.1,11.1,0.0998,,6345
