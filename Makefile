@@ -37,7 +37,7 @@ early-ric_antenna: ric_antenna-gp
 	$(SIGNOFF) run signoff/ric_antenna.toml --early $(BUILD)/ric_antenna/results/asap7/ric_antenna/base/3_3_place_gp.odb
 
 early-aarau_ric: aarau_ric-synth
-	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_synth.v
+	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v
 
 # continuous integration
-ci: cases-check bench ric_antenna-gp ric_antenna-check early
+ci: cases-check bench ric_antenna-gp ric_antenna-check-floorplan early

@@ -4,3 +4,5 @@ ric_antenna,ric_antenna_place_02,place,SS,-316.5,-57116.3,11.0,0.1000,,6347.1
 ric_antenna,ric_antenna_place_03,place,SS,-78.2,-7182.6,11.3,0.0998,,6582
 ric_antenna,ric_antenna_place_03,place_repair_timing,SS,-11.6,-43.7,,0.0998,,6606
 ric_antenna,ric_antenna_place_04,place,SS,-96.8,-9485.1,11.1,0.0998,,6345
+aarau_ric,aarau_ric_trial_01,global place,SS,27.2,0.0,,0.170,,15137.2
+aarau_ric,aarau_ric_trial_01,detailed place,SS,16.4,0.0,,,,15128.0

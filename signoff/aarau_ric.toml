@@ -42,3 +42,22 @@ reason = "scan flops are swapped in and chains stitched after floorplan and glob
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "both resets are asynchronous at the pins and synchronized onto every clock in ric_clkgen"
+
+# drivers and loads at every port, and budgets for the ports that the
+# specification's interface table leaves open: the phase outputs and the scan
+# ports take the sync strobe's budget in func, and every port 6 ns in shift
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

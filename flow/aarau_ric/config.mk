@@ -1,0 +1,77 @@
+# aarau_ric on ASAP7, run by mk/aarau_ric.mk inside build/aarau_ric
+RIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RIC_FLOW := $(RIC_ROOT)/flow/aarau_ric
+
+export DESIGN_NAME = aarau_ric
+export DESIGN_NICKNAME = aarau_ric
+export PLATFORM = asap7
+
+# partition and SRAM views
+# RIC_PARTITION_VIEWS names the folder with ric_antenna's LEF and Liberty.
+RIC_PARTITION_VIEWS ?= $(RIC_ROOT)/build/ric_antenna/views
+RIC_SRAMS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach sram,$(RIC_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+  $(RIC_PARTITION_VIEWS)/ric_antenna.lef
+RIC_SRAM_LIBS = $(foreach sram,$(RIC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LIBS = $(RIC_SRAM_LIBS) $(RIC_PARTITION_VIEWS)/ric_antenna_slow.lib
+export GDS_ALLOW_EMPTY = fakeram.* ric_antenna
+
+# synthesis
+# ric_antenna comes from its Liberty view as a black box. Its RTL stays out,
+# because slang elaborates a black box's submodules all the same.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(RIC_ROOT)/rtl/, \
+  ric_pkg.sv ric_sync.sv ric_clock_gate.sv ric_clock_mux.sv \
+  ric_sram_256x64.sv ric_sram_256x128.sv \
+  ric_clkgen.sv ric_sample_io.sv ric_agg_rx.sv ric_agg_buffer.sv ric_waveform.sv \
+  ric_apb_regs.sv ric_rls_cmul.sv ric_rls_recip.sv ric_rls_lane.sv ric_rls_engine.sv \
+  aarau_ric.sv)
+export SDC_FILE = $(RIC_ROOT)/constraints/aarau_ric/func.sdc
+export RIC_SDC_FILE = $(SDC_FILE)
+
+# The flow's default corner is the fast one, so synthesis would map for FF.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# timing corners for repair, macros in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RIC_SRAM_LIBS) $(RIC_PARTITION_VIEWS)/ric_antenna_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIC_SRAM_LIBS) $(RIC_PARTITION_VIEWS)/ric_antenna_fast.lib
+
+# floorplan
+# The core follows from the synthesized cell area (core.tcl writes it to
+# core.mk beside the run). Until then the plan's 6 um channels around
+# partitions of 106.488 x 53.460 um stand in.
+-include $(CURDIR)/core.mk
+export DIE_AREA ?= 0 0 219.132 197.370
+export CORE_AREA ?= 0 0 219.132 197.370
+export RIC_CHANNEL ?= 6.048
+export RIC_PIN_CHANNEL ?= 5.730
+export RIC_KEEPOUT = 40.0
+export MACRO_PLACEMENT_TCL = $(RIC_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_IO_PLACEMENT_TCL = $(RIC_FLOW)/pins.tcl
+export PDN_TCL = $(RIC_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+# 181 south pins share the 6 um foot of the central channel, so pins may sit
+# on neighbouring tracks.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# route and finish
+export SKIP_REPORT_METRICS = 0

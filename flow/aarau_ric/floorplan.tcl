@@ -1,0 +1,130 @@
+# Quad of partitions under the SRAM band, and the PLL keep-out
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $micron}]
+set core_bottom [expr {double([$core yMin]) / $micron}]
+set core_right [expr {double([$core xMax]) / $micron}]
+set core_top [expr {double([$core yMax]) / $micron}]
+set channel $::env(RIC_CHANNEL)
+set pin_channel $::env(RIC_PIN_CHANNEL)
+set keepout $::env(RIC_KEEPOUT)
+
+proc ::macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc ::macro_size {block name} {
+  set master [[$block findInst $name] getMaster]
+  set micron [$block getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $micron}] [expr {double([$master getHeight]) / $micron}]]
+}
+
+proc ::snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc ::snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# partitions
+# One layout in four orientations, so that every copy's clock and bus pins
+# face the quad's centre and its sample pins face the middle channel.
+set partitions [::macros_of $block ric_antenna]
+if {[llength $partitions] != 4} {
+  error "expected four ric_antenna instances, found [llength $partitions]"
+}
+lassign [::macro_size $block [lindex $partitions 0]] partition_width partition_height
+# The northern pair starts on a row boundary, so that no row is left as a
+# sliver between the quad and the band.
+set east_x [expr {$core_left + $partition_width + $channel}]
+set north_y [expr {ceil(($core_bottom + $partition_height + $channel) / 0.27 - 1e-6) * 0.27}]
+set partition_places [dict create \
+  u_ant0 [list $core_left $north_y R0] \
+  u_ant1 [list $east_x $north_y MY] \
+  u_ant2 [list $core_left $core_bottom MX] \
+  u_ant3 [list $east_x $core_bottom R180]]
+foreach name $partitions {
+  set leaf [lindex [split $name "./"] end]
+  lassign [dict get $partition_places $leaf] x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# symbol buffer SRAMs
+# Facing pairs, each with its pins on a shared channel that holds the
+# buffer's interface registers and the waveform's read path. The 256x128
+# pins lie on the macro's west edge, so the west SRAM of a pair is mirrored.
+set band_bottom [expr {$core_bottom + 2 * $partition_height + $channel}]
+set wide [::macros_of $block fakeram_256x128]
+if {[llength $wide] != 8} {
+  error "expected eight fakeram_256x128 instances, found [llength $wide]"
+}
+lassign [::macro_size $block [lindex $wide 0]] wide_width wide_height
+set wide_y [::snap_down [expr {$core_top - $wide_height}] 0.048]
+set x $core_left
+foreach {west east} $wide {
+  place_macro -macro_name $west -location [list [::snap $x 0.054] $wide_y] -orientation MY
+  set x [expr {$x + $wide_width + $pin_channel}]
+  place_macro -macro_name $east -location [list [::snap $x 0.054] $wide_y] -orientation R0
+  set x [expr {$x + $wide_width + 0.054}]
+}
+
+# matrix SRAMs
+# Two stand in a column at the band's east end with their pins towards
+# ric_clkgen, and two face each other in the pocket under the keep-out.
+set narrow [::macros_of $block fakeram_256x64]
+if {[llength $narrow] != 4} {
+  error "expected four fakeram_256x64 instances, found [llength $narrow]"
+}
+lassign [::macro_size $block [lindex $narrow 0]] narrow_width narrow_height
+set column_x [::snap $x 0.054]
+place_macro -macro_name [lindex $narrow 0] -location [list $column_x [::snap_down [expr {$core_top - $narrow_height}] 0.048]] -orientation MY
+place_macro -macro_name [lindex $narrow 1] -location [list $column_x [::snap_down [expr {$core_top - 2 * $narrow_height}] 0.048]] -orientation MY
+set keepout_left [expr {$core_right - $keepout}]
+set keepout_bottom [expr {$core_top - $keepout}]
+set pocket_y [::snap_down [expr {$keepout_bottom - $narrow_height}] 0.048]
+if {$pocket_y < $band_bottom} {
+  error "the pocket under the keep-out is lower than a 256x64"
+}
+place_macro -macro_name [lindex $narrow 2] -location [list [::snap $keepout_left 0.054] $pocket_y] -orientation MY
+place_macro -macro_name [lindex $narrow 3] -location [list [::snap_down [expr {$core_right - $narrow_width - 0.054}] 0.054] $pocket_y] -orientation R0
+
+# PLL keep-out
+# No cells, and no routing below M8. The supply grid stops at it too.
+set box [list [expr {round($keepout_left * $micron)}] [expr {round($keepout_bottom * $micron)}] \
+  [expr {round($core_right * $micron)}] [expr {round($core_top * $micron)}]]
+odb::dbBlockage_create $block {*}$box
+set tech [[ord::get_db] getTech]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box
+}
+
+# The tap and endcap insertion ignores placement blockages, so the rows that
+# reach into the keep-out are cut back to its west edge.
+set keepout_left_dbu [lindex $box 0]
+set keepout_bottom_dbu [lindex $box 1]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $keepout_bottom_dbu || [$row_box xMax] <= $keepout_left_dbu} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [$site getWidth]
+  set sites [expr {($keepout_left_dbu - $row_x) / $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
+  }
+}

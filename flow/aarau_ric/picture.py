@@ -1,0 +1,28 @@
+# Small picture of a placed top from its DEF, run by klayout -zz
+import os
+
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = os.environ["RIC_LEFS"].split()
+options.lefdef_config.produce_via_geometry = False
+options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_pins = False
+options.lefdef_config.produce_lef_pins = False
+options.lefdef_config.produce_obstructions = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_placement_blockages = True
+
+view = pya.LayoutView()
+view.load_layout(os.environ["RIC_DEF"], options, True)
+view.max_hier()
+view.add_missing_layers()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-text-font", "0")
+view.set_config("cell-box-visible", "false")
+view.save_image(os.environ["RIC_PICTURE"], 800, 760)

@@ -1,0 +1,43 @@
+# Pin sides
+# The partitions reach the core's edges, and over them the top routes only on
+# M7, so every pin group sits where a channel meets its edge.
+proc ::port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $micron}]
+set core_bottom [expr {double([$core yMin]) / $micron}]
+set core_right [expr {double([$core xMax]) / $micron}]
+set channel $::env(RIC_CHANNEL)
+set pin_channel $::env(RIC_PIN_CHANNEL)
+
+# The partition's height and width come from u_ant2 at the south-west corner.
+set corner_box [[$block findInst u_ant2] getBBox]
+set channel_low [expr {double([$corner_box yMax]) / $micron}]
+set channel_high [expr {$channel_low + $channel}]
+set central_low [expr {double([$corner_box xMax]) / $micron}]
+set central_high [expr {$central_low + $channel}]
+
+# clocks, resets, sync strobe and phase outputs, north
+# ric_clkgen sits in the pin channel just west of the keep-out.
+set clock_high [expr {$core_right - $::env(RIC_KEEPOUT)}]
+set clock_low [expr {$clock_high - $pin_channel}]
+set_io_pin_constraint -pin_names [::port_names {clk_root pclk scan_clk rst_n presetn sync_in phase_d2 phase_d4}] \
+  -region top:$clock_low-$clock_high
+
+# DFE samples, west end of the middle channel
+set_io_pin_constraint -pin_names [::port_names {dfe_*}] -region left:$channel_low-$channel_high
+
+# fronthaul samples, east end of the middle channel
+set_io_pin_constraint -pin_names [::port_names {fh_*}] -region right:$channel_low-$channel_high
+
+# AXI4-Stream, APB and scan, foot of the central channel
+set_io_pin_constraint -pin_names [::port_names {agg_* apb_* scan_mode scan_en scan_in* scan_out*}] \
+  -region bottom:$central_low-$central_high

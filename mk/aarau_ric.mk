@@ -1,0 +1,90 @@
+# aarau_ric top level: ORFS stages on the partition's views, and checks
+
+AR_WORK := $(BUILD)/aarau_ric
+AR_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/base
+AR_LOGS := $(AR_WORK)/logs/asap7/aarau_ric/base
+AR_CONFIG := $(CURDIR)/flow/aarau_ric/config.mk
+AR_TIMEOUT ?= 3h
+
+# The partition's views: the final ones once its route exists, else the early
+# ones written from its placed database.
+AR_VIEWS ?= $(BUILD)/ric_antenna/views
+AR_VIEW_FILES := $(AR_VIEWS)/ric_antenna.lef $(AR_VIEWS)/ric_antenna_slow.lib \
+  $(AR_VIEWS)/ric_antenna_fast.lib $(AR_VIEWS)/ric_antenna_typical.lib
+AR_VIEW_TARGET := $(if $(wildcard $(BUILD)/ric_antenna/results/asap7/ric_antenna/base/6_final.gds),ric_antenna-views,ric_antenna-views-place)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin and must stay out of the netlist.
+AR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+AR_ORFS = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
+  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(AR_CONFIG) \
+  NUM_CORES=4 DONT_USE_CELLS='$(AR_DONT_USE)' RIC_PARTITION_VIEWS=$(abspath $(AR_VIEWS))
+
+AR_RTL := $(wildcard rtl/*.sv)
+
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-route aarau_ric-check aarau_ric-views-ready aarau_ric-picture aarau_ric-placed-timing
+
+# partition views, built by the partition's own targets when missing
+aarau_ric-views-ready:
+	@if [ "$(AR_VIEWS)" = "$(BUILD)/ric_antenna/views" ]; then $(MAKE) $(AR_VIEW_TARGET); fi
+	@for view in $(AR_VIEW_FILES); do test -s $$view || { echo "missing $$view"; exit 1; }; done
+
+# synthesis, with the partitions as black boxes
+aarau_ric-synth: $(AR_RESULTS)/1_synth.odb
+
+$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk | aarau_ric-views-ready
+	$(AR_ORFS) synth
+
+# core from the synthesized cell area
+# AR_CHANNEL_LIMIT above the plan's 12 um serves only a trial of an
+# oversized netlist.
+AR_CHANNEL_LIMIT ?= 12
+
+$(AR_WORK)/core.mk: $(AR_RESULTS)/1_synth.odb flow/aarau_ric/core.tcl
+	cd $(AR_WORK) && RIC_ODB=$(abspath $(AR_RESULTS))/1_synth.odb RIC_CORE_MK=$(abspath $@) \
+	  RIC_CHANNEL_LIMIT=$(AR_CHANNEL_LIMIT) \
+	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/core.tcl
+
+# floorplan through detailed placement
+aarau_ric-place: $(AR_RESULTS)/3_place.odb
+
+$(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(wildcard flow/aarau_ric/*.tcl) | aarau_ric-views-ready
+	$(AR_ORFS) do-floorplan do-place do-3_place.sdc
+
+# clock tree, route, final report and GDS
+aarau_ric-route: $(AR_RESULTS)/6_final.gds
+
+$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/3_place.odb
+	$(AR_ORFS) do-cts do-route do-finish do-gds
+
+# floorplan targets on the placed design
+# The keep-out and the die's aspect come from the derived core in core.mk.
+aarau_ric-check: $(AR_RESULTS)/3_place.odb
+	set -- $$(sed -n 's/^export DIE_AREA = //p' $(AR_WORK)/core.mk); \
+	keepout=$$(awk -v w=$$3 -v h=$$4 'BEGIN { printf "%.3f,%.3f,%.3f,%.3f", w - 40, h - 40, w, h }'); \
+	aspect=$$(awk -v w=$$3 -v h=$$4 'BEGIN { printf "%.4f", w / h }'); \
+	cd $(AR_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
+	  --odb $(abspath $(AR_RESULTS))/3_place.odb --config $(AR_CONFIG) \
+	  --utilization 52 --tolerance 3 --aspect $$aspect --max-layer M7 --keepout $$keepout \
+	  --macro u_ant0=R0 --macro u_ant1=MY --macro u_ant2=MX --macro u_ant3=R180 \
+	  --pins 'clk_root,pclk,scan_clk,rst_n,presetn,sync_in,phase_d2,phase_d4=N' \
+	  --pins 'dfe_*=W' --pins 'fh_*=E' --pins 'agg_*,apb_*,scan_mode,scan_en,scan_in*,scan_out*=S'
+
+# picture of the placed design for the run records
+# The GUI's save_image fails here, so KLayout draws the DEF.
+AR_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+AR_PICTURE_LEFS := $(AR_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(AR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(AR_LEF_DIR)/fakeram_256x128.lef $(AR_LEF_DIR)/fakeram_256x64.lef $(abspath $(AR_VIEWS))/ric_antenna.lef
+
+aarau_ric-picture: $(AR_RESULTS)/3_place.odb
+	mkdir -p runs/aarau_ric
+	RIC_ODB=$(abspath $<) RIC_DEF=$(abspath $(AR_WORK))/picture.def \
+	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/picture.tcl
+	RIC_DEF=$(abspath $(AR_WORK))/picture.def RIC_LEFS='$(AR_PICTURE_LEFS)' RIC_PICTURE=$(CURDIR)/runs/aarau_ric/placed.png \
+	  timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
+
+# setup at SS on the placed design, per clock
+aarau_ric-placed-timing: $(AR_RESULTS)/3_place.odb
+	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/placed_timing.tcl 2>&1 | tee $(AR_WORK)/placed_timing.rpt
