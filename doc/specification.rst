@@ -125,8 +125,13 @@ new reference vector it computes::
     acc = sum over k of conj(w[k]) * x[k]      (Q3.29, exact, 38 bits)
     y   = sat(rnd(acc, 14), 16)
 
-The multiply is pipelined over three clk_root stages. The estimate y carries
-the tag of x[0] and is handed to the clk_d4 domain.
+Each stage holds at most one 16x16 product or one short carry chain. The
+operand register Booth-encodes the sample, the product and the term of both
+lanes are kept as sum and carry words, and so is the accumulator. The 38-bit
+final sum is finished in four stages of at most 10 bits, followed by the
+saturation stage. We keep the carry chains this short because the synthesis
+script maps every adder as a ripple chain, about 45 ps a bit at SS. The
+estimate y carries the tag of x[0] and is handed to the clk_d4 domain.
 
 ``ric_cancel`` (clk_d4). A queue of up to eight estimates. When a received
 sample d with tag t arrives, estimates older than t (``(t - tag) mod 256`` in 1

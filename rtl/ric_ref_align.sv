@@ -182,15 +182,18 @@ module ric_ref_align
   // Horner steps on one multiplier per component, one step a cycle:
   // c3, then t3 + c2, then t2 + c1, then t1. A sample arrives every fifth
   // cycle, so neither these steps nor the point fetch overlap the next sample.
+  // We add the coefficient before the shift, as c * 256, so that each step is
+  // one multiply-add with a single carry chain. The result is the same
+  // because c * 256 passes the shift unchanged.
   logic signed [8:0]  mu_signed;
-  logic signed [30:0] product_i;
-  logic signed [30:0] product_q;
+  logic signed [29:0] product_i;
+  logic signed [29:0] product_q;
   logic signed [19:0] addend_i;
   logic signed [19:0] addend_q;
 
   assign mu_signed = $signed({1'b0, mu});
-  assign product_i = factor_i * mu_signed;
-  assign product_q = factor_q * mu_signed;
+  assign product_i = factor_i * mu_signed + (30'(addend_i) <<< 8);
+  assign product_q = factor_q * mu_signed + (30'(addend_q) <<< 8);
 
   always_comb begin
     if (stage[0]) begin
@@ -210,25 +213,25 @@ module ric_ref_align
       factor_i <= -22'sd1 * point_m_i + 22'sd3 * point_0_i - 22'sd3 * point_1_i + point_2_i;
       factor_q <= -22'sd1 * point_m_q + 22'sd3 * point_0_q - 22'sd3 * point_1_q + point_2_q;
     end else if (|stage) begin
-      factor_i <= $signed(product_i[29:8]) + addend_i;
-      factor_q <= $signed(product_q[29:8]) + addend_q;
+      factor_i <= product_i[29:8];
+      factor_q <= product_q[29:8];
     end
   end
 
   a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n) !ref_valid || (stage == 3'b000 && points_fresh));
 
-  // y = sat(p0 + rnd(t1 * 10923, 16), 16)
-  logic signed [36:0] scaled_i;
-  logic signed [36:0] scaled_q;
+  // y = sat(p0 + rnd(t1 * 10923, 16), 16), with p0 added as p0 * 65536
+  logic signed [37:0] scaled_i;
+  logic signed [37:0] scaled_q;
   logic signed [21:0] aligned_wide_i;
   logic signed [21:0] aligned_wide_q;
   logic signed [15:0] aligned_i;
   logic signed [15:0] aligned_q;
 
-  assign scaled_i = factor_i * 37'sd10923 + 37'sd32768;
-  assign scaled_q = factor_q * 37'sd10923 + 37'sd32768;
-  assign aligned_wide_i = p0_i + $signed(scaled_i[36:16]);
-  assign aligned_wide_q = p0_q + $signed(scaled_q[36:16]);
+  assign scaled_i = factor_i * 38'sd10923 + (38'(p0_i) <<< 16) + 38'sd32768;
+  assign scaled_q = factor_q * 38'sd10923 + (38'(p0_q) <<< 16) + 38'sd32768;
+  assign aligned_wide_i = scaled_i[37:16];
+  assign aligned_wide_q = scaled_q[37:16];
 
   always_comb begin
     if (aligned_wide_i > 22'sd32767) begin
