@@ -2,6 +2,7 @@
 """Generate the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import shutil
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -103,7 +104,8 @@ def workload_config(coarse_delay=700):
     )
 
 
-def build_workload(seed=2718, config=None, num_symbols=3, num_samples=14200, plan=None, make_symbol=None):
+def build_workload(seed=2718, config=None, num_symbols=3, num_samples=14200, plan=None, make_symbol=None,
+                   level_dbfs=AGGRESSOR_DBFS, gain=1.0):
     rng = np.random.default_rng(seed)
     if config is None:
         config = workload_config()
@@ -111,7 +113,7 @@ def build_workload(seed=2718, config=None, num_symbols=3, num_samples=14200, pla
         make_symbol = ofdm_symbol
     main_tap = 2
 
-    symbols = [quantize(make_symbol(rng, AGGRESSOR_DBFS)) for _ in range(num_symbols)]
+    symbols = [quantize(make_symbol(rng, level_dbfs)) for _ in range(num_symbols)]
     reference, _ = model.reference_stream(symbols, config.coarse_delay, config.cp_len, num_samples, plan)
     stream = np.array([complex(*z) for z in reference])
 
@@ -123,11 +125,11 @@ def build_workload(seed=2718, config=None, num_symbols=3, num_samples=14200, pla
         main_delay = delay + 1 + mu / 256 + main_tap
         phases = np.exp(2j * np.pi * rng.random(5))
         paths = [
-            Path_(0.0, 0.80 * phases[0]),
-            Path_(3.0, 0.35 * phases[1]),
-            Path_(7.0, 0.20 * phases[2]),
-            Path_(11.0, 0.10 * phases[3]),
-            Path_(5.0 + 0.1 * (antenna + 2), 0.06 * phases[4]),
+            Path_(0.0, gain * 0.80 * phases[0]),
+            Path_(3.0, gain * 0.35 * phases[1]),
+            Path_(7.0, gain * 0.20 * phases[2]),
+            Path_(11.0, gain * 0.10 * phases[3]),
+            Path_(5.0 + 0.1 * (antenna + 2), gain * 0.06 * phases[4]),
         ]
         channels.append((main_delay, paths))
         interference[antenna] = apply_channel(stream, paths, main_delay)
@@ -211,7 +213,7 @@ def write_workload(directory, workload, result):
     return all_valid
 
 
-def check_workload(workload, result):
+def check_workload(workload, result, full_scale=False):
     """Refuse a workload whose outcome depends on a choice the specification leaves open."""
     problems = []
     threshold = workload.config.power_threshold
@@ -223,7 +225,7 @@ def check_workload(workload, result):
             if r.newest_live[antenna] and power <= 4 * threshold:
                 problems.append(f"round {r.index} antenna {antenna}: power close to threshold")
     for tag, row in enumerate(workload.received):
-        if any(abs(v) >= 32767 for value in row for v in value):
+        if not full_scale and any(abs(v) >= 32767 for value in row for v in value):
             problems.append(f"received sample {tag} at full scale")
             break
     return problems
@@ -233,9 +235,11 @@ def check_workload(workload, result):
 
 RESTORE_COARSE_DELAY = 60
 RESTORE_ROUND = 4
-RESTORE_SAMPLES = 1000
+RESTORE_TAIL = 20
 RESTORE_AFTER_SAMPLES = 700
 RESTORE_DELTA_AT_RESET = 0x01000000
+RESTORE_AFTER_DELAYS = [0x0080, 0x005A, 0x0033, 0x00C0]
+LANES = [(0, 1), (2, 3)]
 
 
 def state_from_image(image, taps=model.TAPS):
@@ -247,43 +251,81 @@ def write_extra(directory, words):
     write_memh(directory / "extra.memh", words, 16)
 
 
-def build_restore(directory):
-    """Rounds on one symbol, rst_n in the second antenna's update of each lane, then a fresh start.
+def restore_variants(before_round, after_round):
+    """States that a reset inside one round can leave, keyed by the RESTORED bits.
 
-    The reset lands inside the update of antennas 1 and 3 (the second antenna of each lane),
-    so only antennas 0 and 2 keep their completion word and restore round RESTORE_ROUND. The
-    others restart from P = I at the reset value of DELTA_INV with zero taps.
+    The reset lands after the first antenna of a lane may have cleared its completion
+    word and before the second can have written its own. Both lanes run the same
+    schedule, so the first antennas (0 and 2) are torn together, or the second ones
+    (1 and 3), or the reset falls between the two updates and none is.
     """
+    initial = model.initial_state(RESTORE_DELTA_AT_RESET)
+    variants = {}
+    for torn in ("first", "second", None):
+        states = [None] * 4
+        mask = 0
+        for first, second in LANES:
+            if torn == "first":
+                states[first] = initial
+                states[second] = before_round[second]
+                mask |= 1 << first
+            elif torn == "second":
+                states[first] = after_round[first]
+                states[second] = initial
+                mask |= 1 << second
+            else:
+                states[first] = after_round[first]
+                states[second] = before_round[second]
+        variants[mask] = states
+    return variants
+
+
+def build_restore(directory):
+    """Rounds on one symbol, rst_n inside round RESTORE_ROUND, then a fresh start on what was restored."""
     config = workload_config(RESTORE_COARSE_DELAY)
-    before = build_workload(seed=31, config=config, num_symbols=2, num_samples=RESTORE_SAMPLES,
-                            plan={0: 0})
+    reset_sample = model.round_sample(RESTORE_ROUND)
+    samples = reset_sample + RESTORE_TAIL
+    before = build_workload(seed=31, config=config, num_symbols=2, num_samples=samples, plan={0: 0})
     result = model.simulate(config, before.symbols, before.received, plan={0: 0})
     problems = check_workload(before, result)
-    reset_round = result.rounds[RESTORE_ROUND]
-    if not all(reset_round.valid):
-        problems.append("restore: the round hit by the reset is not valid on every antenna")
+    if result.rounds[-1].index != RESTORE_ROUND or not all(result.rounds[-1].valid):
+        problems.append("restore: the round hit by the reset is not the last one, or not valid on every antenna")
+    if directory.exists():
+        shutil.rmtree(directory)
     write_workload(directory / "before", before, result)
 
-    torn = [1, 3]
-    states = []
-    for antenna in range(4):
-        if antenna in torn:
-            states.append(model.initial_state(RESTORE_DELTA_AT_RESET))
-        else:
-            states.append(state_from_image(result.sram[antenna]))
-    restored_taps = [[model.tap_from_weight(w_i) for w_i in state[1]] for state in states]
+    # every antenna's state before and after the round that the reset hits
+    earlier = model.simulate(config, before.symbols, before.received[:reset_sample], plan={0: 0})
+    before_round = [state_from_image(image) for image in earlier.sram]
+    after_round = [state_from_image(image) for image in result.sram]
+    if any(before_round[a] == after_round[a] for a in range(4)):
+        problems.append("restore: the round hit by the reset leaves an antenna unchanged")
 
-    after = build_workload(seed=32, config=config, num_symbols=1, num_samples=RESTORE_AFTER_SAMPLES,
+    # The fresh start plays its symbol from the first reference tag with D = 0, so
+    # the estimates from tag LEAD on are not zero while the received samples 0 to
+    # LEAD - 1, which have none, still pass uncancelled.
+    config_after = workload_config(model.LEAD)
+    config_after.ant_delay = RESTORE_AFTER_DELAYS
+    after = build_workload(seed=32, config=config_after, num_symbols=1, num_samples=RESTORE_AFTER_SAMPLES,
                            plan={0: 0})
-    result_after = model.simulate(config, after.symbols, after.received, plan={0: 0},
-                                  initial_states=states, initial_taps=restored_taps)
-    problems += check_workload(after, result_after)
-    if all(result_after.output[tag] == after.received[tag] for tag in range(RESTORE_COARSE_DELAY + 20, RESTORE_AFTER_SAMPLES)):
-        problems.append("restore: restored taps leave the output unchanged")
-    write_workload(directory / "after", after, result_after)
+    outputs = []
+    for mask, states in restore_variants(before_round, after_round).items():
+        restored_taps = [[model.tap_from_weight(w_i) for w_i in state[1]] for state in states]
+        result_after = model.simulate(config_after, after.symbols, after.received, plan={0: 0},
+                                      initial_states=states, initial_taps=restored_taps)
+        problems += check_workload(after, result_after)
+        if all(result_after.output[tag] == after.received[tag]
+               for tag in range(model.LEAD, RESTORE_AFTER_SAMPLES)):
+            problems.append(f"restore: restored taps leave the output unchanged (RESTORED {mask:04b})")
+        outputs.append(result_after.output)
+        write_workload(directory / f"after_{mask:04b}", after, result_after)
+    for antenna in range(4):
+        columns = {tuple(output[tag][antenna] for tag in range(len(output))) for output in outputs}
+        if len(columns) != 2:
+            problems.append(f"restore: antenna {antenna} does not tell its two possible states apart")
 
-    restored_mask = sum(1 << antenna for antenna in torn)
-    write_extra(directory, [model.round_sample(RESTORE_ROUND), restored_mask])
+    masks = list(restore_variants(before_round, after_round))
+    write_extra(directory, [reset_sample, len(masks), *masks])
     return problems
 
 
@@ -313,12 +355,15 @@ def build_stall(directory):
             problems.append(f"stall: round {r.index} valid inside the empty slot")
     write_workload(directory, workload, result)
 
+    # An APB read of the engine SRAM can wait for the end of a round, so the second
+    # read-back starts early enough for every word to take one round.
+    read_back = len(STALL_WORDS) * (model.ROUND_SAMPLES + 30) + 100
     extra = [
-        slot1 + 150,                      # push the late symbol
-        slot1 + 200,                      # PLAY cleared
-        slot1 + 300,                      # first read-back
-        slot1 + slot_length - 1900,       # second read-back
-        slot1 + slot_length - 300,        # PLAY set again
+        slot1 + 150,                                        # push the late symbol
+        slot1 + 200,                                        # PLAY cleared
+        slot1 + 300,                                        # first read-back
+        max(slot1 + 300, slot1 + slot_length - 300 - read_back),  # second read-back
+        slot1 + slot_length - 300,                          # PLAY set again
         len(STALL_WORDS),
     ]
     for antenna, word in STALL_WORDS:
@@ -353,6 +398,66 @@ def build_narrowband(directory):
     return problems
 
 
+# full-scale reference, large P and a negative DELTA_INV
+
+EXTREME_SAMPLES = 1500
+EXTREME_DBFS = -4.0
+EXTREME_GAIN = 1.6
+EXTREME_DELTA_INV = 0x7F000000
+EXTREME_LAMBDA_SHIFT = 15
+NEGATIVE_DELTA_INV = 0xFF000000
+NEGATIVE_SAMPLES = 900
+INIT_SEQUENCE = [0x02000000, 0x00400000, 0x7FFFFFFF, 0x01000000, 0x40000000, NEGATIVE_DELTA_INV]
+
+
+def build_extremes(directory):
+    """Clipped reference and received streams, then rounds that reinitialise on s < 0.
+
+    The first part plays a symbol near full scale through gains above one, with
+    DELTA_INV near its maximum and LAMBDA_SHIFT above its range. The Farrow output,
+    the filter output and the cancellation saturate, and the first update's alpha
+    has its leading one above bit 31. The second part starts from P = -I, so s is
+    negative in every valid round and the antenna is initialised again each time.
+    """
+    problems = []
+    config = workload_config(RESTORE_COARSE_DELAY)
+    config.delta_inv = EXTREME_DELTA_INV
+    config.lambda_shift = EXTREME_LAMBDA_SHIFT
+    hot = build_workload(seed=61, config=config, num_symbols=1, num_samples=EXTREME_SAMPLES, plan={0: 0},
+                         level_dbfs=EXTREME_DBFS, gain=EXTREME_GAIN)
+    result = model.simulate(config, hot.symbols, hot.received, plan={0: 0})
+
+    # The threshold is set to the weakest live snapshot's power >> 16, so that one
+    # snapshot alone fails the comparison (it must exceed the threshold) and is skipped.
+    live = [(r.power[a] >> 16, r.index, a) for r in result.rounds for a in range(4) if r.valid[a]]
+    weakest = sorted(live)
+    config.power_threshold = weakest[0][0]
+    if weakest[1][0] <= weakest[0][0]:
+        problems.append("extremes: two snapshots share the weakest power")
+    result = model.simulate(config, hot.symbols, hot.received, plan={0: 0})
+    skipped = [(r.index, a) for r in result.rounds for a in range(4)
+               if r.outcome[a] == model.SKIPPED and r.newest_live[a] and r.power[a] >> 16 == config.power_threshold]
+    if skipped != [weakest[0][1:]]:
+        problems.append(f"extremes: the snapshot at the threshold is not skipped alone ({skipped})")
+    problems += [problem for problem in check_workload(hot, result, full_scale=True)
+                 if "close to threshold" not in problem]
+    if not any(abs(v) >= 32767 for row in hot.received for value in row for v in value):
+        problems.append("extremes: no received sample at full scale")
+    write_workload(directory / "hot", hot, result)
+
+    negative = workload_config(RESTORE_COARSE_DELAY)
+    negative.delta_inv = NEGATIVE_DELTA_INV
+    cold = build_workload(seed=62, config=negative, num_symbols=1, num_samples=NEGATIVE_SAMPLES, plan={0: 0})
+    result = model.simulate(negative, cold.symbols, cold.received, plan={0: 0})
+    problems += check_workload(cold, result)
+    if not any(outcome == model.REINIT for r in result.rounds for outcome in r.outcome):
+        problems.append("extremes: no antenna reinitialises with P = -I")
+    write_workload(directory / "negative", cold, result)
+
+    write_extra(directory, [len(INIT_SEQUENCE), *INIT_SEQUENCE])
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
@@ -370,11 +475,12 @@ def main():
 
     problems = build_restore(args.out / "restore") + build_stall(args.out / "stall")
     problems += build_narrowband(args.out / "narrowband")
+    problems += build_extremes(args.out / "extremes")
     if problems:
         for problem in problems:
             print("gen_cases:", problem, file=sys.stderr)
         return 1
-    print("restore, stall, narrowband: written")
+    print("restore, stall, narrowband, extremes: written")
     return 0
 
 

@@ -27,6 +27,7 @@ module aarau_ric_tb;
   localparam int IMAGE_WORDS = MARK_ADDR + 1;
   localparam int ROUND_CYCLES_SPEC = 5 * ROUND_SAMPLES + 2;
   localparam int BEATS = SYMBOL_SAMPLES / 2;
+  localparam int ECHO_SAMPLES = 180;
 
   // ports
   logic clk_root = 1'b0;
@@ -177,6 +178,7 @@ module aarau_ric_tb;
   int case_tag = 0;
   int case_end = 0;
   int driven_tag = -1;
+  int driven_count = 0;
   logic [127:0] driven_expected = '0;
   bit capture_ready = 1'b0;
   longint stream_start_edge = -1;
@@ -397,6 +399,8 @@ module aarau_ric_tb;
             case_tag++;
           end
         end
+        if (dfe_valid)
+          driven_count++;
         dfe_pattern = (dfe_pattern + 1) % 5;
       end
     end
@@ -773,6 +777,11 @@ module aarau_ric_tb;
     sync_strobe(1, capture);
     start_case_stream(capture, samples);
     if (late) begin
+      // The received stream starts three samples late as well, so the queue in
+      // ric_cancel runs deeper than usual. The estimate of a sample can't be ready
+      // sooner than 11 clk_d2 cycles after its reference, so even then it holds at
+      // most seven.
+      stream_start_edge += 30;
       axi_gap_percent = 20;
       fork
         begin
@@ -991,8 +1000,36 @@ module aarau_ric_tb;
     // rst_n in every cycle of the APB to clk_d2 handshake
     reset_during_handshake();
 
-    // traffic still passes
+    // shift mode with scan_clk held stops every domain, and func needs a strobe again
     axi_queue.delete();
+    dfe_mode = 0;
+    drain(40);
+    phase_checks = 1'b0;
+    wait_root(4);
+    scan_mode = 1'b1;
+    wait_root(8);
+    begin
+      logic phase_d2_held;
+      logic phase_d4_held;
+      phase_d2_held = phase_d2;
+      phase_d4_held = phase_d4;
+      repeat (40) begin
+        @(root_rise);
+        if (phase_d2 !== phase_d2_held || phase_d4 !== phase_d4_held || fh_valid !== 1'b0)
+          fail("phase outputs or fh_valid moved in shift mode with scan_clk held");
+      end
+    end
+    scan_mode = 1'b0;
+    begin
+      longint capture;
+      sync_strobe(1, capture);
+    end
+    datapath_reset(64);
+    wait_pclk(5);
+    check_d2_reset_values("after shift mode");
+    start_echo_traffic();
+
+    // traffic still passes
     wait_d4(40);
     dfe_mode = 0;
     drain(40);
@@ -1133,6 +1170,10 @@ module aarau_ric_tb;
     wait (axi_queue.size() == 0);
     wait_d2(8);
     framing_status(1'b1, "early tlast");
+    push_random_beats(1, 0);
+    wait (axi_queue.size() == 0);
+    wait_d2(8);
+    framing_status(1'b1, "tlast on the first beat");
     start = beats_accepted;
     push_random_beats(BEATS, BEATS - 1);
     push_random_beats(BEATS, BEATS - 1);
@@ -1241,27 +1282,148 @@ module aarau_ric_tb;
     note($sformatf("%0d samples sent, %0d cleaned samples out, latency %0d to %0d clk_d4",
                    sent_mandatory, received_outputs, min_latency, max_latency));
     final_checks(directory, rounds_listed, skipped_any, reinit_any);
+    test_extremes();
+  endtask
+
+  // a case after a datapath reset: flush beat, configuration, symbol, strobe, stream
+  task automatic run_case_after_reset(string directory, output int rounds_listed, output logic [3:0] skipped_any,
+                                      output logic [3:0] reinit_any);
+    longint capture;
+    load_params(directory);
+    load_stream(directory, int'(params[10]));
+    load_beats(directory, int'(params[9]));
+    load_rounds(directory, rounds_listed, skipped_any, reinit_any);
+    case_tag = 0;
+    case_end = 0;
+    configure_from_params();
+    apb_write(ADDR_CMD, 32'h1);
+    push_symbol_from_case(0);
+    wait (axi_queue.size() == 0);
+    wait_root(200);
+    sync_strobe(1, capture);
+    start_case_stream(capture, num_samples);
+    apb_write(ADDR_CTRL, CTRL_PLAY | CTRL_ENGINE);
+    wait (case_tag == num_samples);
+    drain(100);
+    note($sformatf("%s: %0d samples sent, %0d cleaned samples out", directory, sent_mandatory, received_outputs));
+  endtask
+
+  // status, taps, completion words and the diagonal of P after a case
+  task automatic case_checks(string what, logic [3:0] skipped_any, logic [3:0] reinit_any);
+    logic [31:0] data;
+    logic [63:0] value;
+    wait_samples(ROUND_SAMPLES);
+    apb_write(ADDR_CTRL, CTRL_PLAY);
+    wait_samples(ROUND_SAMPLES + 20);
+    apb_read(ADDR_STATUS, data);
+    if (data[11:8] !== skipped_any || data[15:12] !== reinit_any || data[16] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h, expected SKIPPED %04b, REINIT %04b, no AGG_FRAMING", what, data, skipped_any,
+                     reinit_any));
+    apb_read(ADDR_ROUND_CYCLES, data);
+    if (data[15:0] != 16'(ROUND_CYCLES_SPEC))
+      fail($sformatf("%s: ROUND_CYCLES %08h, every round should take %0d clk_d2 cycles", what, data,
+                     ROUND_CYCLES_SPEC));
+    check_taps_and_marks();
+    for (int a = 0; a < 4; a++)
+      for (int i = 0; i < TAPS; i++) begin
+        mem_read(a, i * TAPS - i * (i - 1) / 2, value);
+        if (value !== mem_expected[a * IMAGE_WORDS + i * TAPS - i * (i - 1) / 2])
+          fail($sformatf("%s: P(%0d,%0d) of antenna %0d reads %016h, model %016h", what, i, i, a, value,
+                         mem_expected[a * IMAGE_WORDS + i * TAPS - i * (i - 1) / 2]));
+      end
+  endtask
+
+  // Full-scale streams through gains above one with P near its limit, then INIT
+  // written again and again across restore passes, then rounds from P = -I.
+  task automatic test_extremes();
+    string directory = {case_root, "/extremes"};
+    int rounds_listed;
+    logic [3:0] skipped_any;
+    logic [3:0] reinit_any;
+    logic [31:0] delta;
+    logic [63:0] value;
+    $readmemh({directory, "/extra.memh"}, extra);
+
+    datapath_reset(64);
+    wait_pclk(5);
+    axi_queue.push_back({1'b1, 64'h0});
+    run_case_after_reset({directory, "/hot"}, rounds_listed, skipped_any, reinit_any);
+    case_checks("full-scale case", skipped_any, reinit_any);
+
+    // each pass reads DELTA_INV at its start, and an INIT during a pass gets a pass of its own
+    datapath_reset(64);
+    wait_pclk(5);
+    axi_queue.push_back({1'b1, 64'h0});
+    for (int k = 0; k < int'(extra[0]); k++) begin
+      apb_write(ADDR_DELTA_INV, extra[1 + k][31:0]);
+      repeat (6)
+        apb_write(ADDR_CMD, 32'h1);
+    end
+    delta = extra[int'(extra[0])][31:0];
+    wait_root(3000);
+    for (int a = 0; a < 4; a++) begin
+      mem_read(a, 0, value);
+      if (value !== {delta, 32'h0})
+        fail($sformatf("INIT sequence: P(0,0) of antenna %0d reads %016h, DELTA_INV was %08h", a, value, delta));
+      mem_read(a, MATRIX_WORDS - 1, value);
+      if (value !== {delta, 32'h0})
+        fail($sformatf("INIT sequence: P(N-1,N-1) of antenna %0d reads %016h, DELTA_INV was %08h", a, value, delta));
+      mem_read(a, 1, value);
+      if (value !== 64'h0)
+        fail($sformatf("INIT sequence: P(0,1) of antenna %0d reads %016h", a, value));
+      mem_read(a, TAP_BASE + TAPS - 1, value);
+      if (value !== 64'h0)
+        fail($sformatf("INIT sequence: last tap of antenna %0d reads %016h", a, value));
+      mem_read(a, MARK_ADDR, value);
+      if (value !== COMPLETE_MARK)
+        fail($sformatf("INIT sequence: completion word of antenna %0d reads %016h", a, value));
+    end
+
+    // One received sample ahead of the case, so that the count of cleaned samples
+    // since the reset has the other parity at each snapshot than in the first part.
+    stream_start_edge = -1;
+    driven_count = 0;
+    dfe_pattern = 0;
+    dfe_mode = 1;
+    wait (driven_count == 1);
+    dfe_mode = 0;
+    drain(20);
+
+    run_case_after_reset({directory, "/negative"}, rounds_listed, skipped_any, reinit_any);
+    if (reinit_any != 4'hF)
+      fail($sformatf("bench: the negative DELTA_INV case reinitialises only %04b", reinit_any));
+    case_checks("P = -I case", skipped_any, reinit_any);
   endtask
 
   // rst_n in mid-update, the restore pass, and a fresh start on the restored taps
+  //
+  // The reset goes in after the latest start of a lane's first update and before
+  // the earliest end of its second, so each lane has begun its round's work and not
+  // finished it. The RESTORED bits then say which antennas were torn, and the case
+  // holds the expected data for each outcome that the schedule allows.
   task automatic test_restore();
     string directory = {case_root, "/restore"};
+    string after;
     longint capture;
     longint snapshot_edge;
     longint reset_edge;
     int update_low;
     int update_high;
     logic [31:0] data;
+    logic [3:0] restored;
+    bit known;
+    int rounds_listed;
+    logic [3:0] skipped_any;
+    logic [3:0] reinit_any;
     load_params({directory, "/before"});
     load_stream({directory, "/before"}, int'(params[10]));
     load_beats({directory, "/before"}, int'(params[9]));
     $readmemh({directory, "/extra.memh"}, extra);
 
-    // the second antenna of each lane is being updated somewhere in this window for any schedule
-    update_low = ROUND_CYCLES_SPEC - 1 - TAPS * (TAPS + 1);
+    update_low = ROUND_CYCLES_SPEC - 2 * TAPS * (TAPS + 1);
     update_high = 5 * (LEAD + 4) + TAPS * TAPS + 2 * TAPS * (TAPS + 1);
-    if (update_low >= update_high)
-      fail($sformatf("no clk_d2 cycle lies inside every possible second update (%0d, %0d)", update_low, update_high));
+    if (update_high - update_low < 40)
+      fail($sformatf("no margin for the reset between the updates' bounds (%0d, %0d)", update_low, update_high));
 
     power_up();
     axi_queue.push_back({1'b1, 64'h0});
@@ -1277,29 +1439,63 @@ module aarau_ric_tb;
     wait (edge_count >= reset_edge);
     if (beats_accepted < BEATS + 100 || axi_queue.size() < 100)
       fail($sformatf("bench: reset not in mid-symbol, %0d beats taken, %0d waiting", beats_accepted, axi_queue.size()));
+    // Received samples go on across the reset and the restore pass. The buffer
+    // is freed, so the reference is zero and every sample must come out unchanged,
+    // before and after the restored taps take effect.
+    fork
+      datapath_reset(64);
+      begin
+        wait_root(8);
+        start_echo_traffic();
+      end
+    join
+    wait_root(4000);
     dfe_mode = 0;
-    datapath_reset(64);
-    wait_d4(20);
     drain(20);
 
     // restore pass: antennas without the completion word restart
-    wait_root(4000);
     apb_read(ADDR_STATUS, data);
-    if (data[7:4] !== 4'(extra[1]))
-      fail($sformatf("STATUS %08h after rst_n in mid-update, RESTORED expected %04b", data, 4'(extra[1])));
+    restored = data[7:4];
+    known = 1'b0;
+    for (int k = 0; k < int'(extra[1]); k++)
+      if (restored === 4'(extra[2 + k]))
+        known = 1'b1;
+    note($sformatf("RESTORED %04b after rst_n in mid-update", restored));
+    if (!known) begin
+      fail($sformatf("STATUS %08h after rst_n in mid-update, RESTORED %04b is no outcome of one round", data,
+                     restored));
+      return;
+    end
+    after = $sformatf("%s/after_%04b", directory, restored);
 
     // the source finishes its symbol, which is dropped, then sends a whole one
     wait (axi_queue.size() == 0);
-    load_params({directory, "/after"});
-    load_stream({directory, "/after"}, int'(params[10]));
-    load_beats({directory, "/after"}, int'(params[9]));
+    load_params(after);
+    load_stream(after, int'(params[10]));
+    load_beats(after, int'(params[9]));
+    load_rounds(after, rounds_listed, skipped_any, reinit_any);
     case_tag = 0;
     case_end = 0;
     configure_from_params();
+    apb_write(ADDR_COARSE_DELAY, 32'hFFFF);
     push_symbol_from_case(0);
     wait (axi_queue.size() == 0);
     wait_root(200);
     apb_expect(ADDR_STATUS, 32'h0001_0000, 32'h0, "rest of the symbol after rst_n");
+
+    // The case's slot starts at the first reference tag, so PLAY must be set
+    // before the strobe that starts it. A first strobe with no slot near lets us
+    // set it. Received samples then move the tags on to ECHO_SAMPLES, so that every
+    // estimate still queued at the second strobe is older than the tags after it.
+    sync_strobe(1, capture);
+    dfe_pattern = 0;
+    stream_start_edge = capture + SYNC_TO_D4;
+    driven_count = 0;
+    dfe_mode = 1;
+    apb_write(ADDR_COARSE_DELAY, params[0]);
+    apb_write(ADDR_CTRL, CTRL_PLAY);
+    wait (driven_count == ECHO_SAMPLES);
+    dfe_mode = 0;
     sync_strobe(1, capture);
     start_case_stream(capture, num_samples);
     apb_write(ADDR_CTRL, CTRL_PLAY | CTRL_ENGINE);
@@ -1307,6 +1503,21 @@ module aarau_ric_tb;
     drain(100);
     note($sformatf("%0d samples sent, %0d cleaned samples out, latency %0d to %0d clk_d4",
                    sent_mandatory, received_outputs, min_latency, max_latency));
+
+    // taps and completion words of every antenna against the model
+    apb_write(ADDR_CTRL, CTRL_PLAY);
+    check_taps_and_marks();
+  endtask
+
+  task automatic check_taps_and_marks();
+    logic [63:0] value;
+    for (int a = 0; a < 4; a++)
+      for (int w = TAP_BASE; w <= MARK_ADDR; w++) begin
+        mem_read(a, w, value);
+        if (value !== mem_expected[a * IMAGE_WORDS + w])
+          fail($sformatf("SRAM antenna %0d word %0d reads %016h, model %016h", a, w, value,
+                         mem_expected[a * IMAGE_WORDS + w]));
+      end
   endtask
 
   task automatic run_test();
