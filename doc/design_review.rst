@@ -36,7 +36,7 @@ on the current design.
      - RTL assertions on the write-to-switch distance and on all four
        partitions switching on one sample, exercised by the workload run.
        ``FIGURE update_cycles`` includes the hold.
-     - open
+     - closed: the RTL assertions on the commit edge, the switch edge and the four partitions switching together hold through the workload run
    * - R2
      - The die first drawn, 222 × 210 µm, leaves about 9,400 µm² of free
        area for 4,300 µm² of top cells (24%). With 12 µm channels and a logic
@@ -48,7 +48,7 @@ on the current design.
        (specification, Floorplan).
      - Floorplan check in CI, which measures top and partition utilization.
        Die area goal set at RTL freeze.
-     - open
+     - open: the partition meets 58% in the floorplan check; the top is not yet placed on its planned floorplan
    * - R3
      - The ``dfe_``, ``fh_`` and ``agg_`` ports run on clocks that exist only
        inside the block. A neighbour's divider one clk_root cycle off leaves
@@ -60,7 +60,7 @@ on the current design.
      - Bench run with ``sync_in`` in mid-traffic at each clk_root phase:
        phase outputs, stretched (never shortened) divided cycles, no lost or
        corrupted sample after the re-phase.
-     - open
+     - closed: sync run passes
    * - R4
      - An APB access while only ``rst_n`` is asserted. If the clk_d2 half of
        the crossing is held by ``rst_n``, the acknowledge never comes and the
@@ -76,7 +76,7 @@ on the current design.
      - Reset run: APB reads and writes during ``rst_n`` alone, ``rst_n``
        asserted in each cycle of the handshake, and an access in the first
        cycle after each reset ends.
-     - open
+     - closed: resets run passes
    * - R5
      - A reset in the middle of a rank-one update (136 words over 272 cycles
        at N = 16) leaves P indefinite. With N = 2 the determinant becomes
@@ -89,7 +89,7 @@ on the current design.
      - Bench run asserting ``rst_n`` in the middle of an update, then
        checking the status bit, the restart and convergence. The reference
        model covers the same case.
-     - open
+     - closed: restore run passes; a reset in mid-round may leave either antenna of a lane without its mark, and the run accepts exactly the three outcomes that allows
    * - R6
      - With x = 0, P grows by 1/lambda each round (2**42 in 1 ms at
        lambda = 0.95) and is kept across the TDD period. An uncancelled
@@ -102,7 +102,7 @@ on the current design.
      - Bench run with the reference stopped and late for many rounds: taps
        and a read-back of P unchanged, status bits set, cancellation resumes
        afterwards.
-     - open
+     - closed: stall run passes
    * - R7
      - A gated register whose enable is low during a synchronous reset gets
        no edge, so it keeps stale or unknown taps.
@@ -111,7 +111,7 @@ on the current design.
        minimum reset length counts the gate's latch.
      - Four-state reset simulation (Icarus): no control output unknown
        after reset.
-     - open
+     - closed: the four-state reset simulation passes
    * - R8
      - Dividers held by the synchronous ``rst_n`` stop the divided clocks, so
        the clk_d2 and clk_d4 logic never resets. Dividers with no reset at all
@@ -122,7 +122,7 @@ on the current design.
        is required after power-up.
      - Four-state reset simulation with the strobe, and the reset runs at
        the minimum length.
-     - open
+     - closed: the four-state reset simulation and the resets run pass
    * - R9
      - A datapath reset that reloads the dividers throws away the phase set
        by the last sync strobe. The block's divided clocks then disagree with
@@ -134,7 +134,7 @@ on the current design.
      - Reset run with ``rst_n`` alone at each clk_root phase after a strobe:
        ``phase_d2`` and ``phase_d4`` keep their cadence, and no divided cycle
        is stretched or shortened.
-     - open
+     - closed: sync run passes, with rst_n alone at each clk_root phase
    * - R10
      - On a band-limited reference, P grows along the directions that x
        never excites. Once its entries saturate one by one, P is no longer
@@ -147,7 +147,7 @@ on the current design.
        P: diagonal bounded, no ``REINIT``, cancellation held. A run that
        preloads an indefinite P into the SRAM model checks the s < 0 path.
        The reference model covers both.
-     - open
+     - closed: narrowband run passes, and the same run starts rounds from an indefinite P to reach REINIT
    * - R11
      - Nothing ties an aggressor symbol to a received sample. The estimate
        for a sample then depends on when the symbol arrived over AXI and on
@@ -161,7 +161,7 @@ on the current design.
      - Workload run with symbols delivered early, late and unevenly, and
        delays set per antenna: cleaned samples match the reference model
        sample by sample.
-     - open
+     - closed: late run passes with symbols 40 clk_d2 cycles late and uneven
    * - R12
      - A datapath reset in the middle of an aggressor symbol. The source
        goes on with the rest of the symbol, which is taken as the start of a
@@ -173,7 +173,7 @@ on the current design.
      - Reset run with ``rst_n`` in mid-symbol, and stream runs with
        ``agg_tlast`` early, late and missing: ``AGG_FRAMING``, no misframed
        symbol played, the next whole symbol played.
-     - open
+     - closed: axi and restore runs pass
    * - R13
      - After a reset the taps kept in SRAM never reach the partitions, so
        the FIRs cancel with cleared taps while the engine updates from the
@@ -186,4 +186,4 @@ on the current design.
      - Reset run after several rounds: after the restore commit the
        partitions' taps equal the SRAM taps read back over ``MEM_ADDR``, and
        an assertion checks that no snapshot strobe precedes the commit.
-     - open
+     - closed: restore run passes; the engine asserts that no strobe precedes the restore commit
