@@ -34,13 +34,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(RIC_FLOW)/setrc.tcl
 
 # floorplan
-# Die 2:1 with 58% of the core in cells. Synthesis gives 5,850.2 um2
-# (47,433 cells, 5,118 flops), and the scan swap adds 0.0729 um2 a flop,
-# 6,223.3 um2 in all, so the core needs 10,730 um2. Snapped to the site
+# Die 2:1 with 58% of the core in cells. Synthesis gives 5,065.5 um2
+# (40,372 cells, 4,791 flops), and the scan swap adds 0.0729 um2 a flop,
+# 5,414.8 um2 in all, so the core needs 9,336 um2. Snapped to the site
 # (0.054 um) and row (0.27 um) grids with a four-row margin, the core is
-# 147.96 x 72.90 um (57.7%) and the die 150.12 x 75.06 um.
-export DIE_AREA = 0 0 150.120 75.060
-export CORE_AREA = 1.080 1.080 149.040 73.980
+# 137.70 x 67.77 um (58.0%) and the die 139.86 x 69.93 um.
+export DIE_AREA = 0 0 139.860 69.930
+export CORE_AREA = 1.080 1.080 138.780 68.850
 export POST_FLOORPLAN_TCL = $(RIC_FLOW)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(RIC_FLOW)/floorplan.tcl
 export PDN_TCL = $(RIC_FLOW)/pdn.tcl
