@@ -73,7 +73,7 @@ module ric_rls_engine
   logic [3:0][7:0]  sram_addr;
   logic [3:0][63:0] sram_wdata;
   logic [3:0][63:0] sram_rdata;
-  logic [63:0]      read_word [4];
+  logic [3:0][63:0] read_word;
 
   ric_sram_256x64 u_matrix0 (
     .clk   (clk),
@@ -149,7 +149,7 @@ module ric_rls_engine
       .mem_we       (lane_we[lane]),
       .mem_addr     (lane_addr[lane]),
       .mem_wdata    (lane_wdata[lane]),
-      .mem_rdata    (sram_rdata[2 * lane +: 2]),
+      .mem_rdata    (read_word[2 * lane +: 2]),
       .tap_valid    (lane_tap_valid[lane]),
       .tap_addr     (lane_tap_addr[lane]),
       .tap_data     (lane_tap_data[lane]),

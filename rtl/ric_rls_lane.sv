@@ -36,14 +36,12 @@ module ric_rls_lane
     OP_MATRIX
   } op_kind_t;
 
-  // input registers
+  // snapshot input register, the SRAM read data arrives registered by the engine
   logic [31:0] snap_in [2];
-  logic [63:0] read_in [2];
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       snap_in[port] <= snap_data[port];
-      read_in[port] <= mem_rdata[port];
     end
   end
 
@@ -222,7 +220,7 @@ module ric_rls_lane
   logic        operand_antenna;
 
   assign operand_antenna = product_tag[4].antenna;
-  assign matrix_operand = read_in[operand_antenna];
+  assign matrix_operand = mem_rdata[operand_antenna];
   assign x_operand = snap_in[operand_antenna];
 
   // big flag and diagonal x for s
@@ -281,11 +279,11 @@ module ric_rls_lane
 
   // u = sat(rnd(acc, 15), 32)
   function automatic logic signed [31:0] round_u(input logic signed [53:0] value);
-    logic signed [53:0] rounded;
-    rounded = (value + 54'sd16384) >>> 15;
-    if (rounded > 54'sh7FFF_FFFF) begin
+    logic signed [39:0] rounded;
+    rounded = 40'(value >>> 15) + 40'(value[14]);
+    if (rounded > 40'sh7FFF_FFFF) begin
       return 32'sh7FFF_FFFF;
-    end else if (rounded < -54'sh8000_0000) begin
+    end else if (rounded < -40'sh8000_0000) begin
       return -32'sh8000_0000;
     end else begin
       return 32'(rounded);
@@ -425,7 +423,7 @@ module ric_rls_lane
 
   always_ff @(posedge clk) begin
     if (s_done) begin
-      s_rounded <= 41'((s_acc + 56'sd16384) >>> 15);
+      s_rounded <= 41'(s_acc >>> 15) + 41'(s_acc[14]);
       alpha_antenna <= s_done_antenna;
     end
   end
@@ -582,7 +580,7 @@ module ric_rls_lane
         end
         UPDATE_WAIT: begin
           update_wait <= update_wait + 2'd1;
-          if (update_wait == 2'd2) begin
+          if (update_wait == 2'd3) begin
             update_row <= '0;
             update_column <= '0;
             update_address <= '0;
@@ -686,11 +684,11 @@ module ric_rls_lane
     logic [7:0] address;
   } update_tag_t;
 
-  update_tag_t [7:0] update_tag;
+  update_tag_t [8:0] update_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= 7; stage++) begin
+      for (int stage = 0; stage <= 8; stage++) begin
         update_tag[stage] <= '0;
       end
     end else begin
@@ -702,7 +700,7 @@ module ric_rls_lane
       update_tag[0].final_op <= issue_final;
       update_tag[0].index <= issue_index;
       update_tag[0].address <= issue_address;
-      for (int stage = 1; stage <= 7; stage++) begin
+      for (int stage = 1; stage <= 8; stage++) begin
         update_tag[stage] <= update_tag[stage - 1];
       end
     end
@@ -724,34 +722,57 @@ module ric_rls_lane
   );
 
   // 32x32 products from the low and high halves
+  // The real part of an operation is finished in the cycle after its high half and the imaginary
+  // part one cycle later, so a single adder, rounding and 1/lambda path serves both.
   logic signed [50:0] low_re;
+  logic signed [50:0] high_im;
   logic signed [50:0] low_im;
-  logic signed [66:0] full_re;
-  logic signed [66:0] full_im;
-  logic [63:0]        old_word;
+  logic               real_turn;
+  logic signed [66:0] full;
+  logic               full_real;
+  logic               full_imag;
+  op_kind_t           full_kind;
+  logic               full_antenna;
+  logic [31:0]        old_imag;
+
+  assign real_turn = update_tag[3].valid && update_tag[3].high;
 
   always_ff @(posedge clk) begin
-    if (update_tag[3].valid && !update_tag[3].high) begin
-      low_re <= update_re;
-      low_im <= update_im;
+    low_re <= update_re;
+    high_im <= update_im;
+    low_im <= high_im;
+    if (real_turn) begin
+      full <= 67'(low_re) + (67'(update_re) <<< 16);
+      full_kind <= update_tag[3].kind;
+      full_antenna <= update_tag[3].antenna;
+    end else begin
+      full <= 67'(low_im) + (67'(high_im) <<< 16);
     end
-    full_re <= 67'(low_re) + (67'(update_re) <<< 16);
-    full_im <= 67'(low_im) + (67'(update_im) <<< 16);
-    old_word <= read_in[update_tag[3].antenna];
+    old_imag <= mem_rdata[full_antenna][31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_real <= 1'b0;
+      full_imag <= 1'b0;
+    end else begin
+      full_real <= real_turn;
+      full_imag <= full_real;
+    end
   end
 
   // rounding, old value and 1/lambda
-  function automatic logic signed [31:0] saturate(input logic signed [45:0] value);
-    if (value > 46'sh7FFF_FFFF) begin
+  function automatic logic signed [31:0] saturate(input logic signed [33:0] value);
+    if (value > 34'sh7FFF_FFFF) begin
       return 32'sh7FFF_FFFF;
-    end else if (value < -46'sh8000_0000) begin
+    end else if (value < -34'sh8000_0000) begin
       return -32'sh8000_0000;
     end else begin
       return 32'(value);
     end
   endfunction
 
-  function automatic logic signed [45:0] div_lambda(input logic signed [45:0] value,
+  function automatic logic signed [33:0] div_lambda(input logic signed [33:0] value,
                                                     input logic [3:0] shift);
     return value + (value >>> shift) + (value >>> (2 * shift)) + (value >>> (3 * shift));
   endfunction
@@ -766,43 +787,84 @@ module ric_rls_lane
     end
   endfunction
 
-  logic signed [45:0] sum_i;
-  logic signed [45:0] sum_q;
-  logic signed [45:0] scaled_i;
-  logic signed [45:0] scaled_q;
+  // rnd(v, s) is floor(v / 2**s) plus bit s - 1 of v, so the rounding enters as a carry
+  logic signed [31:0] old_value;
+  logic signed [43:0] shifted;
+  logic signed [43:0] addend;
+  logic               round_carry;
+  logic signed [44:0] sum;
+  logic signed [33:0] clamped;
+  op_kind_t           sum_kind;
+  logic               sum_antenna;
+  logic signed [33:0] scaled;
   logic signed [31:0] result_i;
   logic signed [31:0] result_q;
-  logic               big_update;
 
-  assign big_update = big[update_tag[5].antenna];
+  assign old_value = full_imag ? old_imag : mem_rdata[full_antenna][63:32];
 
-  always_ff @(posedge clk) begin
-    if (update_tag[4].kind == OP_TAP) begin
-      sum_i <= 46'(signed'(old_word[63:32])) + 46'((full_re + 67'sd256) >>> 9);
-      sum_q <= 46'(signed'(old_word[31:0])) + 46'((full_im + 67'sd256) >>> 9);
+  always_comb begin
+    if (full_kind == OP_TAP) begin
+      shifted = 44'(full >>> 9);
+      addend = shifted;
+      round_carry = full[8];
     end else begin
-      sum_i <= 46'(signed'(old_word[63:32])) - 46'((full_re + 67'sd8388608) >>> 24);
-      sum_q <= 46'(signed'(old_word[31:0])) - 46'((full_im + 67'sd8388608) >>> 24);
+      shifted = 44'(full >>> 24);
+      addend = ~shifted;
+      round_carry = !full[23];
     end
-    if (update_tag[5].kind == OP_MATRIX && !big_update) begin
-      scaled_i <= div_lambda(sum_i, lambda_shift);
-      scaled_q <= div_lambda(sum_q, lambda_shift);
+  end
+
+  // Values beyond 33 bits saturate after 1/lambda as well, because div_lambda is monotonic,
+  // so the sum is clamped to 34 bits before it.
+  always_comb begin
+    if (sum > 45'sh0_8000_0000) begin
+      clamped = 34'sh0_8000_0000;
+    end else if (sum < -45'sh0_8000_0001) begin
+      clamped = -34'sh0_8000_0001;
     end else begin
-      scaled_i <= sum_i;
-      scaled_q <= sum_q;
+      clamped = 34'(sum);
     end
   end
 
   always_ff @(posedge clk) begin
-    result_i <= saturate(scaled_i);
-    result_q <= saturate(scaled_q);
+    sum <= 45'(old_value) + 45'(addend) + 45'(round_carry);
+    sum_kind <= full_kind;
+    sum_antenna <= full_antenna;
+    if (sum_kind == OP_MATRIX && !big[sum_antenna]) begin
+      scaled <= div_lambda(clamped, lambda_shift);
+    end else begin
+      scaled <= clamped;
+    end
+  end
+
+  // real part one cycle ahead of the imaginary part
+  always_ff @(posedge clk) begin
+    result_q <= saturate(scaled);
+    result_i <= result_q;
   end
 
   // gain
+  logic signed [37:0] gain_rounded;
+  logic signed [31:0] gain_value;
+
+  assign gain_rounded = 38'(full >>> 30) + 38'(full[29]);
+
+  always_comb begin
+    if (gain_rounded > 38'sh7FFF_FFFF) begin
+      gain_value = 32'sh7FFF_FFFF;
+    end else if (gain_rounded < -38'sh8000_0000) begin
+      gain_value = -32'sh8000_0000;
+    end else begin
+      gain_value = 32'(gain_rounded);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (update_tag[4].valid && update_tag[4].high && update_tag[4].kind == OP_GAIN) begin
-      k_next <= {saturate(46'((full_re + 67'sd536870912) >>> 30)),
-                 saturate(46'((full_im + 67'sd536870912) >>> 30))};
+    if (full_real && full_kind == OP_GAIN) begin
+      k_next[63:32] <= gain_value;
+    end
+    if (full_imag && full_kind == OP_GAIN) begin
+      k_next[31:0] <= gain_value;
     end
   end
 
@@ -813,8 +875,8 @@ module ric_rls_lane
   logic       write_stage;
   logic       read_stage;
 
-  assign write_stage = update_tag[7].valid && update_tag[7].high && update_tag[7].kind != OP_GAIN;
-  assign read_stage = update_tag[0].valid && update_tag[0].high && update_tag[0].kind != OP_GAIN;
+  assign write_stage = update_tag[8].valid && update_tag[8].high && update_tag[8].kind != OP_GAIN;
+  assign read_stage = update_tag[1].valid && update_tag[1].high && update_tag[1].kind != OP_GAIN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -827,9 +889,9 @@ module ric_rls_lane
       finished <= 1'b0;
       stat_skipped <= '0;
       stat_reinit <= '0;
-      if (write_stage && update_tag[7].final_op) begin
-        mark_pending[update_tag[7].antenna] <= 1'b1;
-        finished <= update_tag[7].antenna;
+      if (write_stage && update_tag[8].final_op) begin
+        mark_pending[update_tag[8].antenna] <= 1'b1;
+        finished <= update_tag[8].antenna;
       end
       if (update_state == UPDATE_CLEAR) begin
         stat_skipped[update_antenna] <= skip[update_antenna];
@@ -845,27 +907,27 @@ module ric_rls_lane
       mem_addr[port] = '0;
       mem_wdata[port] = '0;
       tap_valid[port] = 1'b0;
-      tap_addr[port] = update_tag[7].index;
+      tap_addr[port] = update_tag[8].index;
       tap_data[port] = '0;
       if (product_tag[1].valid && product_tag[1].antenna == 1'(port)) begin
         mem_ce[port] = 1'b1;
         mem_addr[port] = product_tag[1].address;
       end
-      if (read_stage && update_tag[0].antenna == 1'(port)) begin
+      if (read_stage && update_tag[1].antenna == 1'(port)) begin
         mem_ce[port] = 1'b1;
-        mem_addr[port] = update_tag[0].address;
+        mem_addr[port] = update_tag[1].address;
       end
-      if (write_stage && update_tag[7].antenna == 1'(port) && write_enable[port]) begin
+      if (write_stage && update_tag[8].antenna == 1'(port) && write_enable[port]) begin
         mem_ce[port] = 1'b1;
         mem_we[port] = 1'b1;
-        mem_addr[port] = update_tag[7].address;
+        mem_addr[port] = update_tag[8].address;
         if (reinit[port]) begin
-          mem_wdata[port] = update_tag[7].kind == OP_MATRIX && update_tag[7].diag
+          mem_wdata[port] = update_tag[8].kind == OP_MATRIX && update_tag[8].diag
                             ? {delta_inv, 32'd0} : 64'd0;
         end else begin
           mem_wdata[port] = {result_i, result_q};
         end
-        if (update_tag[7].kind == OP_TAP) begin
+        if (update_tag[8].kind == OP_TAP) begin
           tap_valid[port] = 1'b1;
           if (!reinit[port]) begin
             tap_data[port] = {tap_value(result_i), tap_value(result_q)};
