@@ -519,19 +519,20 @@ reaches its matrix SRAMs through one register stage.
 ::
 
    north: clocks, resets, sync_in, phase outputs (west of the keep-out)
-   +----------------------------------------------------------------+
-   | A ch A | A ch A | A ch A | A ch A | B |clkgen| PLL keep-out     |
-   |        |        |        |        |   |      +------------------+
-   |        |        |        |        | B |      |  B   B  (pocket) |
-   +-------------------------------+--+--------------------------+--+
-   | u_ant0 (R0)        clk/bus    |  |    clk/bus    u_ant1 (MY)   |
-   |              samples          |  |          samples            |
-   +-------------------------------+  +-----------------------------+
-   dfe regs    middle channel: samples, engine lanes        fh regs
-   +-------------------------------+  +-----------------------------+
-   |              samples          |  |          samples            |
-   | u_ant2 (MX)        clk/bus    |  |    clk/bus    u_ant3 (R180) |
-   +-------------------------------+--+-----------------------------+
+   +------------------------------------------------------------------+
+   | A ch A | A ch A | A ch A | A ch A | B |clkgen| PLL keep-out       |
+   |        |        |        |        |   |      +--------------------+
+   |        |        |        |        | B |      | B    B  (pocket)   |
+   |  strip under the band                                            |
+   +-------------------------------+  +-------------------------------+
+   | u_ant0 (R0)        clk/bus    |  |    clk/bus    u_ant1 (MY)     |
+   |              samples          |  |          samples              |
+   +-------------------------------+  +-------------------------------+
+   dfe regs    middle channel: samples, engine lanes          fh regs
+   +-------------------------------+  +-------------------------------+
+   |              samples          |  |          samples              |
+   | u_ant2 (MX)        clk/bus    |  |    clk/bus    u_ant3 (R180)   |
+   +-------------------------------+--+-------------------------------+
    south: agg_*, apb_*, scan_* at the foot of the central channel
 
    A  256x128 SRAM, pins on the shared channel (ch) of its pair
@@ -540,67 +541,106 @@ reaches its matrix SRAMs through one register stage.
 Sizes
 ~~~~~
 
-Until the first synthesis we size from the planned cell counts, 24,000 cells
-per partition and 17,000 at the top, with an average placed cell of
-0.13 µm² (about nine placement sites). The first synthesis figures replace
-these counts, and every size below is then derived again in the same way.
+Every size follows from the synthesized cell areas. The partition's flow
+derives its own die from its synthesis at 58% and 2:1, which gives
+139.86 × 69.93 µm. The top's cell area A comes from the top's synthesized
+netlist (taps, fill and decap are not counted). The flow repeats the
+derivation below on every synthesis of the top.
 
-A partition holds 24,000 × 0.13 = 3,120 µm² of cells. At 58% that needs
-5,380 µm², and a 2:1 rectangle of that area is 103.7 × 51.9 µm. We use
-104 × 52 µm (5,408 µm², 57.7%), snapped to the row and site grid by the
-floorplan script.
-
-The top's utilization is its standard-cell area (taps included, fill and
-decap excluded) over the core less the partitions, the SRAMs and the keep-out.
-The core area therefore follows from the 52% target and is not chosen first.
+The top's utilization is its standard-cell area over the core less the
+partitions, the SRAMs and the keep-out.
 
 ================================================ =============
 item                                             area (µm²)
 ================================================ =============
-four partitions, 104 × 52 µm                     21,632
+four partitions, 139.86 × 69.93 µm               39,122
 eight 256x128 SRAMs, 16.72 × 84 µm               11,236
 four 256x64 SRAMs, 16.72 × 42 µm                 2,809
 PLL keep-out, 40 × 40 µm                         1,600
-top cells, 17,000 × 0.13 µm² / 0.52              4,250
-core                                             41,527
+sum of fixed items                               54,766
 ================================================ =============
 
-The quad is two partitions and one 6 µm channel wide, 2 × 104 + 6 = 214 µm,
-so the core is 214 × 194 µm (aspect 1.10, limit 1.2). The quad is
-2 × 52 + 6 = 110 µm high, which leaves a band of 84 µm, exactly the height of a
-standing 256x128.
+The width is set by the quad: two partitions and a 6 µm central channel,
+2 × 139.86 + 6 = 285.72 µm. We add two placement sites, because
+``place_macro`` moves each partition onto the routing tracks by up to a pitch,
+so the core is 285.88 µm wide and the central channel 6.05 µm. No arrangement
+of the four partitions is narrower. Two partitions side by side need 280 µm,
+and without that all four stand in one column 280 µm high. A partition
+hardened standing (1:2) only turns the same quad by 90 degrees, so it does
+not help either.
+
+The height is the largest of three figures, rounded up to the 0.27 µm row:
+
+* the aspect limit, 285.88 / 1.2 = 238.23 µm
+* the quad with a 6 µm middle channel under one SRAM height,
+  2 × 69.93 + 6 + 84 = 229.86 µm (plus one row)
+* the area that holds the top's cells at 52%, (54,766 + A / 0.52) / 285.88
+
+The aspect limit wins for every A below 6,962 µm², so the core stays at
+285.88 × 238.41 µm (aspect 1.199) and the free area at 13,389 µm².
+
+============ =================== ======== ============= ============
+A (µm²)      core (µm)           aspect   free (µm²)    utilization
+============ =================== ======== ============= ============
+4,000        285.88 × 238.41     1.199    13,389        29.9%
+5,000        285.88 × 238.41     1.199    13,389        37.3%
+6,000        285.88 × 238.41     1.199    13,389        44.8%
+6,360        285.88 × 238.41     1.199    13,389        47.5%
+7,000        285.88 × 238.68     1.198    13,466        52.0%
+============ =================== ======== ============= ============
+
+So with partitions of this size the requirements are met together only when
+the top has at least 6,962 µm² of cells. Below that we keep the aspect limit
+and the channel limits, and the top runs below 52%. The floorplan check
+reports the shortfall. For example, a top at 51,000 cells and the synthesized average of
+0.125 µm² a cell (A = 6,360 µm²) sits at 47.5%. The partition's die has a
+1.08 µm margin on each side of its core. Without it the partition is
+136.62 × 68.31 µm at the same 58%, the core becomes 279.40 × 233.55 µm, and
+that top reaches 51.8%.
+
+The extra height goes first to the middle channel, which grows to 11.88 µm
+(12 µm at most, rounded so that the northern partitions start on a row). The
+rest goes to the band, which is 86.67 µm high. The SRAMs stand at its north
+edge, so a 2.67 µm strip under them joins the pin channels to the central
+channel.
 
 The band contains, from west to east, the eight 256x128 in four facing pairs
-(133.8 µm), two 256x64 stacked in one column (16.7 µm) and the keep-out
-(40 µm). That is 190.5 µm, so 23.5 µm of the band's width remains for the
-five SRAM pin channels and ``ric_clkgen``. The other two 256x64 stand side by
-side in the 40 × 44 µm pocket under the keep-out. The top's free area is then
-the quad's channels (1,908 µm²), the band's pin channels (1,976 µm²) and the
-rest of the pocket (356 µm²), 4,240 µm² in all, which puts the top at 52.1%.
+(133.76 µm), two 256x64 stacked in one column (16.72 µm) and the keep-out
+(40 µm). The remaining 95.40 µm of its width makes five pin channels of
+19.08 µm, one inside each pair and one for ``ric_clkgen`` between the column
+and the keep-out. The other two 256x64 stand in the 40 × 46.7 µm pocket under
+the keep-out with their pin edges facing each other across a 6.56 µm gap.
 
-The band and the quad already fill the core's width, so every extra micron of
-channel or band width lowers the top's utilization. If synthesis gives, for
-example, 25,000 top cells, the free area becomes 6,250 µm², the core
-43,527 µm² and the width 224 µm at the same height, and the extra 10 µm goes to
-the partition channels and the SRAM pin channels. Channels stay between 6 and
-12 µm.
+=================================== =========== ============
+free area                           size (µm)   area (µm²)
+=================================== =========== ============
+middle channel                      11.88       3,396
+central channel, both rows          6.05        846
+band, pin channels, strip, pocket   .           9,132
+=================================== =========== ============
+
+Two thirds of the top's free area therefore lies in the band, because the
+aspect limit, not the top's cells, sets the height.
 
 Placement of the top's cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top has no logic strip of its own. Its cells go into the partition
-channels, the SRAM pin channels and the pocket.
+channels, the band's pin channels, the strip under the band and the pocket.
+Placement is not guided by regions, and the placed picture in the run records
+shows where the placer put them.
 
 * The buffer's interface registers and the waveform's read path sit in the
   SRAM pin channels.
-* The engine sits at the channel cross.
+* The engine sits around the channel cross. It reaches the band through the
+  central channel and the strip, where most of the free area lies.
 * The DFE input registers sit at the west end of the middle channel and the
   fronthaul output registers at its east end.
 * The AXI4-Stream, APB and scan port registers and ``ric_apb_regs`` sit at the
   foot of the central channel. The AXI words climb that channel to the buffer
   through a register slice.
-* ``ric_clkgen`` sits beside the clock pins, between the east-end 256x64
-  column and the pocket.
+* ``ric_clkgen`` sits beside the clock pins, in the pin channel between the
+  east-end 256x64 column and the pocket.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -678,7 +718,7 @@ straps over everything, joined to the partitions' M6 pins, and M8 and M9
 above them. Only M8 and M9 cross the PLL keep-out. The chip feeds the block
 from bumps on a 50 µm grid for each rail, with VDD and VSS offset by 25 µm,
 each bump landing on a 16 µm pad over the M9 straps. At that pitch the
-214 × 194 µm core lies under roughly 16 bumps of each rail.
+285.88 × 238.41 µm core lies under roughly 27 bumps of each rail.
 
 The drops of the two levels add, so the limit of 3% per rail is shared out.
 

@@ -33,17 +33,14 @@ aarau_ric-views-ready:
 # synthesis, with the partitions as black boxes
 aarau_ric-synth: $(AR_RESULTS)/1_synth.odb
 
-$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk | aarau_ric-views-ready
+# The database carries the partition's LEF, so new views mean a new synthesis.
+$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk \
+  $(wildcard $(AR_VIEW_FILES)) | aarau_ric-views-ready
 	$(AR_ORFS) synth
 
 # core from the synthesized cell area
-# AR_CHANNEL_LIMIT above the plan's 12 um serves only a trial of an
-# oversized netlist.
-AR_CHANNEL_LIMIT ?= 12
-
 $(AR_WORK)/core.mk: $(AR_RESULTS)/1_synth.odb flow/aarau_ric/core.tcl
 	cd $(AR_WORK) && RIC_ODB=$(abspath $(AR_RESULTS))/1_synth.odb RIC_CORE_MK=$(abspath $@) \
-	  RIC_CHANNEL_LIMIT=$(AR_CHANNEL_LIMIT) \
 	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/core.tcl
 
 # floorplan through detailed placement
@@ -59,11 +56,17 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/3_place.odb
 	$(AR_ORFS) do-cts do-route do-finish do-gds
 
 # floorplan targets on the placed design
-# The keep-out and the die's aspect come from the derived core in core.mk.
+# The keep-out comes from the derived core in core.mk, which must keep the
+# aspect at 1.2 or below, and the placed die must match that core.
+AR_MAX_ASPECT := 1.2
+
 aarau_ric-check: $(AR_RESULTS)/3_place.odb
 	set -- $$(sed -n 's/^export DIE_AREA = //p' $(AR_WORK)/core.mk); \
+	test $$# -eq 4 || { echo "FAIL no DIE_AREA in $(AR_WORK)/core.mk"; exit 1; }; \
 	keepout=$$(awk -v w=$$3 -v h=$$4 'BEGIN { printf "%.3f,%.3f,%.3f,%.3f", w - 40, h - 40, w, h }'); \
 	aspect=$$(awk -v w=$$3 -v h=$$4 'BEGIN { printf "%.4f", w / h }'); \
+	awk -v w=$$3 -v h=$$4 -v limit=$(AR_MAX_ASPECT) 'BEGIN { a = w > h ? w / h : h / w; \
+	  printf "%s core %s x %s um, aspect %.3f, limit %s\n", a <= limit ? "ok  " : "FAIL", w, h, a, limit; exit a > limit }' && \
 	cd $(AR_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
 	  --odb $(abspath $(AR_RESULTS))/3_place.odb --config $(AR_CONFIG) \
 	  --utilization 52 --tolerance 3 --aspect $$aspect --max-layer M7 --keepout $$keepout \

@@ -7,3 +7,4 @@ ric_antenna,ric_antenna_place_04,place,SS,-96.8,-9485.1,11.1,0.0998,,6345
 aarau_ric,aarau_ric_trial_01,global place,SS,27.2,0.0,,0.170,,15137.2
 aarau_ric,aarau_ric_trial_01,detailed place,SS,16.4,0.0,,,,15128.0
 ric_antenna,ric_antenna_place_05,place,SS,23.2,0.0,7.7,,,6606
+aarau_ric,aarau_ric_rederived_01,detailed place,SS,-94.5,-160.6,,,,12751.8

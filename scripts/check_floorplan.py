@@ -184,12 +184,16 @@ if args.max_layer:
                 layer = shape.getTechLayer()
                 if layer is not None and layer.getRoutingLevel() > high:
                     above.add(net.getName())
+        # The supply grid may go higher than the signal routing (the top's M8
+        # and M9 straps), so only signal pins count here.
         for bterm in block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
             for pin in bterm.getBPins():
                 for box in pin.getBoxes():
                     if box.getTechLayer().getRoutingLevel() > high:
                         above.add(bterm.getName())
-        text = f"nothing routed or pinned above {args.max_layer}"
+        text = f"no signal routed or pinned above {args.max_layer}"
         (fail if above else ok)(text + (f": {sorted(above)[:5]}" if above else ""))
 
 # scan chains

@@ -24,8 +24,9 @@ export VERILOG_FILES = $(addprefix $(RIC_ROOT)/rtl/, \
   ric_pkg.sv ric_sync.sv ric_clock_gate.sv ric_clock_mux.sv \
   ric_sram_256x64.sv ric_sram_256x128.sv \
   ric_clkgen.sv ric_sample_io.sv ric_agg_rx.sv ric_agg_buffer.sv ric_waveform.sv \
-  ric_apb_regs.sv ric_rls_cmul.sv ric_rls_recip.sv ric_rls_lane.sv ric_rls_engine.sv \
-  aarau_ric.sv)
+  ric_apb_regs.sv) \
+  $(sort $(wildcard $(RIC_ROOT)/rtl/ric_rls_*.sv)) \
+  $(RIC_ROOT)/rtl/aarau_ric.sv
 export SDC_FILE = $(RIC_ROOT)/constraints/aarau_ric/func.sdc
 export RIC_SDC_FILE = $(SDC_FILE)
 
@@ -44,13 +45,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIC_SRAM_LIBS) $(RIC_PARTITION_VI
 
 # floorplan
 # The core follows from the synthesized cell area (core.tcl writes it to
-# core.mk beside the run). Until then the plan's 6 um channels around
-# partitions of 106.488 x 53.460 um stand in.
+# core.mk beside the run). Until then the values stand in that core.tcl
+# gives for partitions of 139.86 x 69.93 um and any top below 6,962 um2 of
+# cells, where the aspect limit sets the height.
 -include $(CURDIR)/core.mk
-export DIE_AREA ?= 0 0 219.132 197.370
-export CORE_AREA ?= 0 0 219.132 197.370
-export RIC_CHANNEL ?= 6.048
-export RIC_PIN_CHANNEL ?= 5.730
+export DIE_AREA ?= 0 0 285.876 238.410
+export CORE_AREA ?= 0 0 285.876 238.410
+export RIC_CENTRAL_CHANNEL ?= 6.048
+export RIC_MIDDLE_CHANNEL ?= 11.880
+export RIC_PIN_CHANNEL ?= 19.079
 export RIC_KEEPOUT = 40.0
 export MACRO_PLACEMENT_TCL = $(RIC_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.5

@@ -1,7 +1,7 @@
 # Core size from the synthesized cell area
-# The quad of partitions and the SRAM band fill the core's width, so the top's
-# free area grows only with the channel width c. We pick the narrowest c in
-# 6 to 12 um that holds the top's cells at 52%, and derive the die from it.
+# The quad's width is fixed by the partitions and a 6 um central channel, and
+# the aspect limit then sets the lowest height. The core is the larger of that
+# and the area that holds the top's cells at 52%.
 read_db $::env(RIC_ODB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -33,64 +33,63 @@ lassign [master_size $block fakeram_256x128] wide_width wide_height
 lassign [master_size $block fakeram_256x64] narrow_width narrow_height
 set keepout 40.0
 set target 0.52
-set band_height $wide_height
+set max_aspect 1.2
 set fixed_area [expr {4 * $partition_width * $partition_height + 8 * $wide_width * $wide_height \
   + 4 * $narrow_width * $narrow_height + $keepout * $keepout}]
 set needed [expr {$cell_area / $target}]
 puts [format "top cells %d, area %.1f um2, needs %.1f um2 at 52%%" $cells $cell_area $needed]
 
-proc free_area {c} {
-  global partition_width partition_height band_height fixed_area
-  set width [expr {2 * $partition_width + $c}]
-  set height [expr {2 * $partition_height + $c + $band_height}]
-  return [expr {$width * $height - $fixed_area}]
-}
-
-# channel width, bisection on the free area
-# RIC_CHANNEL_LIMIT can only widen the plan's 12 um for a trial run of an
-# oversized netlist. Such a floorplan is not the plan.
-set low 6.0
-set high 12.0
-if {[info exists ::env(RIC_CHANNEL_LIMIT)] && $::env(RIC_CHANNEL_LIMIT) ne ""} {
-  set high $::env(RIC_CHANNEL_LIMIT)
-}
-if {[free_area $high] < $needed} {
-  error [format "top cells need %.0f um2 of free area, more than %.1f um channels give (%.0f um2)" \
-    $needed $high [free_area $high]]
-}
-if {[free_area $low] >= $needed} {
-  set channel $low
-} else {
-  for {set step 0} {$step < 40} {incr step} {
-    set middle [expr {0.5 * ($low + $high)}]
-    if {[free_area $middle] >= $needed} { set high $middle } else { set low $middle }
-  }
-  set channel $high
-}
-
-# snap to the site and row grid
+# width: two partitions and the central channel
 # place_macro moves each macro onto the routing tracks by up to a pitch, so
-# the die gets two sites and one row beyond the sum of its parts.
+# the core gets two sites and one row beyond the sum of its parts.
 set site 0.054
 set row 0.27
-set width [expr {ceil((2 * $partition_width + $channel) / $site) * $site + 2 * $site}]
-set height [expr {ceil((2 * $partition_height + $channel + $band_height) / $row) * $row + $row}]
-set channel [expr {$width - 2 * $partition_width - 2 * $site}]
-set free [expr {$width * $height - $fixed_area}]
+set central 6.0
+set width [expr {ceil((2 * $partition_width + $central) / $site - 1e-6) * $site + 2 * $site}]
+
+# height: the largest of area, stack and aspect
+set by_area [expr {($fixed_area + $needed) / $width}]
+set by_stack [expr {2 * $partition_height + 6.0 + $wide_height + $row}]
+set by_aspect [expr {$width / $max_aspect}]
+set height [expr {max($by_area, $by_stack, $by_aspect)}]
+set height [expr {ceil($height / $row - 1e-6) * $row}]
+if {$height > $max_aspect * $width} {
+  error [format "top cells need a core of %.0f um2, taller than %.1f times the quad's width of %.3f um" \
+    [expr {$fixed_area + $needed}] $max_aspect $width]
+}
+set limit "area at 52%"
+if {$by_stack > $by_area && $by_stack >= $by_aspect} {
+  set limit "quad under a band of one SRAM height"
+} elseif {$by_aspect > $by_area} {
+  set limit "aspect limit"
+}
+
+# middle channel, at most 12 um, then the band
+# The northern partitions start on a row boundary, so that no row is left as
+# a sliver between the quad and the band.
+set north_y [expr {floor(min($partition_height + 12.0, $height - $partition_height - $wide_height) / $row + 1e-6) * $row}]
+set middle [expr {$north_y - $partition_height}]
+set band [expr {$height - $north_y - $partition_height}]
 
 # band: four facing pairs of 256x128, a column of two 256x64 and the keep-out,
 # with five pin channels between them
 set pin_channel [expr {($width - 8 * $wide_width - $narrow_width - $keepout) / 5.0}]
 
-puts [format "core %.3f x %.3f um (aspect %.3f), channel %.3f um, pin channels %.3f um" \
-  $width $height [expr {$width / $height}] $channel $pin_channel]
-puts [format "free area %.1f um2, top utilization %.1f%%" $free [expr {100.0 * $cell_area / $free}]]
+set free [expr {$width * $height - $fixed_area}]
+set utilization [expr {100.0 * $cell_area / $free}]
+puts [format "core %.3f x %.3f um (aspect %.3f), height set by the %s" \
+  $width $height [expr {$width / $height}] $limit]
+puts [format "central channel %.3f um, middle channel %.3f um, band %.3f um, pin channels %.3f um" \
+  [expr {$width - 2 * $partition_width - 2 * $site}] $middle $band $pin_channel]
+puts [format "free area %.1f um2, top utilization %.1f%%" $free $utilization]
 
 set out [open $::env(RIC_CORE_MK) w]
 puts $out "# written by flow/aarau_ric/core.tcl from the synthesized netlist"
-puts $out [format "# %d top cells, %.1f um2, top utilization %.1f%%" $cells $cell_area [expr {100.0 * $cell_area / $free}]]
+puts $out [format "# %d top cells, %.1f um2, top utilization %.1f%%, height set by the %s" \
+  $cells $cell_area $utilization $limit]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $width $height]
 puts $out [format "export CORE_AREA = 0 0 %.3f %.3f" $width $height]
-puts $out [format "export RIC_CHANNEL = %.3f" $channel]
+puts $out [format "export RIC_CENTRAL_CHANNEL = %.3f" [expr {$width - 2 * $partition_width - 2 * $site}]]
+puts $out [format "export RIC_MIDDLE_CHANNEL = %.3f" $middle]
 puts $out [format "export RIC_PIN_CHANNEL = %.3f" $pin_channel]
 close $out

@@ -6,7 +6,8 @@ set core_left [expr {double([$core xMin]) / $micron}]
 set core_bottom [expr {double([$core yMin]) / $micron}]
 set core_right [expr {double([$core xMax]) / $micron}]
 set core_top [expr {double([$core yMax]) / $micron}]
-set channel $::env(RIC_CHANNEL)
+set central $::env(RIC_CENTRAL_CHANNEL)
+set middle $::env(RIC_MIDDLE_CHANNEL)
 set pin_channel $::env(RIC_PIN_CHANNEL)
 set keepout $::env(RIC_KEEPOUT)
 
@@ -44,8 +45,8 @@ if {[llength $partitions] != 4} {
 lassign [::macro_size $block [lindex $partitions 0]] partition_width partition_height
 # The northern pair starts on a row boundary, so that no row is left as a
 # sliver between the quad and the band.
-set east_x [expr {$core_left + $partition_width + $channel}]
-set north_y [expr {ceil(($core_bottom + $partition_height + $channel) / 0.27 - 1e-6) * 0.27}]
+set east_x [expr {$core_left + $partition_width + $central}]
+set north_y [expr {ceil(($core_bottom + $partition_height + $middle) / 0.27 - 1e-6) * 0.27}]
 set partition_places [dict create \
   u_ant0 [list $core_left $north_y R0] \
   u_ant1 [list $east_x $north_y MY] \
@@ -61,7 +62,7 @@ foreach name $partitions {
 # Facing pairs, each with its pins on a shared channel that holds the
 # buffer's interface registers and the waveform's read path. The 256x128
 # pins lie on the macro's west edge, so the west SRAM of a pair is mirrored.
-set band_bottom [expr {$core_bottom + 2 * $partition_height + $channel}]
+set band_bottom [expr {$north_y + $partition_height}]
 set wide [::macros_of $block fakeram_256x128]
 if {[llength $wide] != 8} {
   error "expected eight fakeram_256x128 instances, found [llength $wide]"

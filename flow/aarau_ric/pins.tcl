@@ -12,18 +12,17 @@ proc ::port_names {patterns} {
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $micron}]
-set core_bottom [expr {double([$core yMin]) / $micron}]
 set core_right [expr {double([$core xMax]) / $micron}]
-set channel $::env(RIC_CHANNEL)
 set pin_channel $::env(RIC_PIN_CHANNEL)
 
-# The partition's height and width come from u_ant2 at the south-west corner.
-set corner_box [[$block findInst u_ant2] getBBox]
-set channel_low [expr {double([$corner_box yMax]) / $micron}]
-set channel_high [expr {$channel_low + $channel}]
-set central_low [expr {double([$corner_box xMax]) / $micron}]
-set central_high [expr {$central_low + $channel}]
+# channel edges from the placed partitions
+set south_west [[$block findInst u_ant2] getBBox]
+set north_west [[$block findInst u_ant0] getBBox]
+set south_east [[$block findInst u_ant3] getBBox]
+set channel_low [expr {double([$south_west yMax]) / $micron}]
+set channel_high [expr {double([$north_west yMin]) / $micron}]
+set central_low [expr {double([$south_west xMax]) / $micron}]
+set central_high [expr {double([$south_east xMin]) / $micron}]
 
 # clocks, resets, sync strobe and phase outputs, north
 # ric_clkgen sits in the pin channel just west of the keep-out.

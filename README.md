@@ -20,7 +20,7 @@ coloured by unit.*
 The design is **not signed off**. It is at the trial-netlist stage. Both
 levels have full-size RTL at `TAPS` = 12 and a self-checking top-level
 testbench that passes. The partition is placed at the real clock and meets
-setup at SS. The top is synthesized but not placed on its planned floorplan,
+setup at SS. The top is placed only on a core grown for its oversized netlist,
 because the RLS engine is far over the top's cell budget. Every figure below
 was measured on the RTL of commit `06a9076`, in the run that its row names.
 
@@ -37,7 +37,9 @@ was measured on the RTL of commit `06a9076`, in the run that its row names.
 | partition utilization | 58% | 57.9% | ric_antenna_place_05 |
 | partition placed WNS at SS, clk_root / clk_d2 / clk_d4 | about -41 / -81 / -163 ps | +23.2 / +124.6 / +149.3 ps | ric_antenna_place_05 |
 | RLS engine cells at synthesis | top: 34,000 planned, 51,000 at most | 94,821 for the engine alone (open) | engine synthesis on its own |
-| top utilization, core aspect | 52%, 1.2 | not placed | . |
+| top cells at synthesis | 34,000 planned, 51,000 at most | 103,304 (open) | aarau_ric_rederived_01 |
+| top utilization, core aspect | 52%, 1.2 | 52.0%, 1.031 on a core grown for the oversized top | aarau_ric_rederived_01 |
+| top placed WNS at SS, clk_d2 | about -81 ps | -94.5 ps (open) | aarau_ric_rederived_01 |
 | skew, insertion delay, IR drop, DRC, LVS | see the specification | not routed | . |
 
 The partition's placed figures use ideal clocks and placement parasitics.
@@ -55,9 +57,14 @@ an estimate.
   the lanes and running the reciprocal on the idle update multiplier would
   save about 14,000 cells; reaching the budget also needs a narrower operand
   in the rank-one update, which is a change to the reference model.
-- **Top floorplan.** With partitions of 139.86 × 69.93 µm, the planned quad
-  under a band of standing SRAMs gives a core aspect of 1.24 against 1.2.
-  The floorplan is being derived again in the specification.
+- **Top floorplan.** With partitions of 139.86 × 69.93 µm, two partitions
+  and the central channel fix the core's width at 285.88 µm, and the aspect
+  limit then needs at least 238.41 µm of height. 52% top utilization and the
+  1.2 aspect hold together only for at least 6,962 µm² of top cells
+  (specification, Floorplan). A top at the 51,000-cell ceiling would sit at
+  47.5%. The placed trial of the 103,304-cell top misses clk_d2 by 94.5 ps in
+  the engine's update sum, and its global placement ended at a congestion of
+  1.15.
 - **Partition mutants.** 25 of 30 are caught against 26 needed; the item
   stands in `signoff/pending` with the survivors' causes.
 - Not built yet: clock trees, routing and GDS at both levels, the views from a
