@@ -381,11 +381,12 @@ module ric_rls_engine
     end
   endfunction
 
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_restore_tap
+    assign restore_tap_valid[antenna] = restore_pipe[2][antenna];
+    assign restore_tap_data[antenna] = {tap_of(read_word[antenna][63:32]), tap_of(read_word[antenna][31:0])};
+  end
+
   always_comb begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      restore_tap_valid[antenna] = restore_pipe[2][antenna];
-      restore_tap_data[antenna] = {tap_of(read_word[antenna][63:32]), tap_of(read_word[antenna][31:0])};
-    end
     restore_tap_addr = restore_index_pipe[2];
   end
 

@@ -733,6 +733,7 @@ module ric_rls_lane
   logic               full_imag;
   op_kind_t           full_kind;
   logic               full_antenna;
+  logic [63:0]        full_word;
   logic [31:0]        old_imag;
 
   assign real_turn = update_tag[3].valid && update_tag[3].high;
@@ -748,7 +749,7 @@ module ric_rls_lane
     end else begin
       full <= 67'(low_im) + (67'(high_im) <<< 16);
     end
-    old_imag <= mem_rdata[full_antenna][31:0];
+    old_imag <= full_word[31:0];
   end
 
   always_ff @(posedge clk) begin
@@ -800,7 +801,8 @@ module ric_rls_lane
   logic signed [31:0] result_i;
   logic signed [31:0] result_q;
 
-  assign old_value = full_imag ? old_imag : mem_rdata[full_antenna][63:32];
+  assign full_word = mem_rdata[full_antenna];
+  assign old_value = full_imag ? old_imag : full_word[63:32];
 
   always_comb begin
     if (full_kind == OP_TAP) begin
