@@ -9,7 +9,8 @@ export TMPDIR := /tmp
 
 -include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help cases cases-check bench reset-sim early early-ric_antenna early-aarau_ric ci
+.PHONY: help cases cases-check bench bench-ric_antenna bench-aarau_ric reset-sim early early-ric_antenna \
+  early-aarau_ric ci ci-check-floorplan ci-partition-views ci-early-aarau_ric
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
@@ -27,9 +28,10 @@ cases-check:
 	diff -r -q tests/cases $(BUILD)/cases
 
 # front-end sign-off
-bench:
-	$(SIGNOFF) run signoff/ric_antenna.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ric_antenna.bench
-	$(SIGNOFF) run signoff/aarau_ric.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/aarau_ric.bench
+bench: bench-ric_antenna bench-aarau_ric
+
+bench-ric_antenna bench-aarau_ric: bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.bench
 
 # no control output unknown after the resets at their minimum length
 reset-sim:
@@ -45,4 +47,24 @@ early-aarau_ric: aarau_ric-synth
 	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v
 
 # continuous integration
-ci: cases-check bench reset-sim ric_antenna-gp ric_antenna-check-floorplan early
+# CI holds the partition's floorplan to its targets after global placement and
+# synthesizes the top on views written from that database, so the partition's
+# timing repair and detailed placement stay out of it. The views are estimates
+# for the top's early sign-off only.
+ci: cases-check reset-sim bench ci-check-floorplan early-ric_antenna ci-early-aarau_ric
+
+ci-check-floorplan: ric_antenna-gp
+	cd $(RA_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
+	  --odb $(abspath $(RA_RESULTS))/3_3_place_gp.odb --config $(RA_CONFIG) \
+	  --utilization 58 --tolerance 3 --aspect 2 --max-layer M6 --chains 3 \
+	  --pins 'clk_*,rst_*,ref_*,tap_*,snap_*,cfg_*,stat_tap_switch,scan_*=E' \
+	  --pins 'rx_*,tx_*,stat_est_missing=S'
+
+ci-partition-views: ric_antenna-gp
+	$(call ra_views,3_3_place_gp)
+
+# A views folder named other than the default is taken as it is, so the top's
+# synthesis does not ask for the partition's detailed placement.
+ci-early-aarau_ric: ci-partition-views
+	$(MAKE) AR_VIEWS=./$(RA_VIEWS) aarau_ric-synth
+	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v
