@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help cases cases-check bench bench-ric_antenna bench-aarau_ric reset-sim early early-ric_antenna \
-  early-aarau_ric ci ci-check-floorplan ci-partition-views ci-early-aarau_ric
+  early-aarau_ric ci ci-flow ci-check-floorplan ci-partition-views ci-early-aarau_ric
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
@@ -51,7 +51,11 @@ early-aarau_ric: aarau_ric-synth
 # synthesizes the top on views written from that database, so the partition's
 # timing repair and detailed placement stay out of it. The views are estimates
 # for the top's early sign-off only.
-ci: cases-check reset-sim bench ci-check-floorplan early-ric_antenna ci-early-aarau_ric
+ci: cases-check reset-sim bench ci-flow
+
+# The flow's own stages must run one at a time, so its make gets -j1.
+ci-flow:
+	$(MAKE) -j1 ci-check-floorplan early-ric_antenna ci-early-aarau_ric
 
 ci-check-floorplan: ric_antenna-gp
 	cd $(RA_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
@@ -66,5 +70,5 @@ ci-partition-views: ric_antenna-gp
 # A views folder named other than the default is taken as it is, so the top's
 # synthesis does not ask for the partition's detailed placement.
 ci-early-aarau_ric: ci-partition-views
-	$(MAKE) AR_VIEWS=./$(RA_VIEWS) aarau_ric-synth
+	$(MAKE) -j1 AR_VIEWS=./$(RA_VIEWS) aarau_ric-synth
 	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v
