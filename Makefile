@@ -17,6 +17,7 @@ help:
 	@echo "make bench        front-end sign-off (lock, design, bench, mutants) at both levels"
 	@echo "make reset-sim    four-state reset simulation of the whole RTL (Icarus)"
 	@echo "make early        early sign-off of both levels (partition placed, top synthesized)"
+	@echo "make scan-sim     scan shift simulation through every chain (self-test, partition)"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and bench data
