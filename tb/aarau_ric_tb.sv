@@ -1078,6 +1078,61 @@ module aarau_ric_tb;
       fail($sformatf("%0d strobes moved the phase, expected 8 of 10", rephases));
     note($sformatf("%0d samples sent, %0d cleaned samples out, latency %0d to %0d clk_d4",
                    sent_mandatory, received_outputs, min_latency, max_latency));
+
+    // estimates left across a strobe, with one, two and five older ones ahead
+    stale_across_strobe(1, 0);
+    stale_across_strobe(2, 2);
+    stale_across_strobe(5, 4);
+  endtask
+
+  // A strobe restarts the received tags, but the estimates already queued or in
+  // flight keep the tags of the old count, and ric_cancel pairs them by tag
+  // alone. We stop a case stream 'ahead' samples short of a count whose tag is
+  // 0, wait 'pause' samples so that more estimates queue up, and strobe. The one
+  // sample sent after the strobe repeats the received sample of that count, so
+  // it must come out as the model's cleaned sample of that count, with the
+  // older estimates ahead of it dropped and EST_MISSING left clear. The pauses
+  // leave two more estimates behind the match and at most eight in the queue.
+  task automatic stale_across_strobe(int ahead, int pause);
+    string directory = {case_root, "/restore/before"};
+    longint capture;
+    int wrap_count;
+    load_params(directory);
+    load_stream(directory, int'(params[10]));
+    load_beats(directory, int'(params[9]));
+    wrap_count = 256 * ((num_samples - 1) / 256);
+    if (fh_expected[wrap_count] === dfe_in[wrap_count])
+      fail($sformatf("bench: %s has no estimate at count %0d to tell a match by", directory, wrap_count));
+
+    datapath_reset(64);
+    wait_pclk(5);
+    axi_queue.push_back({1'b1, 64'h0});
+    case_tag = 0;
+    case_end = 0;
+    configure_from_params();
+    apb_write(ADDR_CMD, 32'h1);
+    push_symbol_from_case(0);
+    wait (axi_queue.size() == 0);
+    wait_root(200);
+    sync_strobe(1, capture);
+    start_case_stream(capture, wrap_count - ahead);
+    apb_write(ADDR_CTRL, CTRL_PLAY | CTRL_ENGINE);
+    wait (case_tag >= 4 * LEAD);
+    apb_write(ADDR_STATUS, 32'h0000_000F);
+    wait (case_tag == case_end);
+    wait_d4(1);
+    dfe_mode = 0;
+    wait_samples(pause);
+
+    sync_strobe(1, capture);
+    start_case_stream(capture, wrap_count + 1);
+    case_tag = wrap_count;
+    wait (case_tag == case_end);
+    wait_d4(1);
+    dfe_mode = 0;
+    drain(40);
+    apb_expect(ADDR_STATUS, 32'h0000_000F, 32'h0,
+               $sformatf("EST_MISSING after the strobe with %0d older estimates ahead", ahead));
   endtask
 
   // AXI4-Stream back-pressure and framing, and APB errors
