@@ -18,6 +18,8 @@ help:
 	@echo "make reset-sim    four-state reset simulation of the whole RTL (Icarus)"
 	@echo "make early        early sign-off of both levels (partition placed, top synthesized)"
 	@echo "make scan-sim     scan shift simulation through every chain (self-test, partition)"
+	@echo "make own-checks   the project's own checks on what is built"
+	@echo "make signoff      every level to GDS, the sign-off command and the own checks"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and bench data
