@@ -460,7 +460,6 @@ module ric_rls_engine
   // tap writes, the last one of each antenna held for the commit
 
   logic [3:0]       hold_valid;
-  logic [3:0][4:0]  hold_addr;
   logic [3:0][31:0] hold_data;
   logic [3:0]       source_valid;
   logic [3:0][4:0]  source_addr;
@@ -490,22 +489,31 @@ module ric_rls_engine
     end else begin
       tap_commit <= commit_now;
       for (int antenna = 0; antenna < 4; antenna++) begin
-        tap_valid[antenna] <= 1'b0;
+        tap_valid[antenna] <= source_valid[antenna] && !source_last[antenna];
         if (source_valid[antenna] && source_last[antenna]) begin
           hold_valid[antenna] <= 1'b1;
-          hold_addr[antenna] <= source_addr[antenna];
-          hold_data[antenna] <= source_data[antenna];
-        end else if (source_valid[antenna]) begin
-          tap_valid[antenna] <= 1'b1;
-          tap_addr[antenna] <= source_addr[antenna];
-          tap_data[antenna] <= source_data[antenna];
         end
         if (commit_now && hold_valid[antenna]) begin
           hold_valid[antenna] <= 1'b0;
           tap_valid[antenna] <= 1'b1;
-          tap_addr[antenna] <= hold_addr[antenna];
-          tap_data[antenna] <= hold_data[antenna];
         end
+      end
+    end
+  end
+
+  // The held write is always the last tap. Address and data are loaded in every cycle, since
+  // the partitions take them only with tap_valid.
+  always_ff @(posedge clk) begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (source_valid[antenna] && source_last[antenna]) begin
+        hold_data[antenna] <= source_data[antenna];
+      end
+      if (commit_now && hold_valid[antenna]) begin
+        tap_addr[antenna] <= 5'(N - 1);
+        tap_data[antenna] <= hold_data[antenna];
+      end else begin
+        tap_addr[antenna] <= source_addr[antenna];
+        tap_data[antenna] <= source_data[antenna];
       end
     end
   end

@@ -176,7 +176,6 @@ module ric_rls_lane
 
   // product tags, stage 1 is the SRAM request, stage 4 the operands
   typedef struct packed {
-    logic       valid;
     logic       antenna;
     logic       conj;
     logic       diag;
@@ -186,11 +185,11 @@ module ric_rls_lane
     logic [7:0] address;
   } product_tag_t;
 
-  product_tag_t [9:1] product_tag;
+  logic [8:1]         product_valid;
+  product_tag_t [8:1] product_tag;
   product_tag_t product_issue;
 
   always_comb begin
-    product_issue.valid = product_run;
     product_issue.antenna = product_antenna;
     product_issue.conj = product_column < product_row;
     product_issue.diag = product_column == product_row;
@@ -202,14 +201,16 @@ module ric_rls_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 9; stage++) begin
-        product_tag[stage] <= '0;
-      end
+      product_valid <= '0;
     end else begin
-      product_tag[1] <= product_issue;
-      for (int stage = 2; stage <= 9; stage++) begin
-        product_tag[stage] <= product_tag[stage - 1];
-      end
+      product_valid <= {product_valid[7:1], product_run};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_tag[1] <= product_issue;
+    for (int stage = 2; stage <= 8; stage++) begin
+      product_tag[stage] <= product_tag[stage - 1];
     end
   end
 
@@ -231,17 +232,17 @@ module ric_rls_lane
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       big <= '0;
-    end else if (product_tag[4].valid && product_tag[4].diag
+    end else if (product_valid[4] && product_tag[4].diag
                  && !matrix_operand[63] && matrix_operand[62]) begin
       big[product_tag[4].antenna] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_tag[4].valid && product_tag[4].diag) begin
+    if (product_valid[4] && product_tag[4].diag) begin
       x_diag <= x_operand;
     end
-    if (product_tag[4].valid && product_tag[4].last) begin
+    if (product_valid[4] && product_tag[4].last) begin
       x_row <= product_tag[4].diag ? x_operand : x_diag;
     end
   end
@@ -265,16 +266,19 @@ module ric_rls_lane
   logic signed [53:0] acc_i;
   logic signed [53:0] acc_q;
 
+  // One adder for each part, the conjugate subtracts by inversion and a carry. There is no
+  // enable, because every row starts with its first product and is read only after its last.
+  logic signed [53:0] acc_i_base;
+  logic signed [53:0] acc_q_base;
+  logic signed [53:0] acc_q_term;
+
+  assign acc_i_base = product_tag[7].first ? '0 : acc_i;
+  assign acc_q_base = product_tag[7].first ? '0 : acc_q;
+  assign acc_q_term = product_tag[7].conj ? ~54'(product_im) : 54'(product_im);
+
   always_ff @(posedge clk) begin
-    if (product_tag[7].valid) begin
-      if (product_tag[7].first) begin
-        acc_i <= 54'(product_re);
-        acc_q <= product_tag[7].conj ? -54'(product_im) : 54'(product_im);
-      end else begin
-        acc_i <= acc_i + 54'(product_re);
-        acc_q <= product_tag[7].conj ? acc_q - 54'(product_im) : acc_q + 54'(product_im);
-      end
-    end
+    acc_i <= acc_i_base + 54'(product_re);
+    acc_q <= acc_q_base + acc_q_term + 54'(product_tag[7].conj);
   end
 
   // u = sat(rnd(acc, 15), 32)
@@ -300,12 +304,12 @@ module ric_rls_lane
     if (!rst_n) begin
       u_valid <= 1'b0;
     end else begin
-      u_valid <= product_tag[8].valid && product_tag[8].last;
+      u_valid <= product_valid[8] && product_tag[8].last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (product_tag[8].valid && product_tag[8].last) begin
+    if (product_valid[8] && product_tag[8].last) begin
       u_new <= {round_u(acc_i), round_u(acc_q)};
       u_antenna <= product_tag[8].antenna;
       u_row <= product_tag[8].row;
@@ -320,11 +324,6 @@ module ric_rls_lane
 
   logic        s_busy;
   logic [1:0]  s_pass;
-  logic [63:0] s_u;
-  logic [31:0] s_x;
-  logic        s_first;
-  logic        s_last;
-  logic        s_antenna;
   logic signed [33:0] s_product;
   logic        s_product_valid;
   logic        s_product_high;
@@ -334,16 +333,22 @@ module ric_rls_lane
   logic        s_done;
   logic        s_done_antenna;
 
+  // u_new and x_row hold for a whole product row, N cycles, longer than the four passes
   logic signed [16:0] s_factor_x;
   logic signed [16:0] s_factor_u;
+  logic signed [55:0] s_acc_base;
+  logic signed [55:0] s_term;
+
+  assign s_acc_base = s_product_first ? '0 : s_acc;
+  assign s_term = s_product_high ? 56'(s_product) <<< 16 : 56'(s_product);
 
   always_comb begin
-    s_factor_x = s_pass[1] ? 17'(signed'(s_x[15:0])) : 17'(signed'(s_x[31:16]));
+    s_factor_x = s_pass[1] ? 17'(signed'(x_row[15:0])) : 17'(signed'(x_row[31:16]));
     case (s_pass)
-      2'd0: s_factor_u = {1'b0, s_u[47:32]};
-      2'd1: s_factor_u = 17'(signed'(s_u[63:48]));
-      2'd2: s_factor_u = {1'b0, s_u[15:0]};
-      default: s_factor_u = 17'(signed'(s_u[31:16]));
+      2'd0: s_factor_u = {1'b0, u_new[47:32]};
+      2'd1: s_factor_u = 17'(signed'(u_new[63:48]));
+      2'd2: s_factor_u = {1'b0, u_new[15:0]};
+      default: s_factor_u = 17'(signed'(u_new[31:16]));
     endcase
   end
 
@@ -372,28 +377,15 @@ module ric_rls_lane
   end
 
   always_ff @(posedge clk) begin
-    if (u_valid) begin
-      s_u <= u_new;
-      s_x <= x_row;
-      s_first <= u_row == 5'd0;
-      s_last <= u_row == 5'(N - 1);
-      s_antenna <= u_antenna;
-    end
     s_product <= s_factor_x * s_factor_u;
     s_product_high <= s_pass[0];
-    s_product_first <= s_first && s_pass == 2'd0;
-    s_product_end <= s_last && s_pass == 2'd3;
+    s_product_first <= u_row == 5'd0 && s_pass == 2'd0;
+    s_product_end <= u_row == 5'(N - 1) && s_pass == 2'd3;
     if (s_product_valid) begin
-      if (s_product_first) begin
-        s_acc <= 56'(s_product);
-      end else if (s_product_high) begin
-        s_acc <= s_acc + (56'(s_product) <<< 16);
-      end else begin
-        s_acc <= s_acc + 56'(s_product);
-      end
+      s_acc <= s_acc_base + s_term;
     end
     if (s_product_valid && s_product_end) begin
-      s_done_antenna <= s_antenna;
+      s_done_antenna <= u_antenna;
     end
   end
 
@@ -405,7 +397,10 @@ module ric_rls_lane
   logic [1:0]         reinit;
   logic [39:0]        lambda_q24;
 
+  logic [2:0]         lambda_step;
+
   assign lambda_q24 = 40'h100_0000 - (40'h100_0000 >> lambda_shift);
+  assign lambda_step = 3'(lambda_shift - 4'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -674,7 +669,6 @@ module ric_rls_lane
 
   // update tags, stage 0 holds the operands
   typedef struct packed {
-    logic       valid;
     op_kind_t   kind;
     logic       high;
     logic       antenna;
@@ -684,25 +678,27 @@ module ric_rls_lane
     logic [7:0] address;
   } update_tag_t;
 
-  update_tag_t [8:0] update_tag;
+  logic [9:0]        update_valid;
+  update_tag_t [9:0] update_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= 8; stage++) begin
-        update_tag[stage] <= '0;
-      end
+      update_valid <= '0;
     end else begin
-      update_tag[0].valid <= issue_valid;
-      update_tag[0].kind <= issue_kind;
-      update_tag[0].high <= update_pass;
-      update_tag[0].antenna <= update_antenna;
-      update_tag[0].diag <= update_row == update_column;
-      update_tag[0].final_op <= issue_final;
-      update_tag[0].index <= issue_index;
-      update_tag[0].address <= issue_address;
-      for (int stage = 1; stage <= 8; stage++) begin
-        update_tag[stage] <= update_tag[stage - 1];
-      end
+      update_valid <= {update_valid[8:0], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_tag[0].kind <= issue_kind;
+    update_tag[0].high <= update_pass;
+    update_tag[0].antenna <= update_antenna;
+    update_tag[0].diag <= update_row == update_column;
+    update_tag[0].final_op <= issue_final;
+    update_tag[0].index <= issue_index;
+    update_tag[0].address <= issue_address;
+    for (int stage = 1; stage <= 9; stage++) begin
+      update_tag[stage] <= update_tag[stage - 1];
     end
   end
 
@@ -733,23 +729,38 @@ module ric_rls_lane
   logic               full_imag;
   op_kind_t           full_kind;
   logic               full_antenna;
-  logic [63:0]        full_word;
+  logic [63:0]        read_data;
+  logic signed [31:0] old_value;
   logic [31:0]        old_imag;
 
-  assign real_turn = update_tag[3].valid && update_tag[3].high;
+  assign real_turn = update_valid[3] && update_tag[3].high;
+  assign read_data = mem_rdata[update_tag[3].antenna];
+
+  logic signed [50:0] part_low;
+  logic signed [50:0] part_high;
+
+  assign part_low = real_turn ? low_re : low_im;
+  assign part_high = real_turn ? update_re : high_im;
 
   always_ff @(posedge clk) begin
     low_re <= update_re;
     high_im <= update_im;
     low_im <= high_im;
+    full <= 67'(part_low) + (67'(part_high) <<< 16);
     if (real_turn) begin
-      full <= 67'(low_re) + (67'(update_re) <<< 16);
       full_kind <= update_tag[3].kind;
       full_antenna <= update_tag[3].antenna;
-    end else begin
-      full <= 67'(low_im) + (67'(high_im) <<< 16);
     end
-    old_imag <= full_word[31:0];
+  end
+
+  // old word, read one cycle ahead so that the sum starts from a register
+  always_ff @(posedge clk) begin
+    if (real_turn) begin
+      old_value <= read_data[63:32];
+    end else begin
+      old_value <= old_imag;
+    end
+    old_imag <= read_data[31:0];
   end
 
   always_ff @(posedge clk) begin
@@ -773,9 +784,29 @@ module ric_rls_lane
     end
   endfunction
 
+  // A shift by k*m is a fixed shift by 3k and three steps chosen by the bits of m - 3, which is
+  // exact because floor shifts add up. The register block keeps m within 3 to 10.
+  function automatic logic signed [33:0] shift_steps(input logic signed [33:0] value,
+                                                     input int step,
+                                                     input logic [2:0] select);
+    logic signed [33:0] result;
+    result = value >>> (3 * step);
+    if (select[0]) begin
+      result = result >>> step;
+    end
+    if (select[1]) begin
+      result = result >>> (2 * step);
+    end
+    if (select[2]) begin
+      result = result >>> (4 * step);
+    end
+    return result;
+  endfunction
+
   function automatic logic signed [33:0] div_lambda(input logic signed [33:0] value,
-                                                    input logic [3:0] shift);
-    return value + (value >>> shift) + (value >>> (2 * shift)) + (value >>> (3 * shift));
+                                                    input logic [2:0] select);
+    return value + shift_steps(value, 1, select) + shift_steps(value, 2, select)
+           + shift_steps(value, 3, select);
   endfunction
 
   function automatic logic signed [15:0] tap_value(input logic signed [31:0] weight);
@@ -789,20 +820,29 @@ module ric_rls_lane
   endfunction
 
   // rnd(v, s) is floor(v / 2**s) plus bit s - 1 of v, so the rounding enters as a carry
-  logic signed [31:0] old_value;
   logic signed [43:0] shifted;
   logic signed [43:0] addend;
   logic               round_carry;
-  logic signed [44:0] sum;
+  logic [16:0]        sum_low_next;
+  logic [15:0]        sum_low;
+  logic               sum_carry;
+  logic signed [15:0] old_high;
+  logic signed [17:0] addend_high;
+  logic               above_next;
+  logic               below_next;
+  logic               low_above;
+  logic               low_below;
+  op_kind_t           low_kind;
+  logic               low_antenna;
+  logic signed [33:0] sum;
+  logic               sum_above;
+  logic               sum_below;
   logic signed [33:0] clamped;
   op_kind_t           sum_kind;
   logic               sum_antenna;
   logic signed [33:0] scaled;
   logic signed [31:0] result_i;
   logic signed [31:0] result_q;
-
-  assign full_word = mem_rdata[full_antenna];
-  assign old_value = full_imag ? old_imag : full_word[63:32];
 
   always_comb begin
     if (full_kind == OP_TAP) begin
@@ -816,24 +856,47 @@ module ric_rls_lane
     end
   end
 
+  // An addend beyond 33 bits decides the clamp by its sign alone, because the old value has 32.
+  // Otherwise the sum fits 34 bits, which are added in two halves with a registered carry.
+  assign above_next = !addend[43] && addend[42:32] != '0;
+  assign below_next = addend[43] && addend[42:32] != '1;
+  assign sum_low_next = {1'b0, old_value[15:0]} + {1'b0, addend[15:0]} + 17'(round_carry);
+
+  always_ff @(posedge clk) begin
+    sum_low <= sum_low_next[15:0];
+    sum_carry <= sum_low_next[16];
+    old_high <= old_value[31:16];
+    addend_high <= addend[33:16];
+    low_above <= above_next;
+    low_below <= below_next;
+    low_kind <= full_kind;
+    low_antenna <= full_antenna;
+  end
+
+  always_ff @(posedge clk) begin
+    sum[33:16] <= 18'(old_high) + addend_high + 18'(sum_carry);
+    sum[15:0] <= sum_low;
+    sum_above <= low_above;
+    sum_below <= low_below;
+    sum_kind <= low_kind;
+    sum_antenna <= low_antenna;
+  end
+
   // Values beyond 33 bits saturate after 1/lambda as well, because div_lambda is monotonic,
   // so the sum is clamped to 34 bits before it.
   always_comb begin
-    if (sum > 45'sh0_8000_0000) begin
+    if (sum_above || (!sum_below && sum > 34'sh0_8000_0000)) begin
       clamped = 34'sh0_8000_0000;
-    end else if (sum < -45'sh0_8000_0001) begin
+    end else if (sum_below || sum < -34'sh0_8000_0001) begin
       clamped = -34'sh0_8000_0001;
     end else begin
-      clamped = 34'(sum);
+      clamped = sum;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum <= 45'(old_value) + 45'(addend) + 45'(round_carry);
-    sum_kind <= full_kind;
-    sum_antenna <= full_antenna;
     if (sum_kind == OP_MATRIX && !big[sum_antenna]) begin
-      scaled <= div_lambda(clamped, lambda_shift);
+      scaled <= div_lambda(clamped, lambda_step);
     end else begin
       scaled <= clamped;
     end
@@ -877,8 +940,10 @@ module ric_rls_lane
   logic       write_stage;
   logic       read_stage;
 
-  assign write_stage = update_tag[8].valid && update_tag[8].high && update_tag[8].kind != OP_GAIN;
-  assign read_stage = update_tag[1].valid && update_tag[1].high && update_tag[1].kind != OP_GAIN;
+  // Reads go out at tag 0 and writes at tag 9 of a high pass. The odd distance keeps them in
+  // different cycles on the single SRAM port.
+  assign write_stage = update_valid[9] && update_tag[9].high && update_tag[9].kind != OP_GAIN;
+  assign read_stage = update_valid[0] && update_tag[0].high && update_tag[0].kind != OP_GAIN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -891,9 +956,9 @@ module ric_rls_lane
       finished <= 1'b0;
       stat_skipped <= '0;
       stat_reinit <= '0;
-      if (write_stage && update_tag[8].final_op) begin
-        mark_pending[update_tag[8].antenna] <= 1'b1;
-        finished <= update_tag[8].antenna;
+      if (write_stage && update_tag[9].final_op) begin
+        mark_pending[update_tag[9].antenna] <= 1'b1;
+        finished <= update_tag[9].antenna;
       end
       if (update_state == UPDATE_CLEAR) begin
         stat_skipped[update_antenna] <= skip[update_antenna];
@@ -909,27 +974,27 @@ module ric_rls_lane
       mem_addr[port] = '0;
       mem_wdata[port] = '0;
       tap_valid[port] = 1'b0;
-      tap_addr[port] = update_tag[8].index;
+      tap_addr[port] = update_tag[9].index;
       tap_data[port] = '0;
-      if (product_tag[1].valid && product_tag[1].antenna == 1'(port)) begin
+      if (product_valid[1] && product_tag[1].antenna == 1'(port)) begin
         mem_ce[port] = 1'b1;
         mem_addr[port] = product_tag[1].address;
       end
-      if (read_stage && update_tag[1].antenna == 1'(port)) begin
+      if (read_stage && update_tag[0].antenna == 1'(port)) begin
         mem_ce[port] = 1'b1;
-        mem_addr[port] = update_tag[1].address;
+        mem_addr[port] = update_tag[0].address;
       end
-      if (write_stage && update_tag[8].antenna == 1'(port) && write_enable[port]) begin
+      if (write_stage && update_tag[9].antenna == 1'(port) && write_enable[port]) begin
         mem_ce[port] = 1'b1;
         mem_we[port] = 1'b1;
-        mem_addr[port] = update_tag[8].address;
+        mem_addr[port] = update_tag[9].address;
         if (reinit[port]) begin
-          mem_wdata[port] = update_tag[8].kind == OP_MATRIX && update_tag[8].diag
+          mem_wdata[port] = update_tag[9].kind == OP_MATRIX && update_tag[9].diag
                             ? {delta_inv, 32'd0} : 64'd0;
         end else begin
           mem_wdata[port] = {result_i, result_q};
         end
-        if (update_tag[8].kind == OP_TAP) begin
+        if (update_tag[9].kind == OP_TAP) begin
           tap_valid[port] = 1'b1;
           if (!reinit[port]) begin
             tap_data[port] = {tap_value(result_i), tap_value(result_q)};
@@ -949,5 +1014,9 @@ module ric_rls_lane
       end
     end
   end
+
+  // the 1/lambda shifts cover m = 3 to 10 only
+  lambda_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    (start -> (lambda_shift >= 4'd3 && lambda_shift <= 4'd10)));
 
 endmodule

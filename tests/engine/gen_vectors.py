@@ -40,7 +40,9 @@ def main():
     parser.add_argument("--rounds", type=int, default=8)
     parser.add_argument("--init-after", type=int, default=5)
     parser.add_argument("--lambda-shift", type=int, default=7)
-    parser.add_argument("--delta-inv", type=lambda v: int(v, 0), default=0x01000000)
+    # 1 + 2**-10 rather than 1.0, so that the products of an initial P end exactly half way
+    # between two rounding steps and a carry lost in the accumulation shows
+    parser.add_argument("--delta-inv", type=lambda v: int(v, 0), default=0x01004000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -67,6 +69,11 @@ def main():
               for _ in range(model.matrix_words(taps))]
     for i in range(taps):
         wide_P[model.matrix_address(i, i, taps)] = ((1 << 31) - 1 - rng.randint(0, 1 << 20), 0)
+    # An indefinite corner: with x = (X, X, 0, ...) in the first round s stays small while u is
+    # large, so the gains saturate and the update terms reach beyond 33 bits of either sign.
+    wide_P[model.matrix_address(0, 0, taps)] = (1 << 30, 0)
+    wide_P[model.matrix_address(1, 1, taps)] = (-(1 << 30) + (1 << 20), 0)
+    wide_P[model.matrix_address(0, 1, taps)] = (0, 0)
     wide_w = [(rng.choice((-1, 1)) * ((1 << 31) - 1 - rng.randint(0, 1 << 12)),
                rng.choice((-1, 1)) * ((1 << 31) - 1 - rng.randint(0, 1 << 12))) for _ in range(taps)]
     stored = [
@@ -104,6 +111,8 @@ def main():
             if index % 4 == 3:
                 x = [(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(taps)]
                 e = (rng.choice((-32768, 32767)), rng.choice((-32768, 32767)))
+            if index == 0 and antenna == 1:
+                x = [(20000, -15000), (20000, -15000)] + [(0, 0)] * (taps - 2)
             valid = not (index == 1 and antenna == 1)
             done = not (index == 2 and antenna == 2)
             block.append((x, e, valid, done))
