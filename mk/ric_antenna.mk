@@ -17,7 +17,7 @@ RA_ORFS = mkdir -p $(RA_WORK) && cd $(RA_WORK) && timeout $(RA_TIMEOUT) \
 
 RA_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ric_antenna.json'))['files']))" 2>/dev/null)
 
-.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-route \
+.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-route ric_antenna-clocks \
   ric_antenna-views ric_antenna-views-place ric_antenna-check-floorplan
 
 # synthesis
@@ -44,8 +44,18 @@ $(RA_RESULTS)/3_place.odb: $(RA_WORK)/gp.ok
 # clock tree, route, final report and GDS
 ric_antenna-route: $(RA_RESULTS)/6_final.gds
 
-$(RA_RESULTS)/6_final.gds: $(RA_RESULTS)/3_place.odb
+$(RA_RESULTS)/6_final.gds: $(RA_RESULTS)/3_place.odb $(addprefix flow/ric_antenna/,backend.mk post_cts.tcl clock_tree.tcl)
 	$(RA_ORFS) do-cts do-route do-finish do-gds
+
+# setup, hold, insertion, skew and crossings of the routed partition, one
+# session a corner; a report without its tree or slack lines fails
+ric_antenna-clocks: $(RA_RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	  ( export RIC_DB=6_final RIC_CORNER=$$corner; \
+	    $(RA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_6_final_$$corner ); \
+	  test $$(grep -c '^ric_tree' $(RA_LOGS)/clocks_6_final_$$corner.log) -eq 3 || { echo "no clock tree figures at $$corner"; exit 1; }; \
+	  test $$(grep -c '^ric_clock ' $(RA_LOGS)/clocks_6_final_$$corner.log) -eq 6 || { echo "no slack figures at $$corner"; exit 1; }; \
+	done
 
 # timing and abstract views, one openroad session a corner
 define ra_views
@@ -57,6 +67,7 @@ define ra_views
 	  test -s $(RA_VIEWS)/ric_antenna_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
 	done
 	test -s $(RA_VIEWS)/ric_antenna.lef
+	python3 flow/ric_antenna/check_views.py --views $(RA_VIEWS)
 endef
 
 ric_antenna-views: $(RA_RESULTS)/6_final.gds

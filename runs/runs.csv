@@ -8,3 +8,11 @@ aarau_ric,aarau_ric_trial_01,global place,SS,27.2,0.0,,0.170,,15137.2
 aarau_ric,aarau_ric_trial_01,detailed place,SS,16.4,0.0,,,,15128.0
 ric_antenna,ric_antenna_place_05,place,SS,23.2,0.0,7.7,,,6606
 aarau_ric,aarau_ric_rederived_01,detailed place,SS,-94.5,-160.6,,,,12751.8
+ric_antenna,ric_antenna_route_06,global route,SS FF,2.2,0.0,9.9,0,,5649.1
+ric_antenna,ric_antenna_route_06,final,SS FF,22.9,0.0,3.0,0,0,5649.1
+ric_antenna,ric_antenna_route_06,routed one corner,SS FF,29.3,0.0,4.4,0,0,5649.1
+aarau_ric,aarau_ric_scan_01,detailed place,SS,-700.3,-9755.1,,,,13583.4
+aarau_ric,aarau_ric_scan_02,detailed place,SS,-58.8,-184.7,,,,13571.2
+aarau_ric,aarau_ric_scan_02,cts,SS,-452.2,-2136.4,-11.3,,,
+aarau_ric,aarau_ric_scan_02,global route,,,,,not cleared,,
+ric_antenna,ric_antenna_route_06,signoff,SS FF,23.7,0.0,4.4,0,0,5616.1

@@ -2,6 +2,10 @@
 include = "signoff/ric_antenna.limits.toml"
 design = "designs/ric_antenna.json"
 
+# The three clocks come from one divider in the top's clock generator and keep
+# a fixed phase (specification, Clocks), so their crossings are timed paths.
+related_clocks = [["clk_root", "clk_d2"], ["clk_root", "clk_d4"], ["clk_d2", "clk_d4"]]
+
 [files]
 synth = "build/ric_antenna/results/asap7/ric_antenna/base/1_2_yosys.v"
 odb = "build/ric_antenna/results/asap7/ric_antenna/base/6_final.odb"

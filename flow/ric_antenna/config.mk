@@ -55,12 +55,5 @@ export POST_GLOBAL_PLACE_TCL = $(RIC_FLOW)/post_gp.tcl
 export PLACE_DENSITY = 0.68
 export TNS_END_PERCENT = 100
 
-# clock tree
-# The port budgets follow the tree, so the SDC is read again once it is built
-# and timing is repaired after that.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(RIC_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-
-# route and finish
-export PRE_FINAL_REPORT_TCL = $(RIC_FLOW)/setrc.tcl
+# clock tree, routing and finish
+include $(RIC_FLOW)/backend.mk

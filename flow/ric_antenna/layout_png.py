@@ -1,5 +1,5 @@
-# Picture of a placed database for the run records: flops coloured by unit,
-# other cells grey, taps dark, pins green
+# Picture of a placed or routed database for the run records: flops coloured
+# by unit, clock buffers and gates black, other cells grey, taps dark, pins green
 # openroad -exit -no_init -python layout_png.py DATABASE.odb OUT.png
 import struct
 import sys
@@ -34,10 +34,14 @@ def paint(box, colour):
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     name = inst.getName()
-    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+    if master.startswith(("FILLER", "DECAP")):
+        continue
+    if master.startswith("TAPCELL"):
         colour = (60, 60, 60)
+    elif name.startswith(("clkbuf", "clkload", "delaybuf", "ric_clock")) or master.startswith("ICG"):
+        colour = (0, 0, 0)
     elif master.startswith(("SDF", "DFF", "ICG")):
-        colour = next((c for prefix, c in units.items() if name.startswith(prefix)), (0, 0, 0))
+        colour = next((c for prefix, c in units.items() if name.startswith(prefix)), (110, 110, 110))
     else:
         colour = (200, 200, 200)
     paint(inst.getBBox(), colour)

@@ -11,7 +11,11 @@ if {[string match 4_* $::env(RIC_DB)] || [string match 5_* $::env(RIC_DB)] || [s
   set ::clock_tree_built 1
 }
 read_sdc $::env(RIC_SDC_FILE)
-estimate_parasitics -placement
+if {$::env(RIC_DB) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 foreach clock {clk_root clk_d2 clk_d4} {
   foreach side {max min} {
@@ -29,6 +33,12 @@ foreach clock {clk_root clk_d2 clk_d4} {
     }
     puts [format "ric_clock %s %s %s worst %.1f total %.1f failing %d of %d" $corner $clock $side $worst $total $failing [llength $paths]]
   }
+}
+
+# insertion, skew and crossings once the tree is built
+if {[info exists ::clock_tree_built]} {
+  source $::env(RIC_FLOW_DIR)/clock_tree.tcl
+  ric_clock_report $corner
 }
 
 foreach clock {clk_root clk_d2 clk_d4} {
