@@ -1614,6 +1614,17 @@ module aarau_ric_tb;
     finish_run();
   end
 
+  // assertions from the first reset on
+  // Every assertion in the design is disabled by a synchronized reset, which is
+  // unknown until the resets held from time zero have passed the synchronizers
+  // (three cycles of pclk, the slowest). From a random start state the checks
+  // therefore begin after four pclk cycles, while both resets are still low.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge pclk);
+    $asserton;
+  end
+
   // watchdog
   initial begin
     real limit_ns;
