@@ -547,6 +547,29 @@ derives its own die from its synthesis at 58% and 2:1, which gives
 netlist (taps, fill and decap are not counted). The flow repeats the
 derivation below on every synthesis of the top.
 
+The requirements estimate 24,000 cells per partition and 17,000 at the top,
+and the sign-off limits plan 48,000 and 34,000. With ``TAPS`` at 12, the
+smallest accepted value, synthesis gives the counts below. The engine is
+most of the top. Each lane needs two complex multipliers at once (the
+product of one antenna runs beside the update of the other), each built from
+three 33x18 Booth products of about 3,300 cells, so the four multipliers
+alone take some 40,000 cells, and the stored u vectors with their 24:1 read
+selects about 4,500 a lane.
+
+=========================== ============ ============ ===================
+level                       estimate     planned      synthesized
+=========================== ============ ============ ===================
+``ric_antenna``, each       24,000       48,000       40,372
+top, ``aarau_ric``          17,000       34,000       102,356
+of which the RLS engine     .            .            about 93,400
+whole block, four copies    113,000      226,000      263,844
+=========================== ============ ============ ===================
+
+So the top is three times its planned size, and the sizes below use its
+synthesized area. The engine cannot shrink to the plan without a narrower
+operand in the rank-one update, which changes the arithmetic of the
+reference model.
+
 The top's utilization is its standard-cell area over the core less the
 partitions, the SRAMs and the keep-out.
 
@@ -653,17 +676,36 @@ The keep-out holds no cells and no routing below M8.
 Clock tree
 ----------
 
-The clocks enter on the north edge just west of the keep-out, where
-``ric_clkgen`` sits. The root passes through a delay matched to the divider
-flops, so clk_root, clk_d2 and clk_d4 leave ``ric_clkgen`` aligned. Three
-matched trunks then run west along the band (on M6 and M7 over the SRAMs, with
-buffers in the pin channels) and down the central channel to the centre of
-the quad. There an H-tree feeds the four partitions' clock pin groups, which
-all face the centre. Each partition balances its three trees to one insertion
-delay, and the top hangs its own registers and SRAM clock pins off the trunks
-at the matching delay. The trunks are matched by construction and not left to
-the tree builder, because the farthest partition (``u_ant2``) must still see
-its crossings within one clk_root cycle.
+The clocks enter on the north edge just west of the keep-out. The clock
+muxes of ``ric_clkgen``, its two divider flops and the rest of its clk_root
+logic are placed next to the clk_root pin, and each divider flop drives only
+its clock mux, with a buffer taking its next-state logic. Three trunks of
+clock buffers, one for each datapath clock, leave the muxes and run down the
+pin channel beside the keep-out, west along the strip under the SRAMs and
+down the central channel to the centre of the quad. They follow one path with
+buffers at the same distances (90 µm at most), so they are matched by
+construction and not left to the tree builder, because the farthest
+partition (``u_ant2``) must still see its crossings within one clk_root
+cycle.
+
+At the centre each trunk ends in two taps. One drives that clock's pins of
+the four partitions, which all face the centre and lie within about 20 µm of
+it, so a single buffer stands in for the H-tree. The other is the root of the
+top's own register tree, which the tree builder makes. The top's clk_root
+registers all sit in ``ric_clkgen``, so a buffered line takes their clock
+back from the centre to a tap beside them. The SRAM clock pins are taken off
+before the tree builder runs, because it would put them on a macro tree of
+their own, and each then gets a leaf buffer of its own, driven from the
+parent of the nearest register leaf.
+
+Once the trees exist, delay buffers go in front of the earlier taps until the
+registers behind every tap arrive within half a delay buffer (about 12 ps at
+SS) of the latest, counting a partition's registers at its pin arrival plus
+the insertion that its slow view gives. The delay that matches the root to
+the dividers therefore sits at the clk_root taps and not at the start of its
+trunk. pclk runs on a buffered line of its own to a tap at the APB registers
+at the foot of the central channel, and its two synchronizers in
+``ric_clkgen`` have a tap beside the mux.
 
 Budget
 ~~~~~~

@@ -23,7 +23,8 @@ AR_ORFS = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
 
 AR_RTL := $(wildcard rtl/*.sv)
 
-.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-route aarau_ric-check aarau_ric-views-ready aarau_ric-picture aarau_ric-placed-timing
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-route aarau_ric-check aarau_ric-views-ready aarau_ric-picture \
+  aarau_ric-placed-timing aarau_ric-early aarau_ric-signoff
 
 # partition views, built by the partition's own targets when missing
 aarau_ric-views-ready:
@@ -46,18 +47,28 @@ $(AR_WORK)/core.mk: $(AR_RESULTS)/1_synth.odb flow/aarau_ric/core.tcl
 # floorplan through detailed placement
 aarau_ric-place: $(AR_RESULTS)/3_place.odb
 
-$(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(wildcard flow/aarau_ric/*.tcl) | aarau_ric-views-ready
+# Only the scripts of these stages count, so that a change to the clock tree
+# hooks does not place the design again.
+AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
+AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl final_rc.tcl)
+
+$(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(AR_PLACE_SCRIPTS) | aarau_ric-views-ready
 	$(AR_ORFS) do-floorplan do-place do-3_place.sdc
 
 # clock tree, route, final report and GDS
 aarau_ric-route: $(AR_RESULTS)/6_final.gds
 
-$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/3_place.odb
+$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/3_place.odb $(AR_ROUTE_SCRIPTS)
 	$(AR_ORFS) do-cts do-route do-finish do-gds
 
 # floorplan targets on the placed design
 # The keep-out comes from the derived core in core.mk, which must keep the
-# aspect at 1.2 or below, and the placed die must match that core.
+# aspect at 1.2 or below, and the placed die must match that core. The layer
+# rule holds signal nets and signal pins to M7. The supply grid's M8 and M9
+# straps cross the keep-out and carry the bumps, so VDD and VSS are left out
+# of it by the script. The chain rule is not applied here, because the top's
+# flops are clocked through the clock muxes, which the script's domain trace
+# does not pass. The stitch script reports each chain instead.
 AR_MAX_ASPECT := 1.2
 
 aarau_ric-check: $(AR_RESULTS)/3_place.odb
@@ -91,3 +102,10 @@ aarau_ric-picture: $(AR_RESULTS)/3_place.odb
 # setup at SS on the placed design, per clock
 aarau_ric-placed-timing: $(AR_RESULTS)/3_place.odb
 	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/placed_timing.tcl 2>&1 | tee $(AR_WORK)/placed_timing.rpt
+
+# early sign-off on the placed design, and the whole sign-off once routed
+aarau_ric-early: $(AR_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/aarau_ric.toml --early $(abspath $<) --out $(BUILD)/aarau_ric_early
+
+aarau_ric-signoff: $(AR_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/aarau_ric.toml --out $(BUILD)/aarau_ric_signoff

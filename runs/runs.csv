@@ -16,3 +16,4 @@ aarau_ric,aarau_ric_scan_02,detailed place,SS,-58.8,-184.7,,,,13571.2
 aarau_ric,aarau_ric_scan_02,cts,SS,-452.2,-2136.4,-11.3,,,
 aarau_ric,aarau_ric_scan_02,global route,,,,,not cleared,,
 ric_antenna,ric_antenna_route_06,signoff,SS FF,23.7,0.0,4.4,0,0,5616.1
+aarau_ric,aarau_ric_scan_04,cts,SS,-368.2,-5776.2,,,,

@@ -3,15 +3,15 @@ source /opt/signoff/sdc.tcl
 
 # mode
 # scan_mode is static, and low makes every ric_clock_mux pass its functional
-# clock. scan_en is low whenever the block runs, which also keeps the clock
-# gates' test enables off.
+# clock. scan_en is low whenever the block runs.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clock mux lookup
 # ric_clock_mux is plain logic, so synthesis names its cell freely. We find the
 # mux behind a divider flop as the first cell after the flop that scan_clk
-# also reaches.
+# also reaches. Scan inputs are skipped, because a chain may take the divider
+# into a flop that scan_clk clocks.
 proc cells_after {nets depth} {
   set cells {}
   for {set level 0} {$level < $depth} {incr level} {
@@ -36,6 +36,9 @@ proc divider_mux_output {flop_pattern} {
   for {set level 0} {$level < 4} {incr level} {
     set next {}
     foreach load [get_pins -of_objects $nets -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] eq "SI"} {
+        continue
+      }
       set cell [get_cells -of_objects $load]
       if {[get_full_name $cell] in $scan_cells} {
         return [get_pins -of_objects $cell -filter "direction == output"]
@@ -93,8 +96,16 @@ set_false_path -hold -from [get_clocks pclk] -to $datapath_clocks
 set_false_path -hold -from $datapath_clocks -to [get_clocks pclk]
 
 # resets
-# rst_n and presetn are asynchronous and only enter ric_sync chains, so they
-# get a bound of one clk_root period and no hold check.
+# rst_n and presetn are asynchronous and only enter the first stages of
+# ric_sync chains, so they get a bound of one clk_root period and no hold
+# check. The input delays only clock the pins, so that the bound has a start
+# point. They count from the clock edge itself and not from the registers'
+# mean arrival, because the bound ignores clock latency and would otherwise
+# lose the whole tree's insertion.
+set_input_delay -clock clk_root -max 290 [get_ports rst_n]
+set_input_delay -clock clk_root -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 290 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay 813.802 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -27,8 +27,13 @@ if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
 set_load 4.0 [all_outputs]
 
 # resets
-# Asynchronous pins into ric_sync chains, bounded to one scan_clk half period.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Asynchronous pins into the first stages of ric_sync chains, bounded and not
+# checked for hold. The input delay clocks them with the 6 ns port budget of
+# this mode, from the clock edge itself because the bound ignores clock
+# latency, so the bound is one whole scan_clk period.
+set_input_delay -clock scan_clk -max 6000 [get_ports {rst_n presetn}]
+set_input_delay -clock scan_clk -min 0 [get_ports {rst_n presetn}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan ports

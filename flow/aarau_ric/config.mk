@@ -55,6 +55,7 @@ export RIC_CENTRAL_CHANNEL ?= 6.048
 export RIC_MIDDLE_CHANNEL ?= 11.880
 export RIC_PIN_CHANNEL ?= 19.079
 export RIC_KEEPOUT = 40.0
+export POST_FLOORPLAN_TCL = $(RIC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RIC_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
@@ -69,12 +70,29 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # placement
+export POST_GLOBAL_PLACE_TCL = $(RIC_FLOW)/scan_stitch.tcl
+export RIC_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
 # clock tree
+# clock_trunks.tcl builds the three matched trunks and their taps, and the
+# tree builder then works only below the register taps and on pclk. The port
+# budgets follow the tree, so post_cts.tcl reads the SDC again once it is
+# built and repairs timing after that.
+export LAYER_PARASITICS_FILE = $(RIC_FLOW)/setrc.tcl
+export RIC_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export RIC_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export RIC_TRUNK_SPACING = 90
+export PRE_CTS_TCL = $(RIC_FLOW)/clock_trunks.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(RIC_CLOCK_BUFFER) \
+  -clk_nets "clk_d2_registers clk_d4_registers pclk_registers"
+export POST_CTS_TCL = $(RIC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # route and finish
-export SKIP_REPORT_METRICS = 0
+# The clock muxes select scan_clk ahead of every reference pin, where the
+# stock metric reports never end.
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(RIC_FLOW)/final_rc.tcl

@@ -18,15 +18,24 @@ proc master_size {block name} {
 }
 
 # top cell area
+# The scan swap after floorplan makes every flop a scan flop, so each flop
+# counts at the size of its scan twin.
+set db [ord::get_db]
 set cell_area 0.0
 set cells 0
+set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-    incr cells
+  if {[$master isBlock]} continue
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(SL|L|R)$} [$master getName] -> edge drive vt]} {
+    set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$vt"]
+    set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    set master $twin
   }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+  incr cells
 }
+puts [format "scan flops add %.1f um2" $scan_area]
 
 lassign [master_size $block ric_antenna] partition_width partition_height
 lassign [master_size $block fakeram_256x128] wide_width wide_height

@@ -1,0 +1,334 @@
+# Clock trunks and taps, before the tree builder
+# The trunks are built here and not by the tree builder, so that the three
+# clocks reach the quad's centre matched by construction.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $::env(RIC_CLOCK_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 941 "clock trunks: no master $::env(RIC_CLOCK_BUFFER)"
+}
+
+proc ::um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc ::driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ::place_buffer {block master name x y input output} {
+  set micron [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# centre of the quad and the trunk's path
+foreach name {u_ant0 u_ant1 u_ant2} {
+  set box($name) [[$block findInst $name] getBBox]
+}
+set centre_x [expr {([::um [$box(u_ant0) xMax]] + [::um [$box(u_ant1) xMin]]) / 2.0}]
+set centre_y [expr {([::um [$box(u_ant2) yMax]] + [::um [$box(u_ant0) yMin]]) / 2.0}]
+set band_bottom 1e9
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set band_bottom [expr {min($band_bottom, [::um [[$inst getBBox] yMin]])}]
+  }
+}
+set strip_y [expr {([::um [$box(u_ant0) yMax]] + $band_bottom) / 2.0}]
+
+# clock muxes, dividers and the sync logic
+# The placer pulls the muxes and dividers towards the thousands of flops on
+# their clock nets, which cost 130 ps between the clk_root pin and the
+# trunks. They are moved next to the pin, with ric_clkgen's other clk_root
+# registers and the logic that feeds them, so that the dividers' next-state
+# loop stays short. Detailed placement legalizes them after the tree.
+set pin_box [[lindex [[$block findBTerm clk_root] getBPins] 0] getBBox]
+set pin_x [::um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [::um [$pin_box yMin]]
+set column 0
+foreach name {root_clk d2_clk d4_clk apb_clk} {
+  set driver [::driver_of [$block findNet $name]]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  $inst setLocation [expr {round(($pin_x - 1.0 * $column) * $micron)}] [expr {round(($pin_y - 2.0) * $micron)}]
+  incr column
+}
+
+proc ::fanin_cells {iterm depth found} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $found
+  }
+  set driver [::driver_of $net]
+  if {$driver eq ""} {
+    return $found
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|TIE)} [$master getName]] || [dict exists $found [$inst getName]]} {
+    return $found
+  }
+  dict set found [$inst getName] $inst
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      set found [::fanin_cells $input [expr {$depth - 1}] $found]
+    }
+  }
+  return $found
+}
+
+set cluster [dict create]
+foreach iterm [all_registers -clock_pins -clock clk_root] {
+  set inst [[sta::sta_to_db_pin $iterm] getInst]
+  if {![string match u_clkgen.* [$inst getName]]} continue
+  dict set cluster [$inst getName] $inst
+  set cluster [::fanin_cells [$inst findITerm D] 8 $cluster]
+}
+set index 0
+dict for {name inst} $cluster {
+  if {[string match *divider_d* $name]} continue
+  set x [expr {$pin_x - 6.0 - 1.6 * ($index % 12)}]
+  set y [expr {$pin_y - 4.0 - 0.54 * ($index / 12)}]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  incr index
+}
+utl::info FLW 948 "clock trunks: $index cells of ric_clkgen's clk_root logic moved beside the clk_root pin"
+
+set divider_loads_master [$db findMaster $::env(RIC_DELAY_BUFFER)]
+foreach inst [$block getInsts] {
+  if {![string match *divider_d* [$inst getName]]} continue
+  set x [expr {round(($pin_x - 1.5 * $column) * $micron)}]
+  set y [expr {round(($pin_y - 3.0) * $micron)}]
+  $inst setLocation $x $y
+  incr column
+
+  # A buffer takes the divider's next-state and phase logic, so that the
+  # flop drives only its clock mux.
+  set output [[$inst findITerm QN] getNet]
+  set logic {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set is_mux 0
+    foreach load_iterm [$load getITerms] {
+      if {[$load_iterm isOutputSignal] && [$load_iterm getNet] ne "NULL" && [[$load_iterm getNet] getName] in {d2_clk d4_clk}} {
+        set is_mux 1
+      }
+    }
+    if {!$is_mux} {
+      lappend logic $iterm
+    }
+  }
+  set logic_net [odb::dbNet_create $block "[$output getName]_logic"]
+  foreach iterm $logic {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  set buffer [odb::dbInst_create $block $divider_loads_master "[$inst getName]_logic_buffer"]
+  $buffer setLocation [expr {$x - round(1.0 * $micron)}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm Y] connect $logic_net
+}
+
+set root_driver [::driver_of [$block findNet root_clk]]
+if {$root_driver eq ""} {
+  utl::error FLW 942 "clock trunks: root_clk has no driver"
+}
+lassign [[$root_driver getInst] getLocation] root_x root_y
+set root_x [::um $root_x]
+set root_y [::um $root_y]
+set spacing $::env(RIC_TRUNK_SPACING)
+
+# buffers along a path of points
+# The first buffer sits 2 um from the start, next to the driver, and the last
+# at the end. On a leg across the die the buffers move by offset in y, on a
+# leg along it in x, so that parallel trunks do not collide.
+proc ::buffer_path {block master prefix input path spacing offset} {
+  set lengths {}
+  set total 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {hypot([lindex $to 0] - [lindex $from 0], [lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $length
+    set total [expr {$total + $length}]
+  }
+  set stops {2.0}
+  set count [expr {max(1, int(ceil(($total - 2.0) / $spacing)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend stops [expr {2.0 + ($total - 2.0) * $index / $count}]
+  }
+  set index 0
+  foreach stop $stops {
+    set distance $stop
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] length $lengths {
+      if {$distance <= $length || $to eq [lindex $path end]} {
+        set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+        set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+        if {[lindex $to 0] != [lindex $from 0]} {
+          set y [expr {$y + $offset}]
+        } else {
+          set x [expr {$x + $offset}]
+        }
+        break
+      }
+      set distance [expr {$distance - $length}]
+    }
+    set output [odb::dbNet_create $block "${prefix}_$index"]
+    $output setSigType CLOCK
+    ::place_buffer $block $master "${prefix}_buffer_$index" $x $y $input $output
+    set input $output
+    incr index
+  }
+  return [list $input [llength $stops] $total]
+}
+
+# sinks by clock, as the timer sees them
+# The sinks are found by clock and not by the mux's net, in case the placer's
+# repair has cloned a mux. A partition counts as a register of every clock,
+# with all its clock pins, so only its pin of the clock's own name is taken.
+# The dividers stay on the root, because the divided clocks start at them.
+# SRAM clock pins are taken off for the tree builder, which would otherwise
+# put them on a macro tree of their own, and go back on the register tree
+# after it.
+proc ::clock_sinks {clock} {
+  set sinks {partition {} sram {} register {}}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "ric_antenna"} {
+      if {[[$iterm getMTerm] getName] eq $clock} {
+        dict lappend sinks partition $iterm
+      }
+    } elseif {[string match fakeram* $master_name]} {
+      dict lappend sinks sram $iterm
+    } elseif {![string match *divider_d* [$inst getName]]} {
+      dict lappend sinks register $iterm
+    }
+  }
+  return $sinks
+}
+
+# A clock net that lost all its loads goes, with a mux clone behind it.
+proc ::drop_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} return
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match clone* [$inst getName]]} return
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc ::move_sinks {iterms net} {
+  set old {}
+  foreach iterm $iterms {
+    set previous [$iterm getNet]
+    if {$previous ne "NULL"} {
+      lappend old $previous
+      $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  foreach previous [lsort -unique $old] {
+    ::drop_unloaded $previous
+  }
+}
+
+proc ::centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + [::um $inst_x]}]
+    set y [expr {$y + [::um $inst_y]}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# A tap is a buffer driving its own clock net, which takes the sinks.
+proc ::tap {block master name input iterms x y} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  ::move_sinks $iterms $net
+  ::place_buffer $block $master "${name}_tap" $x $y $input $net
+}
+
+# trunks and taps
+set ::ric_sram_pins {}
+set path [list [list $root_x $root_y] [list $root_x $strip_y] [list $centre_x $strip_y] [list $centre_x $centre_y]]
+set offsets {clk_root 0.0 clk_d2 -1.6 clk_d4 1.6}
+foreach {clock root_name} {clk_root root_clk clk_d2 d2_clk clk_d4 d4_clk} {
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 943 "clock trunks: no net $root_name"
+  }
+  set offset [dict get $offsets $clock]
+  set sinks [::clock_sinks $clock]
+  if {[llength [dict get $sinks partition]] != 4} {
+    utl::error FLW 944 "clock trunks: $clock reaches [llength [dict get $sinks partition]] partition pins, not 4"
+  }
+  foreach iterm [dict get $sinks sram] {
+    lappend ::ric_sram_pins [list $clock [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  ::move_sinks [dict get $sinks sram] NULL
+
+  lassign [::buffer_path $block $buffer_master ${clock}_trunk $root $path $spacing $offset] hub stops total
+  ::tap $block $buffer_master ${clock}_partitions $hub [dict get $sinks partition] \
+    [expr {$centre_x + $offset}] [expr {$centre_y - 1.0}]
+
+  set registers [dict get $sinks register]
+  if {$clock eq "clk_root"} {
+    lassign [::centroid $registers] x y
+    set back [list [list $centre_x $centre_y] [list $centre_x $strip_y] [list $x $strip_y] [list $x $y]]
+    lassign [::buffer_path $block $buffer_master ${clock}_return $hub $back $spacing -2.6] line_end
+    ::tap $block $buffer_master ${clock}_registers $line_end $registers $x $y
+  } else {
+    ::tap $block $buffer_master ${clock}_registers $hub $registers \
+      [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
+  }
+  utl::info FLW 945 [format "clock trunks: %s with %d buffers over %.1f um, %d registers, %d SRAMs" \
+    $clock $stops $total [llength $registers] [llength [dict get $sinks sram]]]
+}
+
+# pclk
+# The APB registers sit at the foot of the central channel, far from the
+# mux, so a buffered line takes pclk there to a tap at their centre. The
+# synchronizers in ric_clkgen keep a tap of their own beside the mux.
+set apb_root [$block findNet apb_clk]
+if {$apb_root eq "NULL"} {
+  utl::error FLW 946 "clock trunks: no net apb_clk"
+}
+set local {}
+set remote {}
+foreach iterm [dict get [::clock_sinks pclk] register] {
+  if {[string match u_clkgen.* [[$iterm getInst] getName]]} {
+    lappend local $iterm
+  } else {
+    lappend remote $iterm
+  }
+}
+lassign [[[::driver_of $apb_root] getInst] getLocation] apb_x apb_y
+set apb_x [::um $apb_x]
+set apb_y [::um $apb_y]
+::tap $block $buffer_master pclk_local $apb_root $local {*}[::centroid $local]
+lassign [::centroid $remote] remote_x remote_y
+set apb_path [list [list $apb_x $apb_y] [list $apb_x $strip_y] [list $centre_x $strip_y] [list $centre_x $remote_y] [list $remote_x $remote_y]]
+lassign [::buffer_path $block $buffer_master pclk_line $apb_root $apb_path $spacing 2.6] line_end stops total
+::tap $block $buffer_master pclk_registers $line_end $remote $remote_x $remote_y
+utl::info FLW 947 [format "clock trunks: pclk with %d buffers over %.1f um to %d registers, %d beside the mux" \
+  $stops $total [llength $remote] [llength $local]]

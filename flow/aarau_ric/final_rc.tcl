@@ -1,0 +1,7 @@
+# Layer RC for the final report
+source $::env(LAYER_PARASITICS_FILE)
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# on the bump straps (PSM-0021), so they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
