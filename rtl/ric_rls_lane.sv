@@ -336,6 +336,12 @@ module ric_rls_lane
   // u_new and x_row hold for a whole product row, N cycles, longer than the four passes
   logic signed [16:0] s_factor_x;
   logic signed [16:0] s_factor_u;
+  logic signed [16:0] s_operand_x;
+  logic signed [16:0] s_operand_u;
+  logic        s_operand_valid;
+  logic        s_operand_high;
+  logic        s_operand_first;
+  logic        s_operand_end;
   logic signed [55:0] s_acc_base;
   logic signed [55:0] s_term;
 
@@ -356,6 +362,7 @@ module ric_rls_lane
     if (!rst_n) begin
       s_busy <= 1'b0;
       s_pass <= '0;
+      s_operand_valid <= 1'b0;
       s_product_valid <= 1'b0;
       s_done <= 1'b0;
     end else begin
@@ -369,18 +376,29 @@ module ric_rls_lane
           s_busy <= 1'b0;
         end
       end
-      s_product_valid <= s_busy;
+      s_operand_valid <= s_busy;
+      s_product_valid <= s_operand_valid;
       if (s_product_valid && s_product_end) begin
         s_done <= 1'b1;
       end
     end
   end
 
+  // The factors are registered ahead of the product, because the pass select
+  // and the 17x17 product did not fit one clk_d2 cycle in the placed top.
   always_ff @(posedge clk) begin
-    s_product <= s_factor_x * s_factor_u;
-    s_product_high <= s_pass[0];
-    s_product_first <= u_row == 5'd0 && s_pass == 2'd0;
-    s_product_end <= u_row == 5'(N - 1) && s_pass == 2'd3;
+    s_operand_x <= s_factor_x;
+    s_operand_u <= s_factor_u;
+    s_operand_high <= s_pass[0];
+    s_operand_first <= u_row == 5'd0 && s_pass == 2'd0;
+    s_operand_end <= u_row == 5'(N - 1) && s_pass == 2'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    s_product <= s_operand_x * s_operand_u;
+    s_product_high <= s_operand_high;
+    s_product_first <= s_operand_first;
+    s_product_end <= s_operand_end;
     if (s_product_valid) begin
       s_acc <= s_acc_base + s_term;
     end
