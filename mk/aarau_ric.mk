@@ -101,7 +101,7 @@ aarau_ric-picture: $(AR_RESULTS)/3_place.odb
 
 # setup at SS on the placed design, per clock
 aarau_ric-placed-timing: $(AR_RESULTS)/3_place.odb
-	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/placed_timing.tcl 2>&1 | tee $(AR_WORK)/placed_timing.rpt
+	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/placed_timing.tcl 2>&1 | tee $(abspath $(AR_WORK))/placed_timing.rpt
 
 # early sign-off on the placed design, and the whole sign-off once routed
 aarau_ric-early: $(AR_RESULTS)/3_place.odb
