@@ -136,10 +136,14 @@ The chain lengths come from the stitched netlist.
 ============================== ====================================== =============
 ``scan_in`` / ``scan_out``     chain                                  length
 ============================== ====================================== =============
-0, 1, 2, 3                     top clk_root, clk_d2, clk_d4, pclk     pending
-4 + 3a, 5 + 3a, 6 + 3a         partition a (``u_ant0`` to             pending
+0, 1, 2, 3                     top clk_root, clk_d2, clk_d4, pclk     14, 10,891, 276, 118
+4 + 3a, 5 + 3a, 6 + 3a         partition a (``u_ant0`` to             1,405, 2,940, 446
                                ``u_ant3``): clk_root, clk_d2, clk_d4
 ============================== ====================================== =============
+
+Every ASAP7 scan flop has only QN, so a chain of odd length gives its shifted
+data back inverted (the partition's clk_root chain, for example). The scan
+shift simulation (``make scan-sim``) checks every chain with its inversion.
 
 The block has no capture mode of its own. The dividers lose their phase in
 scan shift, so a sync strobe is needed after returning to ``func``.
@@ -176,9 +180,12 @@ run. The measured figures will come from the sign-off runs.
 figure                                   limit      measured
 ======================================== ========== ============
 block power, workload run                none       pending
+partition power, one copy                none       10.9 mW
 IR drop VDD, top                         2%         pending
 IR drop VSS, top                         2%         pending
-IR drop VDD, partition                   1%         pending
-IR drop VSS, partition                   1%         pending
+IR drop, partition, worst rail           1%         0.64%
 IR drop per rail, both levels            3%         pending
 ======================================== ========== ============
+
+The partition's figures come from the sign-off run on its routed database
+(run ric_antenna_route_06). The top is not routed yet.

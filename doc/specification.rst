@@ -560,9 +560,9 @@ selects about 4,500 a lane.
 level                       estimate     planned      synthesized
 =========================== ============ ============ ===================
 ``ric_antenna``, each       24,000       48,000       40,372
-top, ``aarau_ric``          17,000       34,000       102,356
+top, ``aarau_ric``          17,000       34,000       102,953
 of which the RLS engine     .            .            about 93,400
-whole block, four copies    113,000      226,000      263,844
+whole block, four copies    113,000      226,000      264,441
 =========================== ============ ============ ===================
 
 So the top is three times its planned size, and the sizes below use its

@@ -17,3 +17,5 @@ aarau_ric,aarau_ric_scan_02,cts,SS,-452.2,-2136.4,-11.3,,,
 aarau_ric,aarau_ric_scan_02,global route,,,,,not cleared,,
 ric_antenna,ric_antenna_route_06,signoff,SS FF,23.7,0.0,4.4,0,0,5616.1
 aarau_ric,aarau_ric_scan_04,cts,SS,-368.2,-5776.2,,,,
+aarau_ric,aarau_ric_eng,detailed place,SS,-109.4,-402.5,,,,13564.7
+aarau_ric,aarau_ric_eng2,detailed place,SS,80.1,0.0,,,,13562.8
