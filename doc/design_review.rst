@@ -48,7 +48,7 @@ on the current design.
        (specification, Floorplan).
      - Floorplan check in CI, which measures top and partition utilization.
        Die area goal set at RTL freeze.
-     - open: the partition meets 58% in the floorplan check; the top is not yet placed on its planned floorplan
+     - open: the partition meets 58% in CI's floorplan check, and the top placed on its derived core (285.88 × 282.69 µm) measures 52.1% (run aarau_ric_eng2); the die area goal waits for RTL freeze
    * - R3
      - The ``dfe_``, ``fh_`` and ``agg_`` ports run on clocks that exist only
        inside the block. A neighbour's divider one clk_root cycle off leaves
