@@ -14,7 +14,7 @@ export TMPDIR := /tmp
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
-	@echo "make bench        front-end sign-off (lock, design, bench, mutants) at both levels"
+	@echo "make bench        front-end sign-off (lock, design, bench, coverage, mutants) at both levels"
 	@echo "make reset-sim    four-state reset simulation of the whole RTL (Icarus)"
 	@echo "make early        early sign-off of both levels (partition placed, top synthesized)"
 	@echo "make scan-sim     scan shift simulation through every chain (self-test, partition)"
@@ -34,7 +34,7 @@ cases-check:
 bench: bench-ric_antenna bench-aarau_ric
 
 bench-ric_antenna bench-aarau_ric: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.bench
 
 # no control output unknown after the resets at their minimum length
 reset-sim:
@@ -53,7 +53,10 @@ early-aarau_ric: aarau_ric-synth
 # CI holds the partition's floorplan to its targets after global placement and
 # synthesizes the top on views written from that database, so the partition's
 # timing repair and detailed placement stay out of it. The views are estimates
-# for the top's early sign-off only.
+# for the top's early sign-off only, and go to a folder of their own so that a
+# working build keeps the routed partition's views.
+RA_GP_VIEWS := $(RA_WORK)/views_gp
+
 ci: cases-check reset-sim bench ci-flow
 
 # The flow's own stages must run one at a time, so its make gets -j1.
@@ -67,11 +70,12 @@ ci-check-floorplan: ric_antenna-gp
 	  --pins 'clk_*,rst_*,ref_*,tap_*,snap_*,cfg_*,stat_tap_switch,scan_*=E' \
 	  --pins 'rx_*,tx_*,stat_est_missing=S'
 
+ci-partition-views: RA_VIEWS := $(RA_GP_VIEWS)
 ci-partition-views: ric_antenna-gp
 	$(call ra_views,3_3_place_gp)
 
 # A views folder named other than the default is taken as it is, so the top's
 # synthesis does not ask for the partition's detailed placement.
 ci-early-aarau_ric: ci-partition-views
-	$(MAKE) -j1 AR_VIEWS=./$(RA_VIEWS) aarau_ric-synth
+	$(MAKE) -j1 AR_VIEWS=./$(RA_GP_VIEWS) aarau_ric-synth
 	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v
