@@ -17,7 +17,7 @@ RA_ORFS = mkdir -p $(RA_WORK) && cd $(RA_WORK) && timeout $(RA_TIMEOUT) \
 
 RA_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ric_antenna.json'))['files']))" 2>/dev/null)
 
-.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-route ric_antenna-clocks \
+.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-route ric_antenna-eco ric_antenna-clocks \
   ric_antenna-views ric_antenna-views-place ric_antenna-check-floorplan
 
 # synthesis
@@ -47,31 +47,63 @@ ric_antenna-route: $(RA_RESULTS)/6_final.gds
 $(RA_RESULTS)/6_final.gds: $(RA_RESULTS)/3_place.odb $(addprefix flow/ric_antenna/,backend.mk post_cts.tcl clock_tree.tcl)
 	$(RA_ORFS) do-cts do-route do-finish do-gds
 
+# slew repair on the routed database, as the flow variant eco
+# The final report and GDS are the flow's own, run in that variant. A detailed
+# route on the routed database can stop with DRT-1231 on a pin whose net the
+# repair did not touch: the pins it names are kept, and the next try routes
+# their nets again as well.
+RA_ECO_RESULTS := $(RA_WORK)/results/asap7/ric_antenna/eco
+RA_ECO_LOGS := $(RA_WORK)/logs/asap7/ric_antenna/eco
+RA_ECO_TRIES ?= 3
+RA_FINAL := $(RA_ECO_RESULTS)
+
+ric_antenna-eco: $(RA_ECO_RESULTS)/6_final.gds
+
+$(RA_ECO_RESULTS)/6_final.gds: $(RA_RESULTS)/6_final.gds flow/ric_antenna/eco.tcl
+	mkdir -p $(RA_ECO_RESULTS)
+	rm -f $(RA_ECO_RESULTS)/eco_reroute_pins.txt $(RA_ECO_RESULTS)/6_1_fill.odb
+	for try in $$(seq $(RA_ECO_TRIES)); do \
+	  status=0; \
+	  ( $(RA_ORFS) FLOW_VARIANT=eco RIC_ECO_FROM=base run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(RA_ECO_LOGS)/6_0_eco_$$try.log); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "$$pins" >> $(RA_ECO_RESULTS)/eco_reroute_pins.txt; \
+	done
+	test -s $(RA_ECO_RESULTS)/6_1_fill.odb
+	cp $(RA_RESULTS)/6_1_fill.sdc $(RA_RESULTS)/6_final.sdc $(RA_ECO_RESULTS)/
+	$(RA_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # setup, hold, insertion, skew and crossings of the routed partition, one
 # session a corner; a report without its tree or slack lines fails
-ric_antenna-clocks: $(RA_RESULTS)/6_final.gds
+ric_antenna-clocks: $(RA_ECO_RESULTS)/6_final.gds
 	for corner in slow fast; do \
 	  ( export RIC_DB=6_final RIC_CORNER=$$corner; \
-	    $(RA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_6_final_$$corner ); \
-	  test $$(grep -c '^ric_tree' $(RA_LOGS)/clocks_6_final_$$corner.log) -eq 3 || { echo "no clock tree figures at $$corner"; exit 1; }; \
-	  test $$(grep -c '^ric_clock ' $(RA_LOGS)/clocks_6_final_$$corner.log) -eq 6 || { echo "no slack figures at $$corner"; exit 1; }; \
+	    $(RA_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_6_final_$$corner ); \
+	  test $$(grep -c '^ric_tree' $(RA_ECO_LOGS)/clocks_6_final_$$corner.log) -eq 3 || { echo "no clock tree figures at $$corner"; exit 1; }; \
+	  test $$(grep -c '^ric_clock ' $(RA_ECO_LOGS)/clocks_6_final_$$corner.log) -eq 6 || { echo "no slack figures at $$corner"; exit 1; }; \
 	done
 
-# timing and abstract views, one openroad session a corner
+# timing and abstract views, one openroad session a corner, from a database
+# of the flow variant given second (base by default)
 define ra_views
 	mkdir -p $(RA_VIEWS)
 	rm -f $(RA_VIEWS)/ric_antenna.lef $(RA_VIEWS)/ric_antenna_*.lib
 	for corner in slow fast typical; do \
 	  ( export RIC_DB=$(1) RIC_CORNER=$$corner RIC_VIEWS=$(abspath $(RA_VIEWS)); \
-	    $(RA_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$$corner ); \
+	    $(RA_ORFS) FLOW_VARIANT=$(if $(2),$(2),base) run RUN_SCRIPT=$(CURDIR)/flow/ric_antenna/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$(1)_$$corner ); \
 	  test -s $(RA_VIEWS)/ric_antenna_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
 	done
 	test -s $(RA_VIEWS)/ric_antenna.lef
 	python3 flow/ric_antenna/check_views.py --views $(RA_VIEWS)
 endef
 
-ric_antenna-views: $(RA_RESULTS)/6_final.gds
-	$(call ra_views,6_final)
+# The views follow the slew repair's database. RA_VIEWS on the command line
+# writes them elsewhere, to compare them before they replace the top's.
+ric_antenna-views: $(RA_ECO_RESULTS)/6_final.gds
+	$(call ra_views,6_final,eco)
 
 ric_antenna-views-place: $(RA_RESULTS)/3_place.odb
 	$(call ra_views,3_place)

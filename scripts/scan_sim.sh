@@ -31,10 +31,12 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# the final database once it exists, else the placed one
+# the final database once it exists (the slew repair's, where there is one), else the placed one
 stage_db() {
-  local results=build/$1/results/asap7/$1/base
-  if [ -f "$results/6_final.odb" ]; then echo "$results/6_final.odb"; else echo "$results/3_place.odb"; fi
+  local results=build/$1/results/asap7/$1
+  if [ -f "$results/eco/6_final.odb" ]; then echo "$results/eco/6_final.odb"
+  elif [ -f "$results/base/6_final.odb" ]; then echo "$results/base/6_final.odb"
+  else echo "$results/base/3_place.odb"; fi
 }
 
 case $level in
@@ -89,7 +91,7 @@ fi
 # At the top, chain 4 + 3a + k is the partition's chain k.
 stitch_lengths() {
   local log
-  log=$(dirname "$1" | sed 's|/results/|/logs/|')/$2
+  log=$(dirname "$1" | sed 's|/results/|/logs/|; s|/eco$|/base|')/$2
   if [ -f "$log" ]; then
     sed -n 's/.*scan stitch: chain \([0-9]*\) on [a-z_0-9]* with \([0-9]*\) flops.*/\2/p' "$log" | paste -sd,
   fi

@@ -6,10 +6,11 @@ design = "designs/ric_antenna.json"
 # a fixed phase (specification, Clocks), so their crossings are timed paths.
 related_clocks = [["clk_root", "clk_d2"], ["clk_root", "clk_d4"], ["clk_d2", "clk_d4"]]
 
+# The layout is the slew repair's (flow variant eco) on the routed database.
 [files]
 synth = "build/ric_antenna/results/asap7/ric_antenna/base/1_2_yosys.v"
-odb = "build/ric_antenna/results/asap7/ric_antenna/base/6_final.odb"
-gds = "build/ric_antenna/results/asap7/ric_antenna/base/6_final.gds"
+odb = "build/ric_antenna/results/asap7/ric_antenna/eco/6_final.odb"
+gds = "build/ric_antenna/results/asap7/ric_antenna/eco/6_final.gds"
 
 [[mode]]
 name = "func"
