@@ -20,6 +20,7 @@ help:
 	@echo "make scan-sim     scan shift simulation through every chain (self-test, partition)"
 	@echo "make own-checks   the project's own checks on what is built"
 	@echo "make signoff      every level to GDS, the sign-off command and the own checks"
+	@echo "make handoff      GDS, netlists, constraints, views, SPEF and crossing report for integration"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and bench data

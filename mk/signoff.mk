@@ -1,4 +1,4 @@
-# Full sign-off: both levels to GDS, the sign-off command, simulations and own checks
+# Full sign-off: both levels to GDS, the sign-off command, simulations, own checks and hand-off
 
 OWN_WORK := $(BUILD)/own
 OWN_JOBS ?= 3
@@ -20,6 +20,7 @@ signoff:
 	step reset-sim $(MAKE) reset-sim; \
 	step scan-sim $(MAKE) scan-sim; \
 	step own-checks $(MAKE) own-checks; \
+	step handoff $(MAKE) handoff; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "ric_antenna"
 lef = "build/ric_antenna/views/ric_antenna.lef"
-gds = "build/ric_antenna/results/asap7/ric_antenna/base/6_final.gds"
+gds = "build/ric_antenna/results/asap7/ric_antenna/eco/6_final.gds"
 lib = { slow = "build/ric_antenna/views/ric_antenna_slow.lib", fast = "build/ric_antenna/views/ric_antenna_fast.lib", typical = "build/ric_antenna/views/ric_antenna_typical.lib" }
 
 # scan flops and chains are added by the flow after synthesis
