@@ -48,7 +48,7 @@ on the current design.
        (specification, Floorplan).
      - Floorplan check in CI, which measures top and partition utilization.
        Die area goal set at RTL freeze.
-     - open: the partition meets 58% in CI's floorplan check, and the top placed on its derived core (285.88 × 282.69 µm) measures 52.1% (run aarau_ric_eng2); the die area goal waits for RTL freeze
+     - open: the partition meets 58% in CI's floorplan check, and the top placed on its derived core (291.87 × 277.02 µm with a 12 µm central channel) measures 51.9% (run aarau_ric_r2); that core is recorded as the die area goal at RTL freeze, and the top is not routed yet
    * - R3
      - The ``dfe_``, ``fh_`` and ``agg_`` ports run on clocks that exist only
        inside the block. A neighbour's divider one clk_root cycle off leaves

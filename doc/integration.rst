@@ -14,7 +14,7 @@ specification*.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 285.9 × 238.4 µm (see the specification,
+The block is a rectangle of about 291.9 × 277.0 µm (see the specification,
 Floorplan) with a 40 × 40 µm keep-out at its northeast corner reserved for
 the PLL. The block places no cells there and crosses it only on M8 and M9. It
 routes signals up to M7.

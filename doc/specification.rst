@@ -583,67 +583,66 @@ PLL keep-out, 40 × 40 µm                         1,600
 sum of fixed items                               54,766
 ================================================ =============
 
-The width is set by the quad: two partitions and a 6 µm central channel,
-2 × 139.86 + 6 = 285.72 µm. We add two placement sites, because
+The width is set by the quad: two partitions and a 12 µm central channel,
+2 × 139.86 + 12 = 291.72 µm. We add two placement sites, because
 ``place_macro`` moves each partition onto the routing tracks by up to a pitch,
-so the core is 285.88 µm wide and the central channel 6.05 µm. No arrangement
+so the core is 291.87 µm wide and the central channel 12.04 µm. No arrangement
 of the four partitions is narrower. Two partitions side by side need 280 µm,
 and without that all four stand in one column 280 µm high. A partition
 hardened standing (1:2) only turns the same quad by 90 degrees, so it does
 not help either.
 
+The central channel takes the 12 µm that the requirements allow. At 6 µm its
+foot held the 181 south pins and their registers, and global routing never
+cleared the overflow there (run record *Scan, clock trunks and a first global
+route of the trial top*). The wider channel costs no utilization, because the
+height follows from the area.
+
 The height is the largest of three figures, rounded up to the 0.27 µm row:
 
-* the aspect limit, 285.88 / 1.2 = 238.23 µm
+* the aspect limit, 291.87 / 1.2 = 243.23 µm
 * the quad with a 6 µm middle channel under one SRAM height,
   2 × 69.93 + 6 + 84 = 229.86 µm (plus one row)
-* the area that holds the top's cells at 52%, (54,766 + A / 0.52) / 285.88
+* the area that holds the top's cells at 52%, (54,766 + A / 0.52) / 291.87
 
-The aspect limit wins for every A below 6,962 µm², so the core stays at
-285.88 × 238.41 µm (aspect 1.199) and the free area at 13,389 µm².
+The area wins for every A above 8,437 µm². The synthesized top has
+A = 13,536.5 µm² with its flops counted as scan flops, so the core is
+291.87 × 277.02 µm (aspect 1.054) and the free area 26,087 µm², which puts the
+top at 51.9%.
 
 ============ =================== ======== ============= ============
 A (µm²)      core (µm)           aspect   free (µm²)    utilization
 ============ =================== ======== ============= ============
-4,000        285.88 × 238.41     1.199    13,389        29.9%
-5,000        285.88 × 238.41     1.199    13,389        37.3%
-6,000        285.88 × 238.41     1.199    13,389        44.8%
-6,360        285.88 × 238.41     1.199    13,389        47.5%
-7,000        285.88 × 238.68     1.198    13,466        52.0%
+6,360        291.87 × 243.27     1.200    16,237        39.2%
+8,437        291.87 × 243.27     1.200    16,237        52.0%
+13,536.5     291.87 × 277.02     1.054    26,087        51.9%
 ============ =================== ======== ============= ============
 
-So with partitions of this size the requirements are met together only when
-the top has at least 6,962 µm² of cells. Below that we keep the aspect limit
-and the channel limits, and the top runs below 52%. The floorplan check
-reports the shortfall. For example, a top at 51,000 cells and the synthesized average of
-0.125 µm² a cell (A = 6,360 µm²) sits at 47.5%. The partition's die has a
-1.08 µm margin on each side of its core. Without it the partition is
-136.62 × 68.31 µm at the same 58%, the core becomes 279.40 × 233.55 µm, and
-that top reaches 51.8%.
+A top at the sign-off ceiling of 51,000 cells and the synthesized average of
+0.125 µm² a cell (A = 6,360 µm²) would keep the aspect limit and sit at
+39.2%. The floorplan check reports any shortfall.
 
 The extra height goes first to the middle channel, which grows to 11.88 µm
 (12 µm at most, rounded so that the northern partitions start on a row). The
-rest goes to the band, which is 86.67 µm high. The SRAMs stand at its north
-edge, so a 2.67 µm strip under them joins the pin channels to the central
+rest goes to the band, which is 125.28 µm high. The SRAMs stand at its north
+edge, so a 41.28 µm strip under them joins the pin channels to the central
 channel.
 
 The band contains, from west to east, the eight 256x128 in four facing pairs
 (133.76 µm), two 256x64 stacked in one column (16.72 µm) and the keep-out
-(40 µm). The remaining 95.40 µm of its width makes five pin channels of
-19.08 µm, one inside each pair and one for ``ric_clkgen`` between the column
-and the keep-out. The other two 256x64 stand in the 40 × 46.7 µm pocket under
-the keep-out with their pin edges facing each other across a 6.56 µm gap.
+(40 µm). The remaining 101.39 µm of its width makes five pin channels of
+20.28 µm, one inside each pair and one for ``ric_clkgen`` between the column
+and the keep-out. The other two 256x64 stand under the keep-out with their
+pin edges facing each other across a 6.56 µm gap.
 
 =================================== =========== ============
 free area                           size (µm)   area (µm²)
 =================================== =========== ============
-middle channel                      11.88       3,396
-central channel, both rows          6.05        846
-band, pin channels, strip, pocket   .           9,132
+middle channel, full width          11.88       3,467
+of which blocked in its two arms    .           1,782
+central channel, both rows          12.04       1,684
+band, pin channels, strip, pocket   .           20,936
 =================================== =========== ============
-
-Two thirds of the top's free area therefore lies in the band, because the
-aspect limit, not the top's cells, sets the height.
 
 Placement of the top's cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,8 +654,8 @@ shows where the placer put them.
 
 * The buffer's interface registers and the waveform's read path sit in the
   SRAM pin channels.
-* The engine sits around the channel cross. It reaches the band through the
-  central channel and the strip, where most of the free area lies.
+* The engine sits around the channel cross and in the strip. It reaches the
+  band through the central channel.
 * The DFE input registers sit at the west end of the middle channel and the
   fronthaul output registers at its east end.
 * The AXI4-Stream, APB and scan port registers and ``ric_apb_regs`` sit at the
@@ -664,6 +663,15 @@ shows where the placer put them.
   through a register slice.
 * ``ric_clkgen`` sits beside the clock pins, in the pin channel between the
   east-end 256x64 column and the pocket.
+
+The middle channel is blocked for placement in its two arms, from 25 µm
+inside the core's edge to 40 µm short of the central channel. The placer
+otherwise spreads engine lanes along the whole channel, and their nets to the
+band must then cross the northern partitions, where the top has only M7. A
+global route of such a placement ended with 12,297 overflowing grid cells,
+11,768 of them over the partitions. The open ends hold the sample registers, and the 40 µm next
+to the centre hold the logic at the partitions' sample pins, which all lie
+within 32 µm of the central channel.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -688,21 +696,31 @@ construction and not left to the tree builder, because the farthest
 partition (``u_ant2``) must still see its crossings within one clk_root
 cycle.
 
-At the centre each trunk ends in two taps. One drives that clock's pins of
-the four partitions, which all face the centre and lie within about 20 µm of
-it, so a single buffer stands in for the H-tree. The other is the root of the
-top's own register tree, which the tree builder makes. The top's clk_root
-registers all sit in ``ric_clkgen``, so a buffered line takes their clock
-back from the centre to a tap beside them. The SRAM clock pins are taken off
-before the tree builder runs, because it would put them on a macro tree of
-their own, and each then gets a leaf buffer of its own, driven from the
-parent of the nearest register leaf.
+At the centre each trunk ends in taps. One drives that clock's pins of the
+four partitions, which all face the centre and lie within about 20 µm of it,
+so a single buffer stands in for the H-tree. For clk_d2 and clk_d4 the other
+is the root of the top's own register tree, which the tree builder makes.
+The SRAM clock pins are taken off before the tree builder runs, because it
+would put them on a macro tree of their own, and each then gets a leaf buffer
+of its own, driven from the parent of the nearest register leaf. The clock
+buffers are SLVT (``BUFx12f``).
+
+The top's clk_root registers all sit in ``ric_clkgen`` and stay on the root
+with the dividers, on a tap beside the pin. The divider's next state reads
+``sync_step``, which must arrive within one clk_root cycle of the divider's
+own edge, and ``rst_root_n`` and ``sync_mark`` must not start from a late
+clock on their long way to the partitions and the divided domains. These
+registers therefore run about 530 ps ahead of the balanced trees at SS, and
+their paths into those trees (``sync_mark``, ``rst_root_n``) take the
+difference as hold buffers. The partitions' scan chain ports count from the
+partitions' own clock pins for the same reason.
 
 Once the trees exist, delay buffers go in front of the earlier taps until the
-registers behind every tap arrive within half a delay buffer (about 12 ps at
+registers behind every tap arrive within half a delay buffer (about 15 ps at
 SS) of the latest, counting a partition's registers at its pin arrival plus
-the insertion that its slow view gives. The delay that matches the root to
-the dividers therefore sits at the clk_root taps and not at the start of its
+the insertion that its slow view gives. The clk_root tap at ``ric_clkgen``
+takes no part in this. The delay that matches the root to the dividers
+therefore sits at the partitions' clk_root tap and not at the start of its
 trunk. pclk runs on a buffered line of its own to a tap at the APB registers
 at the foot of the central channel, and its two synchronizers in
 ``ric_clkgen`` have a tap beside the mux.
@@ -752,6 +770,12 @@ cannot exceed 595 + 80 = 675 ps. The 714 ps limit is therefore met whenever
 the root limit and the crossing rule are. Every figure is measured on the
 flat design after routing, at SS and FF.
 
+``ric_clkgen``'s clk_root registers on the root do not fit this budget. With
+them, clk_root's skew across both levels and the offset at the flops that take
+``sync_mark`` are about 530 ps at SS. Both paths are single registers whose
+hold is met with delay buffers, and the run records list the measured figures
+against the limits.
+
 Power grid and IR drop
 ----------------------
 
@@ -760,7 +784,7 @@ straps over everything, joined to the partitions' M6 pins, and M8 and M9
 above them. Only M8 and M9 cross the PLL keep-out. The chip feeds the block
 from bumps on a 50 µm grid for each rail, with VDD and VSS offset by 25 µm,
 each bump landing on a 16 µm pad over the M9 straps. At that pitch the
-285.88 × 238.41 µm core lies under roughly 27 bumps of each rail.
+291.87 × 277.02 µm core lies under roughly 32 bumps of each rail.
 
 The drops of the two levels add, so the limit of 3% per rail is shared out.
 

@@ -11,20 +11,22 @@ AR_TIMEOUT ?= 3h
 AR_VIEWS ?= $(BUILD)/ric_antenna/views
 AR_VIEW_FILES := $(AR_VIEWS)/ric_antenna.lef $(AR_VIEWS)/ric_antenna_slow.lib \
   $(AR_VIEWS)/ric_antenna_fast.lib $(AR_VIEWS)/ric_antenna_typical.lib
-AR_VIEW_TARGET := $(if $(wildcard $(BUILD)/ric_antenna/results/asap7/ric_antenna/base/6_final.gds),ric_antenna-views,ric_antenna-views-place)
+AR_VIEW_TARGET := $(if $(wildcard $(BUILD)/ric_antenna/results/asap7/ric_antenna/eco/6_final.gds),ric_antenna-views,ric_antenna-views-place)
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # to it. DFFHQx4 has no scan twin and must stay out of the netlist.
 AR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-AR_ORFS = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
+# Every stage runs on 4 threads, detailed routing on 8.
+ar_orfs = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
   $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(AR_CONFIG) \
-  NUM_CORES=4 DONT_USE_CELLS='$(AR_DONT_USE)' RIC_PARTITION_VIEWS=$(abspath $(AR_VIEWS))
+  NUM_CORES=$(1) DONT_USE_CELLS='$(AR_DONT_USE)' RIC_PARTITION_VIEWS=$(abspath $(AR_VIEWS))
+AR_ORFS = $(call ar_orfs,4)
 
 AR_RTL := $(wildcard rtl/*.sv)
 
-.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-route aarau_ric-check aarau_ric-views-ready aarau_ric-picture \
-  aarau_ric-placed-timing aarau_ric-early aarau_ric-signoff
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-check aarau_ric-views-ready aarau_ric-picture aarau_ric-routed-picture \
+  aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-signoff
 
 # partition views, built by the partition's own targets when missing
 aarau_ric-views-ready:
@@ -50,16 +52,27 @@ aarau_ric-place: $(AR_RESULTS)/3_place.odb
 # Only the scripts of these stages count, so that a change to the clock tree
 # hooks does not place the design again.
 AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
-AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl final_rc.tcl)
+AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl)
+AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,final_rc.tcl)
 
 $(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(AR_PLACE_SCRIPTS) | aarau_ric-views-ready
 	$(AR_ORFS) do-floorplan do-place do-3_place.sdc
 
-# clock tree, route, final report and GDS
+# clock trees and timing repair after them
+aarau_ric-cts: $(AR_RESULTS)/4_cts.odb
+
+$(AR_RESULTS)/4_cts.odb: $(AR_RESULTS)/3_place.odb $(AR_CTS_SCRIPTS)
+	$(AR_ORFS) do-cts
+	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
+
+# route, final report and GDS
+# Global routing stops the run if it leaves overflow.
 aarau_ric-route: $(AR_RESULTS)/6_final.gds
 
-$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/3_place.odb $(AR_ROUTE_SCRIPTS)
-	$(AR_ORFS) do-cts do-route do-finish do-gds
+$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS)
+	$(AR_ORFS) do-5_1_grt
+	$(call ar_orfs,8) do-5_2_route
+	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # floorplan targets on the placed design
 # The keep-out comes from the derived core in core.mk, which must keep the
@@ -99,9 +112,34 @@ aarau_ric-picture: $(AR_RESULTS)/3_place.odb
 	RIC_DEF=$(abspath $(AR_WORK))/picture.def RIC_LEFS='$(AR_PICTURE_LEFS)' RIC_PICTURE=$(CURDIR)/runs/aarau_ric/placed.png \
 	  timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
 
+# picture of the routed design, with its upper wires
+aarau_ric-routed-picture: $(AR_RESULTS)/6_final.odb
+	mkdir -p runs/aarau_ric
+	RIC_ODB=$(abspath $<) RIC_DEF=$(abspath $(AR_WORK))/routed_picture.def \
+	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/picture.tcl
+	RIC_DEF=$(abspath $(AR_WORK))/routed_picture.def RIC_LEFS='$(AR_PICTURE_LEFS)' RIC_ROUTING='M6 M7' \
+	  RIC_PICTURE=$(CURDIR)/runs/aarau_ric/routed.png timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
+
 # setup at SS on the placed design, per clock
 aarau_ric-placed-timing: $(AR_RESULTS)/3_place.odb
 	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/placed_timing.tcl 2>&1 | tee $(abspath $(AR_WORK))/placed_timing.rpt
+
+# insertion, skew and crossing offsets at SS and FF, after the tree or routed
+AR_CLOCK_STAGE ?= 6_final
+
+AR_CLOCK_REPORT = $(abspath $(AR_WORK))/clock_report_$(AR_CLOCK_STAGE).rpt
+
+aarau_ric-clock-report:
+	rm -f $(AR_CLOCK_REPORT)
+	for corner in slow fast; do \
+	  export RIC_STAGE=$(AR_CLOCK_STAGE) RIC_CORNER=$$corner; \
+	  ( $(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/clock_report.tcl ) >>$(AR_CLOCK_REPORT) 2>&1 || exit 1; \
+	done
+	grep '^ric_\|^tns\|^wns\|^worst' $(AR_CLOCK_REPORT)
+
+# global route of the placed design, read for congestion only
+aarau_ric-place-congestion: $(AR_RESULTS)/3_place.odb
+	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/place_congestion.tcl 2>&1 | tee $(abspath $(AR_WORK))/place_congestion.log
 
 # early sign-off on the placed design, and the whole sign-off once routed
 aarau_ric-early: $(AR_RESULTS)/3_place.odb

@@ -16,6 +16,16 @@ aarau_ric,aarau_ric_scan_02,detailed place,SS,-58.8,-184.7,,,,13571.2
 aarau_ric,aarau_ric_scan_02,cts,SS,-452.2,-2136.4,-11.3,,,
 aarau_ric,aarau_ric_scan_02,global route,,,,,not cleared,,
 ric_antenna,ric_antenna_route_06,signoff,SS FF,23.7,0.0,4.4,0,0,5616.1
+ric_antenna,ric_antenna_eco_07,final,SS FF,22.8,0.0,3.0,,0,5649.5
+ric_antenna,ric_antenna_eco_07,routed one corner,SS FF,29.2,0.0,4.5,,0,5649.5
+ric_antenna,ric_antenna_eco_07,signoff,SS FF,24.1,0.0,4.5,,0,5616.4
 aarau_ric,aarau_ric_scan_04,cts,SS,-368.2,-5776.2,,,,
 aarau_ric,aarau_ric_eng,detailed place,SS,-109.4,-402.5,,,,13564.7
 aarau_ric,aarau_ric_eng2,detailed place,SS,80.1,0.0,,,,13562.8
+aarau_ric,aarau_ric_r1,detailed place,SS,82.6,0.0,,,,13563.3
+aarau_ric,aarau_ric_r1,global route of placement,,,,,51474,,13563.3
+aarau_ric,aarau_ric_r2,detailed place,SS,24.5,0.0,,,,13539.9
+aarau_ric,aarau_ric_r2,global route of placement,,,,,27053,,13539.9
+aarau_ric,aarau_ric_r2,cts,SS FF,-4.1,-8.7,10.0,,,
+aarau_ric,aarau_ric_r2,global route,,,,,14014,,
+aarau_ric,aarau_ric_r2,detailed route stopped,,,,,,42508,

@@ -144,21 +144,28 @@ set_output_delay {*}$outside -max 5000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # scan chain ports, south
-# The chains only shift in shift mode. Here each port is given half a period
-# of the clock of its own chain: top clk_root, clk_d2, clk_d4 and pclk, then
-# clk_root, clk_d2 and clk_d4 for each partition.
-set periods [dict create clk_root 813.802 clk_d2 1627.604 clk_d4 3255.208 pclk 10000]
+# The chains only shift in shift mode. Here each port is clocked by the clock
+# of its own chain (top clk_root, clk_d2, clk_d4 and pclk, then clk_root,
+# clk_d2 and clk_d4 for each partition) and gets the sync strobe's external
+# delay. Half a clk_root period was too much for the top's clk_root chain,
+# whose last flop sits in ric_clkgen at the north edge, 277 um from its pin.
 set chain_clocks {clk_root clk_d2 clk_d4 pclk}
 foreach antenna {0 1 2 3} {
   lappend chain_clocks clk_root clk_d2 clk_d4
 }
+# Once the tree is built, a partition's chains count from that partition's
+# own clock pin and not from the top's registers, because the top's clk_root
+# registers stay on the root, about 500 ps ahead of the partitions'.
 set chain 0
 foreach clock $chain_clocks {
   set outside [at_mean_arrival $clock]
-  set half [expr {0.5 * [dict get $periods $clock]}]
-  set_input_delay {*}$outside -max $half [get_ports "scan_in\[$chain\]"]
+  if {$chain >= 4 && [llength $outside] > 2} {
+    set partition u_ant[expr {($chain - 4) / 3}]
+    set outside [list -clock $clock -reference_pin [get_pins $partition/$clock]]
+  }
+  set_input_delay {*}$outside -max 290 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max $half [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max 290 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   incr chain
 }

@@ -291,12 +291,13 @@ foreach {clock root_name} {clk_root root_clk clk_d2 d2_clk clk_d4 d4_clk} {
   ::tap $block $buffer_master ${clock}_partitions $hub [dict get $sinks partition] \
     [expr {$centre_x + $offset}] [expr {$centre_y - 1.0}]
 
+  # The top's clk_root registers all sit in ric_clkgen beside the pin. They
+  # stay on the root with the dividers, because the divider's next state
+  # reads sync_step in one clk_root cycle. Their paths into the later trees
+  # (sync_mark, rst_root_n) take the difference as hold buffers.
   set registers [dict get $sinks register]
   if {$clock eq "clk_root"} {
-    lassign [::centroid $registers] x y
-    set back [list [list $centre_x $centre_y] [list $centre_x $strip_y] [list $x $strip_y] [list $x $y]]
-    lassign [::buffer_path $block $buffer_master ${clock}_return $hub $back $spacing -2.6] line_end
-    ::tap $block $buffer_master ${clock}_registers $line_end $registers $x $y
+    ::tap $block $buffer_master ${clock}_registers $root $registers {*}[::centroid $registers]
   } else {
     ::tap $block $buffer_master ${clock}_registers $hub $registers \
       [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]

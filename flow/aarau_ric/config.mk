@@ -46,14 +46,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIC_SRAM_LIBS) $(RIC_PARTITION_VI
 # floorplan
 # The core follows from the synthesized cell area (core.tcl writes it to
 # core.mk beside the run). Until then the values stand in that core.tcl
-# gives for partitions of 139.86 x 69.93 um and any top below 6,962 um2 of
-# cells, where the aspect limit sets the height.
+# gives for partitions of 139.86 x 69.93 um and any top below about
+# 8,440 um2 of cells, where the aspect limit sets the height.
 -include $(CURDIR)/core.mk
-export DIE_AREA ?= 0 0 285.876 238.410
-export CORE_AREA ?= 0 0 285.876 238.410
-export RIC_CENTRAL_CHANNEL ?= 6.048
+export DIE_AREA ?= 0 0 291.870 243.270
+export CORE_AREA ?= 0 0 291.870 243.270
+export RIC_CENTRAL_CHANNEL ?= 12.042
 export RIC_MIDDLE_CHANNEL ?= 11.880
-export RIC_PIN_CHANNEL ?= 19.079
+export RIC_PIN_CHANNEL ?= 20.278
 export RIC_KEEPOUT = 40.0
 export POST_FLOORPLAN_TCL = $(RIC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RIC_FLOW)/floorplan.tcl
@@ -65,14 +65,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# 181 south pins share the 6 um foot of the central channel, so pins may sit
-# on neighbouring tracks.
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# The 181 south pins keep every other track, so that they spread over the
+# whole 12 um foot of the central channel on M5 and M7.
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(RIC_FLOW)/scan_stitch.tcl
 export RIC_PORT_BUFFER = BUFx2_ASAP7_75t_L
-export PLACE_DENSITY = 0.62
+# The blocked arms of the middle channel take 1,800 um2 of the free area.
+export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
 
 # clock tree
@@ -81,7 +82,8 @@ export TNS_END_PERCENT = 100
 # budgets follow the tree, so post_cts.tcl reads the SDC again once it is
 # built and repairs timing after that.
 export LAYER_PARASITICS_FILE = $(RIC_FLOW)/setrc.tcl
-export RIC_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# SLVT clock buffers, to keep the insertion down
+export RIC_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export RIC_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export RIC_TRUNK_SPACING = 90
 export PRE_CTS_TCL = $(RIC_FLOW)/clock_trunks.tcl
@@ -92,6 +94,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # route and finish
+# FastRoute never put a wire on M7 over the partitions, the top's only layer
+# there, and overflowed M3 and M5 over them instead (29,000 in total on the
+# placed design). CUGR uses M7 over them. Its incremental mode is not used,
+# so timing is not repaired again after global routing.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 # The clock muxes select scan_clk ahead of every reference pin, where the
 # stock metric reports never end.
 export SKIP_REPORT_METRICS = 1

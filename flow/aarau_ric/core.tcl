@@ -1,6 +1,6 @@
 # Core size from the synthesized cell area
-# The quad's width is fixed by the partitions and a 6 um central channel, and
-# the aspect limit then sets the lowest height. The core is the larger of that
+# The quad's width is fixed by the partitions and a 12 um central channel,
+# and the aspect limit then sets the lowest height. The core is the larger of that
 # and the area that holds the top's cells at 52%.
 read_db $::env(RIC_ODB)
 set block [ord::get_db_block]
@@ -50,10 +50,12 @@ puts [format "top cells %d, area %.1f um2, needs %.1f um2 at 52%%" $cells $cell_
 
 # width: two partitions and the central channel
 # place_macro moves each macro onto the routing tracks by up to a pitch, so
-# the core gets two sites and one row beyond the sum of its parts.
+# the core gets two sites and one row beyond the sum of its parts. The channel
+# takes the 12 um that the requirements allow, because the 181 south pins and
+# their registers overflowed its foot at 6 um in global routing.
 set site 0.054
 set row 0.27
-set central 6.0
+set central 12.0
 set width [expr {ceil((2 * $partition_width + $central) / $site - 1e-6) * $site + 2 * $site}]
 
 # height: the largest of area, stack and aspect

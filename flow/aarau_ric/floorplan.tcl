@@ -97,6 +97,48 @@ if {$pocket_y < $band_bottom} {
 place_macro -macro_name [lindex $narrow 2] -location [list [::snap $keepout_left 0.054] $pocket_y] -orientation MY
 place_macro -macro_name [lindex $narrow 3] -location [list [::snap_down [expr {$core_right - $narrow_width - 0.054}] 0.054] $pocket_y] -orientation R0
 
+# middle channel
+# Cells in the channel's long arms reach the band only over the northern
+# partitions, where the top has nothing but M7. Engine lanes placed there left
+# 11,768 overflowing grid cells over those partitions in a global route, so
+# both arms lose their rows. The tap insertion ignores placement blockages,
+# and its taps in a blocked arm failed the row check. The sample registers
+# keep 25 um at each end, and the 40 um next to the central channel stay open
+# for the partitions' sample pins.
+set arm_end 25.0
+set arm_start 40.0
+set channel_bottom [expr {$core_bottom + $partition_height}]
+set arms [list \
+  [list [expr {$core_left + $arm_end}] [expr {$core_left + $partition_width - $arm_start}]] \
+  [list [expr {$east_x + $arm_start}] [expr {$core_right - $arm_end}]]]
+foreach arm $arms {
+  lassign $arm arm_left arm_right
+  set arm_left [expr {round($arm_left * $micron)}]
+  set arm_right [expr {round($arm_right * $micron)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < round($channel_bottom * $micron) || [$row_box yMax] > round($north_y * $micron)} continue
+    if {[$row_box xMax] <= $arm_left || [$row_box xMin] >= $arm_right} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    set west_sites [expr {max(0, ($arm_left - $row_x) / $site_width)}]
+    set east_x [expr {$row_x + int(ceil(double($arm_right - $row_x) / $site_width)) * $site_width}]
+    set east_sites [expr {max(0, ([$row_box xMax] - $east_x) / $site_width)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient $direction $east_sites $spacing
+    }
+  }
+}
+
 # PLL keep-out
 # No cells, and no routing below M8. The supply grid stops at it too.
 set box [list [expr {round($keepout_left * $micron)}] [expr {round($keepout_bottom * $micron)}] \

@@ -125,16 +125,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set insertion [::partition_insertion]
 set clocks {clk_root clk_d2 clk_d4}
-set sides {1 registers_tap}
+# ric_clkgen's clk_root registers stay on the root with the dividers, so
+# their tap takes no part in the balance.
+set sides {clk_root {} clk_d2 {1 registers_tap} clk_d4 {1 registers_tap}}
 if {[llength $insertion]} {
-  set sides {0 partitions_tap 1 registers_tap}
+  set sides {clk_root {0 partitions_tap} clk_d2 {0 partitions_tap 1 registers_tap} clk_d4 {0 partitions_tap 1 registers_tap}}
 } else {
   set insertion {clk_root 0 clk_d2 0 clk_d4 0}
 }
 set target 0.0
 foreach clock $clocks {
   set pair [::tap_arrivals $clock [dict get $insertion $clock]]
-  foreach {side tap} $sides {
+  foreach {side tap} [dict get $sides $clock] {
     set target [expr {max($target, [lindex $pair $side])}]
   }
   utl::info FLW 954 [format "post CTS: %s partition registers %.1f ps, top registers %.1f ps (insertion %.1f)" \
@@ -146,7 +148,7 @@ foreach clock $clocks {
 # buffer of the latest.
 set step 15.0
 foreach clock $clocks {
-  foreach {side tap} $sides {
+  foreach {side tap} [dict get $sides $clock] {
     set count 0
     for {set round 0} {$round < 12} {incr round} {
       set arrival [lindex [::tap_arrivals $clock [dict get $insertion $clock]] $side]
@@ -182,6 +184,11 @@ foreach clock $clocks {
 set ::clock_tree_built 1
 read_sdc $::env(RIC_SDC_FILE)
 estimate_parasitics -placement
+
+# balanced tree before repair, kept for trials of the repair alone
+write_db $::env(RESULTS_DIR)/4_cts_balanced.odb
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -12,21 +12,34 @@ registers and the RLS engine (four 256x64 SRAMs).
 
 ![ric_antenna after routing](runs/ric_antenna/route_06.png)
 
-*`ric_antenna` routed (run ric_antenna_route_06), cells coloured by unit.*
+*`ric_antenna` routed (run ric_antenna_route_06, whose placement and route the slew repair of run ric_antenna_eco_07 kept), cells coloured by unit.*
 
 ## Status
 
-The design is **not signed off**. Both levels have full-size RTL at `TAPS` =
-12 and a self-checking top-level testbench that passes. The partition is
-routed to GDS with no DRC violation and setup and hold met at SS and FF, and
-its whole sign-off run has two open items. The top is placed on its derived
-floorplan at the real clock; it is not routed yet, because global routing
-overflows at the foot of the central channel, and it is three times its
-planned cell count. RTL freeze is not declared.
+The design is **not signed off**. The partition `ric_antenna` passes its
+whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_eco_07 on the
+routed database after its slew repair). The top `aarau_ric` is placed on a
+re-derived floorplan with a 12 µm central channel and has its clock trees,
+but it is not routed: global routing leaves overflow at the channel cross
+and the north end of the central channel, and a first detailed route was
+stopped after its first pass at 42,508 violations. The top is three times its planned cell count, and its
+clock insertion and skew miss their limits. The top's whole sign-off run,
+flat timing across the levels and the hand-off have not run yet.
 
-Partition figures come from its RTL as of commit `4a5e621` (unchanged
-since), the top's from the RTL of commit `0950ce1`, in the run that each row
-names. Bench figures are from `0950ce1`.
+**RTL freeze** is declared at commit `0950ce1`, the last commit that changed
+`rtl/`. A later RTL change needs a reason from a report, a review or a
+failing test, and its commit and run record give that reason. Coverage of
+lines and branches (the command's coverage check, 90%) runs in CI at both
+levels from this freeze on.
+
+The die area that the 52% target gives with this RTL is a core of
+291.870 × 277.020 µm (80,852 µm², aspect 1.054), on which the placed top
+measures 51.9% (run aarau_ric_r2, floorplan check). The specification's Sizes
+section derives it.
+
+Partition figures come from RTL `0950ce1` (the partition's RTL is unchanged
+since `4a5e621`) in run ric_antenna_eco_07, the top's from RTL `0950ce1` in
+the run that each row names, and bench figures from `0950ce1`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,53 +47,59 @@ names. Bench figures are from `0950ce1`.
 | update cycles, four antennas | 4.7·N² = 676.8 | 672 | bench, workload |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
-| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, top, CI run of `0950ce1` |
-| mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, partition, CI run of `0950ce1` |
-| partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_place_05 |
+| coverage, lines and branches | 90% | passes at both levels | signoff coverage, ric_antenna_eco_07 and top |
+| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, top |
+| mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, partition |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks | ric_antenna_eco_07 |
+| partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_07 |
 | partition utilization, routed | 58% | 60.5% | ric_antenna_route_06, own script |
-| partition setup WNS at SS, clk_root / clk_d2 / clk_d4 | 0 | +29.3 / +58.1 / +124.6 ps | ric_antenna_route_06 |
-| partition hold WNS at FF | 0 | +6.6 / +4.4 / +7.7 ps | ric_antenna_route_06 |
-| partition insertion from pin at SS | 220 ps share of 595 / 714 | 263.0 / 256.8 / 266.8 ps (open) | ric_antenna_route_06 |
-| partition skew at SS | 50 ps share of 100 | 20.7 / 24.7 / 9.9 ps | ric_antenna_route_06 |
-| partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff run, ric_antenna_route_06 |
+| partition setup WNS at SS | 0 | +24.1 ps | signoff slack, ric_antenna_eco_07 |
+| partition hold WNS at FF | 0 | +4.5 ps | signoff slack, ric_antenna_eco_07 |
+| partition worst slew at FF | 320 ps | 242.8 ps | ric_antenna_eco_07 |
+| partition insertion from pin at SS, clk_root / clk_d2 / clk_d4 | 220 ps share | 263.1 / 256.9 / 266.9 ps (over the share) | ric_antenna_eco_07 |
+| partition skew at SS | 50 ps share of 100 | 20.7 / 24.7 / 9.9 ps | ric_antenna_eco_07 |
+| partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
-| partition gate-level simulation | every run | 16 of 16 | signoff gatesim on the routed netlist |
+| partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
 | top cells at synthesis | 34,000 planned, 51,000 at most | 102,953 (open) | aarau_ric_eng2 |
-| top utilization, core aspect | 52%, 1.2 | 52.1%, 1.011 | aarau_ric_eng2 |
-| top placed WNS at SS, clk_root / clk_d2 / clk_d4 | about -41 / -81 / -163 ps | +106.3 / +80.1 / +339.0 ps | aarau_ric_eng2 |
-| top route, skew and insertion across levels, flat timing | see the specification | not routed | . |
+| top utilization, core aspect | 52%, 1.2 | 51.9%, 1.054 | aarau_ric_r2, floorplan check |
+| top placed WNS at SS, clk_root / clk_d2 / clk_d4 | 0 | +62.5 / +24.5 / +426.8 ps | aarau_ric_r2, ideal clocks |
+| top after the clock trees, setup at SS / hold at FF | 0 | -4.1 / +10.0 ps | aarau_ric_r2, placement parasitics |
+| insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 631.4 / 765.3 / 638.0 ps (open) | aarau_ric_r2 after the tree, estimate |
+| skew across levels at SS, clk_root / clk_d2 / clk_d4 | 100 ps | 563.4 / 147.9 / 10.6 ps (open) | aarau_ric_r2 after the tree, estimate |
+| divided clock against clk_root at crossing flops | 80 ps | 530.0 ps (open) | aarau_ric_r2 after the tree, estimate |
+| top global route overflow | 0 | 14,014 (CUGR, open) | aarau_ric_r2 |
+| top detailed route, first pass | 0 violations | 42,508 (stopped) | aarau_ric_r2 |
+| top GDS, DRC, flat timing, IR drop | see the specification | not reached | . |
 
-Placed figures of the top use ideal clocks, placement parasitics and the
-routed partition's views. The SRAM views are typical only, so every figure
-that rests on SRAM timing is an estimate.
+Placed and clock-tree figures of the top use placement parasitics and the
+routed partition's views, so they are estimates. The SRAM views are typical
+only, so every figure that rests on SRAM timing is an estimate too.
 
 ## Open
 
-- **Top size.** The RLS engine synthesizes to about 93,400 cells. Each lane
-  needs two complex multipliers at once, each three 33x18 Booth products of
-  about 3,300 cells, so the top (102,953 cells) fails the sign-off size check
-  (1.5 times the planned 34,000). An area pass on the engine's other logic
-  saved about 800 cells. Reaching the plan needs a narrower operand in the
-  rank-one update, which changes the reference model's arithmetic. The
-  specification's Sizes section gives the counts; the item stands in
-  `signoff/pending`.
-- **Top routing.** Global routing of the trial top did not clear its
-  overflow; nearly all of it lies over the partitions beside the 6 µm foot of
-  the central channel, where all 181 south pins sit. The next floorplan widens
-  that channel to the allowed 12 µm or spreads the south pins.
-- **Clock insertion.** The partition's trees are balanced to one insertion
-  of about 265 ps at SS, above its 220 ps share, and the top's trunks and
-  trees in a trial came to 776 ps on clk_root against 595 ps. A shorter
-  gated clk_d2 tree in the partition and a shorter trunk are needed.
-- **Partition sign-off.** The whole run on the routed partition failed on
-  gatesim (since fixed, see `runs/ric_antenna/route_06.rst`), crossings
-  (fixed, rerun alone), electrical (10 pins of one net up to 5.0 ps over the
-  320 ps slew limit at FF; the slew repair on the routed database stopped in
-  detailed routing with DRT-1231) and record (needs a whole run with
-  `--record`). The last two stand in `signoff/pending`.
-- The flat timing, clock and crossing reports across levels wait for the
-  routed top (`signoff/pending`). RTL freeze, coverage in CI and the top's
-  whole sign-off run are still to come.
+- **Top routing.** The top's vertical traffic between the band and the quad
+  exceeds the 12 µm central channel. FastRoute put no wire on M7 over the
+  partitions and left 27,053 overflow, most of it on M3 over the northern
+  pair; CUGR used M7 there and left 14,014 of wire overflow, most where the
+  central channel meets the band (`runs/aarau_ric/route_01.rst`). A
+  detailed route of that result ended its first pass at 42,508 violations
+  (11,880 end-of-line keep-outs on M2) and was stopped in its second.
+- **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
+  with two complex multipliers of three 33x18 Booth products. The top
+  (102,953 cells) fails the size check (at most 51,000), and the engine's
+  area is also what crowds the channels. Reaching the plan needs a narrower
+  operand in the rank-one update, which changes the reference model's
+  arithmetic. The item stands in `signoff/pending`.
+- **Clock insertion and skew.** After the tree the partitions' clk_root
+  registers arrive at 631 ps at SS (595 allowed), behind a 285 µm trunk and
+  their own 263 ps. The top's own clk_d2 tree spreads from 617 to 765 ps.
+  `ric_clkgen`'s clk_root registers stay on the root to keep the divider
+  loop and the sync strobe within a cycle, so clk_root skew and the crossing
+  offset there are about 530 ps.
+- The flat timing, clock and crossing reports across levels, the top's whole
+  sign-off run and `make handoff` wait for the routed top
+  (`signoff/pending`).
 
 ## Use
 
@@ -92,16 +111,20 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 |---|---|
 | `bash .ci/run` | the test command, what continuous integration runs |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make bench` | lock, design, bench and mutants sign-off at both levels |
+| `make bench` | lock, design, bench, coverage and mutants sign-off at both levels |
 | `make reset-sim` | four-state reset simulation of the whole RTL (Icarus) |
 | `make scan-sim` | scan shift simulation through every chain of the partition |
 | `make ric_antenna-route` | the partition through clock tree and routing to GDS |
-| `make ric_antenna-views` | LEF and Liberty (one session a corner) of the routed partition |
+| `make ric_antenna-eco` | the slew repair on the routed partition (flow variant `eco`) |
+| `make ric_antenna-views` | LEF and Liberty (one session a corner) of the repaired partition |
 | `make aarau_ric-place` | the top through detailed placement on the partition's views |
 | `make aarau_ric-check` | floorplan checks of the placed top |
+| `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
+| `make aarau_ric-route` | the top's route to GDS |
 | `make early` | early sign-off of both levels |
 | `make own-checks` | the project's own checks on what is built |
-| `make signoff` | every level to GDS, the sign-off command and the own checks |
+| `make signoff` | every level to GDS, the sign-off command, the own checks and the hand-off |
+| `make handoff` | GDS, netlists, constraints, views, SPEF and crossing report for integration |
 
 `build/` holds every result. The documents are in `doc/` (specification,
 interface, integration notes and the design review table), and the records
