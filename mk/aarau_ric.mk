@@ -17,7 +17,7 @@ AR_VIEW_TARGET := $(if $(wildcard $(BUILD)/ric_antenna/results/asap7/ric_antenna
 # to it. DFFHQx4 has no scan twin and must stay out of the netlist.
 AR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Every stage runs on 4 threads, detailed routing on 8.
+# Every stage runs on 4 threads, global and detailed routing on 8.
 ar_orfs = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
   $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(AR_CONFIG) \
   NUM_CORES=$(1) DONT_USE_CELLS='$(AR_DONT_USE)' RIC_PARTITION_VIEWS=$(abspath $(AR_VIEWS))
@@ -66,11 +66,11 @@ $(AR_RESULTS)/4_cts.odb: $(AR_RESULTS)/3_place.odb $(AR_CTS_SCRIPTS)
 	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
 
 # route, final report and GDS
-# Global routing stops the run if it leaves overflow.
+# CUGR routes globally with congestion allowed, and the detailed router takes the rest.
 aarau_ric-route: $(AR_RESULTS)/6_final.gds
 
 $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS)
-	$(AR_ORFS) do-5_1_grt
+	$(call ar_orfs,8) do-5_1_grt
 	$(call ar_orfs,8) do-5_2_route
 	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

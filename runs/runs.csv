@@ -29,3 +29,8 @@ aarau_ric,aarau_ric_r2,global route of placement,,,,,27053,,13539.9
 aarau_ric,aarau_ric_r2,cts,SS FF,-4.1,-8.7,10.0,,,
 aarau_ric,aarau_ric_r2,global route,,,,,14014,,
 aarau_ric,aarau_ric_r2,detailed route stopped,,,,,,42508,
+aarau_ric,aarau_ric_r3,global route of placement,,,,,5145,,13511.3
+aarau_ric,aarau_ric_r4,global route of placement,,,,,7645,,
+aarau_ric,aarau_ric_r5,global route of placement,,,,,10233,,
+aarau_ric,aarau_ric_r3,cts,SS FF,-6.0,-14.2,10.0,,,
+aarau_ric,aarau_ric_r3,global route,,,,,12232,,

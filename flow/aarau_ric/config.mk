@@ -72,8 +72,8 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 # placement
 export POST_GLOBAL_PLACE_TCL = $(RIC_FLOW)/scan_stitch.tcl
 export RIC_PORT_BUFFER = BUFx2_ASAP7_75t_L
-# The blocked arms of the middle channel take 1,800 um2 of the free area.
-export PLACE_DENSITY = 0.70
+# The rows taken out of the channels leave a least feasible density of 0.70.
+export PLACE_DENSITY = 0.74
 export TNS_END_PERCENT = 100
 
 # clock tree
@@ -100,6 +100,11 @@ export HOLD_SLACK_MARGIN = 10
 # so timing is not repaired again after global routing.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# A pass of the detailed router takes about 40 minutes on 8 threads here, so
+# the route stops after ten passes and one round of antenna repair, and what
+# is left shows in the sign-off's DRC.
+export DETAILED_ROUTE_END_ITERATION = 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The clock muxes select scan_clk ahead of every reference pin, where the
 # stock metric reports never end.
 export SKIP_REPORT_METRICS = 1

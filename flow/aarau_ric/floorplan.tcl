@@ -97,28 +97,23 @@ if {$pocket_y < $band_bottom} {
 place_macro -macro_name [lindex $narrow 2] -location [list [::snap $keepout_left 0.054] $pocket_y] -orientation MY
 place_macro -macro_name [lindex $narrow 3] -location [list [::snap_down [expr {$core_right - $narrow_width - 0.054}] 0.054] $pocket_y] -orientation R0
 
-# middle channel
-# Cells in the channel's long arms reach the band only over the northern
-# partitions, where the top has nothing but M7. Engine lanes placed there left
-# 11,768 overflowing grid cells over those partitions in a global route, so
-# both arms lose their rows. The tap insertion ignores placement blockages,
-# and its taps in a blocked arm failed the row check. The sample registers
-# keep 25 um at each end, and the 40 um next to the central channel stay open
-# for the partitions' sample pins.
-set arm_end 25.0
-set arm_start 40.0
-set channel_bottom [expr {$core_bottom + $partition_height}]
-set arms [list \
-  [list [expr {$core_left + $arm_end}] [expr {$core_left + $partition_width - $arm_start}]] \
-  [list [expr {$east_x + $arm_start}] [expr {$core_right - $arm_end}]]]
-foreach arm $arms {
-  lassign $arm arm_left arm_right
-  set arm_left [expr {round($arm_left * $micron)}]
-  set arm_right [expr {round($arm_right * $micron)}]
+# Rows are cut back where the placer must leave room for routing. Within
+# x0..x1, the rows between y0 and y1 lose that span, or with a period only
+# the rows past the first keep of each period do. A placement blockage would
+# not serve, because the detailed placer treats a partial one as full and
+# then fails the tap cells under it (DPL-0033).
+proc ::cut_rows {block x0 y0 x1 y1 {period 1} {keep 0}} {
+  set micron [$block getDbUnitsPerMicron]
+  set left [expr {round($x0 * $micron)}]
+  set right [expr {round($x1 * $micron)}]
+  set bottom [expr {round($y0 * $micron)}]
+  set top [expr {round($y1 * $micron)}]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] < round($channel_bottom * $micron) || [$row_box yMax] > round($north_y * $micron)} continue
-    if {[$row_box xMax] <= $arm_left || [$row_box xMin] >= $arm_right} continue
+    if {[$row_box yMin] < $bottom || [$row_box yMax] > $top} continue
+    if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+    set index [expr {int(round(double([$row_box yMin] - $bottom) / [$row_box dy]))}]
+    if {$index % $period < $keep} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     lassign [$row getOrigin] row_x row_y
@@ -126,18 +121,45 @@ foreach arm $arms {
     set orient [$row getOrient]
     set direction [$row getDirection]
     set spacing [$row getSpacing]
-    set west_sites [expr {max(0, ($arm_left - $row_x) / $site_width)}]
-    set east_x [expr {$row_x + int(ceil(double($arm_right - $row_x) / $site_width)) * $site_width}]
-    set east_sites [expr {max(0, ([$row_box xMax] - $east_x) / $site_width)}]
+    set west_sites [expr {max(0, ($left - $row_x) / $site_width)}]
+    set east_start [expr {$row_x + int(ceil(double($right - $row_x) / $site_width)) * $site_width}]
+    set east_sites [expr {max(0, ([$row_box xMax] - $east_start) / $site_width)}]
     odb::dbRow_destroy $row
     if {$west_sites > 0} {
       odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $west_sites $spacing
     }
     if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient $direction $east_sites $spacing
+      odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient $direction $east_sites $spacing
     }
   }
 }
+
+# middle channel
+# Cells in the channel's long arms reach the band only over the northern
+# partitions, where the top has nothing but M7. Engine lanes placed there left
+# 11,768 overflowing grid cells over those partitions in a global route, so
+# both arms lose their rows. The sample registers keep 25 um at each end.
+set arm_end 25.0
+set arm_start 40.0
+set channel_bottom [expr {$core_bottom + $partition_height}]
+set central_left [expr {$core_left + $partition_width}]
+set central_right [expr {$central_left + $central}]
+::cut_rows $block [expr {$core_left + $arm_end}] $channel_bottom [expr {$central_left - $arm_start}] $north_y
+::cut_rows $block [expr {$central_right + $arm_start}] $channel_bottom [expr {$core_right - $arm_end}] $north_y
+
+# central channel
+# Every partition's bus pins face this channel, and their nets climb it to the
+# band on M3, M5 and M7. In run aarau_ric_r2 the placer had filled it with
+# about 4,000 engine cells, whose local wiring left too few vertical tracks
+# for those nets. The channel above the foot therefore loses its rows. The
+# cross, the 40 um of the middle channel on either side of it and the band's
+# edge above the channel keep half their rows, in groups of eight, and the
+# foot keeps all of its rows for the port registers.
+set foot 20.0
+::cut_rows $block $central_left $north_y $central_right $band_bottom
+::cut_rows $block $central_left [expr {$core_bottom + $foot}] $central_right $channel_bottom
+::cut_rows $block [expr {$central_left - $arm_start}] $channel_bottom [expr {$central_right + $arm_start}] $north_y 16 8
+::cut_rows $block [expr {$central_left - 24.0}] $band_bottom [expr {$central_right + 24.0}] [expr {$band_bottom + 17.28}] 16 8
 
 # PLL keep-out
 # No cells, and no routing below M8. The supply grid stops at it too.
