@@ -69,9 +69,15 @@ $(AR_RESULTS)/4_cts.odb: $(AR_RESULTS)/3_place.odb $(AR_CTS_SCRIPTS)
 # CUGR routes globally with congestion allowed, and the detailed router takes the rest.
 aarau_ric-route: $(AR_RESULTS)/6_final.gds
 
+# AR_ROUTE_LAST_PASS stops the detailed router after that pass (the first is
+# pass 0) and skips the antenna repair after it, for a first route that must
+# reach GDS in time.
+AR_ROUTE_LAST_PASS ?=
+AR_ROUTE_LIMIT := $(if $(AR_ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(AR_ROUTE_LAST_PASS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
+
 $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS)
 	$(call ar_orfs,8) do-5_1_grt
-	$(call ar_orfs,8) do-5_2_route
+	$(call ar_orfs,8) $(AR_ROUTE_LIMIT) do-5_2_route
 	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # floorplan targets on the placed design

@@ -150,6 +150,17 @@ bit, as it should. ``make scan-sim-aarau_ric`` runs the top from
 ``build/aarau_ric`` once its flow stitches the chains, with the partition's
 final netlist inside.
 
+Top after the tree, run aarau_ric_r3
+------------------------------------
+
+The top's scan shift was simulated again on the tree database of run
+aarau_ric_r3 (``scripts/scan_sim.sh --level aarau_ric --db`` on its
+``4_cts.odb``, with the repaired partition's final netlist inside). Every
+chain passed with the stitch's lengths (14, 10,891, 276 and 118 at the top,
+1,405, 2,940 and 446 in each partition), and all 30,463 flops are on a chain.
+It simulated 21,497 of 197,082 instances and took 28 s to prepare, 5 s to
+compile and 820 s to shift.
+
 Not checked
 -----------
 

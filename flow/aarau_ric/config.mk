@@ -100,10 +100,8 @@ export HOLD_SLACK_MARGIN = 10
 # so timing is not repaired again after global routing.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# A pass of the detailed router takes about 40 minutes on 8 threads here, so
-# the route stops after ten passes and one round of antenna repair, and what
-# is left shows in the sign-off's DRC.
-export DETAILED_ROUTE_END_ITERATION = 10
+# A pass of the detailed router takes 40 to 75 minutes on 8 threads here.
+# One round of antenna repair after it keeps the rerun to one.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The clock muxes select scan_clk ahead of every reference pin, where the
 # stock metric reports never end.

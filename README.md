@@ -19,12 +19,12 @@ registers and the RLS engine (four 256x64 SRAMs).
 The design is **not signed off**. The partition `ric_antenna` passes its
 whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_eco_07 on the
 routed database after its slew repair). The top `aarau_ric` is placed on a
-re-derived floorplan with a 12 µm central channel and has its clock trees,
-but it is not routed: global routing leaves overflow at the channel cross
-and the north end of the central channel, and a first detailed route was
-stopped after its first pass at 42,508 violations. The top is three times its planned cell count, and its
-clock insertion and skew miss their limits. The top's whole sign-off run,
-flat timing across the levels and the hand-off have not run yet.
+floorplan whose central channel has no rows above its foot, has its clock
+trees, and is in its first detailed route (run aarau_ric_r3), which has not
+converged: its first pass ended at 40,384 violations. The top is three times
+its planned cell count, and its clock insertion and skew miss their limits.
+The top's whole sign-off run, flat timing across the levels and the hand-off
+have not run yet.
 
 **RTL freeze** is declared at commit `0950ce1`, the last commit that changed
 `rtl/`. A later RTL change needs a reason from a report, a review or a
@@ -62,14 +62,14 @@ the run that each row names, and bench figures from `0950ce1`.
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
 | top cells at synthesis | 34,000 planned, 51,000 at most | 102,953 (open) | aarau_ric_eng2 |
-| top utilization, core aspect | 52%, 1.2 | 51.9%, 1.054 | aarau_ric_r2, floorplan check |
-| top placed WNS at SS, clk_root / clk_d2 / clk_d4 | 0 | +62.5 / +24.5 / +426.8 ps | aarau_ric_r2, ideal clocks |
-| top after the clock trees, setup at SS / hold at FF | 0 | -4.1 / +10.0 ps | aarau_ric_r2, placement parasitics |
-| insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 631.4 / 765.3 / 638.0 ps (open) | aarau_ric_r2 after the tree, estimate |
-| skew across levels at SS, clk_root / clk_d2 / clk_d4 | 100 ps | 563.4 / 147.9 / 10.6 ps (open) | aarau_ric_r2 after the tree, estimate |
-| divided clock against clk_root at crossing flops | 80 ps | 530.0 ps (open) | aarau_ric_r2 after the tree, estimate |
-| top global route overflow | 0 | 14,014 (CUGR, open) | aarau_ric_r2 |
-| top detailed route, first pass | 0 violations | 42,508 (stopped) | aarau_ric_r2 |
+| top utilization, core aspect | 52%, 1.2 | 51.8%, 1.054 | aarau_ric_r3, floorplan check |
+| top after the clock trees, setup at SS / hold at FF | 0 | -6.0 / +10.0 ps | aarau_ric_r3, placement parasitics |
+| insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 632.1 / 720.2 / 676.2 ps (open) | aarau_ric_r3 after the tree, estimate |
+| skew across levels at SS, clk_root / clk_d2 / clk_d4 | 100 ps | 563.8 / 108.4 / 78.8 ps (open) | aarau_ric_r3 after the tree, estimate |
+| divided clock against clk_root at crossing flops | 80 ps | 557.3 ps (open) | aarau_ric_r3 after the tree, estimate |
+| top scan shift | every chain | 16 of 16 chains pass | scan_sim.sh on aarau_ric_r3 after the tree |
+| top global route overflow | 0 | 12,232 (CUGR, open) | aarau_ric_r3 |
+| top detailed route, first pass | 0 violations | 40,384 (open) | aarau_ric_r3 |
 | top GDS, DRC, flat timing, IR drop | see the specification | not reached | . |
 
 Placed and clock-tree figures of the top use placement parasitics and the
@@ -78,13 +78,15 @@ only, so every figure that rests on SRAM timing is an estimate too.
 
 ## Open
 
-- **Top routing.** The top's vertical traffic between the band and the quad
-  exceeds the 12 µm central channel. FastRoute put no wire on M7 over the
-  partitions and left 27,053 overflow, most of it on M3 over the northern
-  pair; CUGR used M7 there and left 14,014 of wire overflow, most where the
-  central channel meets the band (`runs/aarau_ric/route_01.rst`). A
-  detailed route of that result ended its first pass at 42,508 violations
-  (11,880 end-of-line keep-outs on M2) and was stopped in its second.
+- **Top routing.** In run aarau_ric_r2 the placer had filled the central
+  channel with about 4,000 engine cells, which left too few vertical tracks
+  for the partitions' bus nets. The channel now has no rows above its foot,
+  and the cross and the band's edge above the channel keep half of theirs
+  (`runs/aarau_ric/route_02.rst`). That took the placed design's CUGR
+  overflow from 8,874 to 5,145, but after the tree it is still 12,232, and
+  the detailed router's first pass ended at 40,384 violations (42,508 in
+  r2), mostly end-of-line keep-outs on M2. A pass takes 40 to 75 minutes on
+  8 threads, so a full route needs several hours.
 - **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
   with two complex multipliers of three 33x18 Booth products. The top
   (102,953 cells) fails the size check (at most 51,000), and the engine's
@@ -119,8 +121,10 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ric_antenna-views` | LEF and Liberty (one session a corner) of the repaired partition |
 | `make aarau_ric-place` | the top through detailed placement on the partition's views |
 | `make aarau_ric-check` | floorplan checks of the placed top |
+| `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
-| `make aarau_ric-route` | the top's route to GDS |
+| `make aarau_ric-route` | the top's route to GDS (`AR_ROUTE_LAST_PASS=N` stops the detailed router after pass N) |
+| `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
 | `make early` | early sign-off of both levels |
 | `make own-checks` | the project's own checks on what is built |
 | `make signoff` | every level to GDS, the sign-off command, the own checks and the hand-off |
