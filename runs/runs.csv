@@ -34,3 +34,5 @@ aarau_ric,aarau_ric_r4,global route of placement,,,,,7645,,
 aarau_ric,aarau_ric_r5,global route of placement,,,,,10233,,
 aarau_ric,aarau_ric_r3,cts,SS FF,-6.0,-14.2,10.0,,,
 aarau_ric,aarau_ric_r3,global route,,,,,12232,,
+aarau_ric,aarau_ric_r3,detailed route after two passes,,,,,,4431,
+aarau_ric,aarau_ric_r3,signoff timing only,SS FF,-245.9,,-208.0,,4431,

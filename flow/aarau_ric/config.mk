@@ -14,7 +14,7 @@ export ADDITIONAL_LEFS = $(foreach sram,$(RIC_SRAMS),$(PLATFORM_DIR)/lef/$(sram)
   $(RIC_PARTITION_VIEWS)/ric_antenna.lef
 RIC_SRAM_LIBS = $(foreach sram,$(RIC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LIBS = $(RIC_SRAM_LIBS) $(RIC_PARTITION_VIEWS)/ric_antenna_slow.lib
-export GDS_ALLOW_EMPTY = fakeram.* ric_antenna
+export GDS_ALLOW_EMPTY = fakeram.*|ric_antenna
 
 # synthesis
 # ric_antenna comes from its Liberty view as a black box. Its RTL stays out,

@@ -161,6 +161,11 @@ set foot 20.0
 ::cut_rows $block [expr {$central_left - $arm_start}] $channel_bottom [expr {$central_right + $arm_start}] $north_y 16 8
 ::cut_rows $block [expr {$central_left - 24.0}] $band_bottom [expr {$central_right + 24.0}] [expr {$band_bottom + 17.28}] 16 8
 
+# The foot's lowest row has its VSS rail on the die's edge, where the grid
+# places no via to the straps. In run aarau_ric_r3 its 43 cells failed the
+# final report's supply check (PSM-0069), so the row goes.
+::cut_rows $block $central_left $core_bottom $central_right [expr {$core_bottom + 0.27}]
+
 # PLL keep-out
 # No cells, and no routing below M8. The supply grid stops at it too.
 set box [list [expr {round($keepout_left * $micron)}] [expr {round($keepout_bottom * $micron)}] \

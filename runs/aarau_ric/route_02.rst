@@ -88,3 +88,70 @@ The early sign-off of r3's placement (``signoff run --early`` on its
 ``3_place.odb``) passed lock, constrained, timing's exceptions and sdc, 61,023
 endpoints timed. The scan shift simulation on r3's tree database passed every
 chain (``runs/scan_sim.rst``).
+
+Detailed route
+--------------
+
+A first detailed route with ten passes was stopped halfway through its
+second pass (22,579 violations at 50%), because its passes took 40 and about
+75 minutes and it could not reach GDS within the session. It was started
+again from the same global route with ``AR_ROUTE_LAST_PASS=1``, which stops
+the router after its second pass and skips the antenna repair after it. The
+second pass took 57 minutes and left 4,431 violations::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    114      0     59      0     24      0      5      0
+   EOL                  0    267      0     47      0     58      0      7      0      1      0      0
+   Metal Spacing       68     72      0    574      0     50      0     14      0      5      0      1
+   Recheck              4     52      0     40      0     12      0      1      0      0      0      0
+   Short                0    144      4    115      0     61      1     10      1     58      0      0
+   eolKeepOut           0   2103      0    159      0    270      0     23      0      7      0      0
+
+The first pass had left 40,384, and in r2 the second pass stood at 13,826
+at 80%. The fall from 40,384 to 4,431 in one pass suggests that the full
+route (``make aarau_ric-route`` without a pass limit) converges, but that
+has not been run.
+
+Finish and GDS
+--------------
+
+The final report stopped on the supply check::
+
+   [WARNING PSM-0039] Unconnected instance input92/VSS at location (151.119um, 0.000um).
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+All 43 unconnected cells stand in the foot's lowest row, whose VSS rail lies
+on the die's edge, where the grid puts no via to the straps. The floorplan
+now removes that row for the next placement; r3 keeps it. The GDS merge then
+failed because ``GDS_ALLOW_EMPTY`` held two names where the flow reads one
+regular expression, so the partition and the SRAMs counted as missing cells.
+It is now ``fakeram.*|ric_antenna``, and the GDS of r3 was written with it.
+
+.. image:: routed.png
+
+Timing of the routed top
+------------------------
+
+``signoff run signoff/aarau_ric.toml --only timing`` on r3's final database,
+extracted afresh, with the partitions by their Liberty views (so not flat):
+
+==================================== ===================== =================
+item                                 figure                where
+==================================== ===================== =================
+setup, func, SS                      -245.9 ps, 151 ends   engine lane product
+hold, func, SS / TT / FF             -155.1 / -174.3 /     waveform read, and
+                                     -208.0 ps             snap_data into the engine
+hold, shift, SS / TT / FF            -312.5 / -315.9 /     APB register chain
+                                     -327.4 ps
+output hold, shift                   -216.0 ps, phase_d4
+slew over limit, SS                  1,262 pins            scan_en branch buffers, 1.42 ns
+capacitance over limit, SS           13 pins               sync_mark, a hold buffer
+nets without full parasitics         40 of 104,440         opens left by the route
+==================================== ===================== =================
+
+The route was stopped with 4,431 violations, so opens and detours stand in
+these figures, and the SRAM paths rest on typical-only views (estimates).
+The scan enable's branch buffers were never repaired for slew after the
+tree, and the func hold misses at the partitions' snapshot outputs are the
+first to read against the views' clock-to-output. The whole sign-off run of
+the top has not been made.

@@ -19,9 +19,10 @@ registers and the RLS engine (four 256x64 SRAMs).
 The design is **not signed off**. The partition `ric_antenna` passes its
 whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_eco_07 on the
 routed database after its slew repair). The top `aarau_ric` is placed on a
-floorplan whose central channel has no rows above its foot, has its clock
-trees, and is in its first detailed route (run aarau_ric_r3), which has not
-converged: its first pass ended at 40,384 violations. The top is three times
+floorplan whose central channel has no rows above its foot, and has a first
+route to GDS (run aarau_ric_r3) that was stopped after two detailed passes
+at 4,431 violations, so it is not clean. Its timing read by the sign-off
+command misses setup by 245.9 ps and hold by up to 327.4 ps. The top is three times
 its planned cell count, and its clock insertion and skew miss their limits.
 The top's whole sign-off run, flat timing across the levels and the hand-off
 have not run yet.
@@ -69,8 +70,12 @@ the run that each row names, and bench figures from `0950ce1`.
 | divided clock against clk_root at crossing flops | 80 ps | 557.3 ps (open) | aarau_ric_r3 after the tree, estimate |
 | top scan shift | every chain | 16 of 16 chains pass | scan_sim.sh on aarau_ric_r3 after the tree |
 | top global route overflow | 0 | 12,232 (CUGR, open) | aarau_ric_r3 |
-| top detailed route, first pass | 0 violations | 40,384 (open) | aarau_ric_r3 |
-| top GDS, DRC, flat timing, IR drop | see the specification | not reached | . |
+| top detailed route, after two passes | 0 violations | 4,431 (stopped, open) | aarau_ric_r3 |
+| top routed setup at SS, func | 0 | -245.9 ps, 151 endpoints (open) | aarau_ric_r3, signoff timing only |
+| top routed hold at SS / FF, func | 0 | -155.1 / -208.0 ps (open) | aarau_ric_r3, signoff timing only |
+| top routed hold at FF, shift | 0 | -327.4 ps (open) | aarau_ric_r3, signoff timing only |
+| top slew over limit at SS | 0 pins | 1,262 (open) | aarau_ric_r3, signoff timing only |
+| top DRC, flat timing, IR drop | see the specification | not run | . |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 routed partition's views, so they are estimates. The SRAM views are typical
@@ -83,10 +88,15 @@ only, so every figure that rests on SRAM timing is an estimate too.
   for the partitions' bus nets. The channel now has no rows above its foot,
   and the cross and the band's edge above the channel keep half of theirs
   (`runs/aarau_ric/route_02.rst`). That took the placed design's CUGR
-  overflow from 8,874 to 5,145, but after the tree it is still 12,232, and
-  the detailed router's first pass ended at 40,384 violations (42,508 in
-  r2), mostly end-of-line keep-outs on M2. A pass takes 40 to 75 minutes on
-  8 threads, so a full route needs several hours.
+  overflow from 8,874 to 5,145 (12,232 after the tree). The detailed
+  router's first pass ended at 40,384 violations (42,508 in r2) and its
+  second at 4,431, mostly end-of-line keep-outs on M2, where the route was
+  stopped to reach GDS within the session. A pass takes 40 to 75 minutes on
+  8 threads, and the full route has not run. The routed timing of that
+  stopped route, with opens still in it, misses setup and hold, and the scan
+  enable's branch buffers drive 1.42 ns slews. The foot's lowest row had
+  its VSS rail on the die's edge without a via (43 cells); the floorplan now
+  removes it, which r3 does not yet have.
 - **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
   with two complex multipliers of three 33x18 Booth products. The top
   (102,953 cells) fails the size check (at most 51,000), and the engine's
