@@ -38,6 +38,8 @@ The die area that the 52% target gives with this RTL is a core of
 measures 51.9% (run aarau_ric_r2, floorplan check). The specification's Sizes
 section derives it.
 
+The top's figures of run aarau_ric_r3 come from the flow at commit `b67b115`
+(its finish settings and the foot's edge row changed after it).
 Partition figures come from RTL `0950ce1` (the partition's RTL is unchanged
 since `4a5e621`) in run ric_antenna_eco_07, the top's from RTL `0950ce1` in
 the run that each row names, and bench figures from `0950ce1`.
