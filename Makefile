@@ -78,5 +78,5 @@ ci-partition-views: ric_antenna-gp
 # A views folder named other than the default is taken as it is, so the top's
 # synthesis does not ask for the partition's detailed placement.
 ci-early-aarau_ric: ci-partition-views
-	$(MAKE) -j1 AR_VIEWS=./$(RA_GP_VIEWS) aarau_ric-synth
+	$(MAKE) -j1 AR_EARLY_VIEWS=./$(RA_GP_VIEWS) aarau_ric-synth
 	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v

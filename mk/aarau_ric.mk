@@ -4,42 +4,44 @@ AR_WORK := $(BUILD)/aarau_ric
 AR_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/base
 AR_LOGS := $(AR_WORK)/logs/asap7/aarau_ric/base
 AR_CONFIG := $(CURDIR)/flow/aarau_ric/config.mk
-AR_TIMEOUT ?= 3h
+AR_TIMEOUT ?= 5h
 
-# The partition's views: the final ones once its route exists, else the early
-# ones written from its placed database.
+# The partition's views. The top is synthesized, placed and given its trees on
+# the early views from the partition's clock-tree database, and routed on the
+# final views from its repaired route, whose abstract replaces the early one
+# in the database before global routing (abstract.tcl). The liberty is read
+# at every stage, so the final timing holds from global routing on.
 AR_VIEWS ?= $(BUILD)/ric_antenna/views
-AR_VIEW_FILES := $(AR_VIEWS)/ric_antenna.lef $(AR_VIEWS)/ric_antenna_slow.lib \
-  $(AR_VIEWS)/ric_antenna_fast.lib $(AR_VIEWS)/ric_antenna_typical.lib
-AR_VIEW_TARGET := $(if $(wildcard $(BUILD)/ric_antenna/results/asap7/ric_antenna/eco/6_final.gds),ric_antenna-views,ric_antenna-views-place)
+AR_EARLY_VIEWS ?= $(BUILD)/ric_antenna/views_cts
+ar_view_files = $(1)/ric_antenna.lef $(1)/ric_antenna_slow.lib $(1)/ric_antenna_fast.lib $(1)/ric_antenna_typical.lib
+AR_VIEW_FILES := $(call ar_view_files,$(AR_VIEWS))
+AR_EARLY_VIEW_FILES := $(call ar_view_files,$(AR_EARLY_VIEWS))
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # to it. DFFHQx4 has no scan twin and must stay out of the netlist.
 AR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Every stage runs on 4 threads, global and detailed routing on 8.
+# Every stage runs on 4 threads, global routing and the ECO rounds on 8 and
+# detailed routing on 10. The second argument names the partition's views,
+# the final ones by default.
 ar_orfs = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
   $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(AR_CONFIG) \
-  NUM_CORES=$(1) DONT_USE_CELLS='$(AR_DONT_USE)' RIC_PARTITION_VIEWS=$(abspath $(AR_VIEWS))
+  NUM_CORES=$(1) DONT_USE_CELLS='$(AR_DONT_USE)' RIC_PARTITION_VIEWS=$(abspath $(if $(2),$(2),$(AR_VIEWS)))
 AR_ORFS = $(call ar_orfs,4)
+AR_EARLY_ORFS = $(call ar_orfs,4,$(AR_EARLY_VIEWS))
 
 AR_RTL := $(wildcard rtl/*.sv)
 
-.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-check aarau_ric-views-ready aarau_ric-picture aarau_ric-routed-picture \
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-check aarau_ric-picture aarau_ric-routed-picture \
   aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-signoff
-
-# partition views, built by the partition's own targets when missing
-aarau_ric-views-ready:
-	@if [ "$(AR_VIEWS)" = "$(BUILD)/ric_antenna/views" ]; then $(MAKE) $(AR_VIEW_TARGET); fi
-	@for view in $(AR_VIEW_FILES); do test -s $$view || { echo "missing $$view"; exit 1; }; done
 
 # synthesis, with the partitions as black boxes
 aarau_ric-synth: $(AR_RESULTS)/1_synth.odb
 
 # The database carries the partition's LEF, so new views mean a new synthesis.
-$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk \
-  $(wildcard $(AR_VIEW_FILES)) | aarau_ric-views-ready
-	$(AR_ORFS) synth
+# Views in a folder of another name (continuous integration's) must exist.
+$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk $(AR_EARLY_VIEW_FILES)
+	$(AR_EARLY_ORFS) synth
 
 # core from the synthesized cell area
 $(AR_WORK)/core.mk: $(AR_RESULTS)/1_synth.odb flow/aarau_ric/core.tcl
@@ -52,18 +54,19 @@ aarau_ric-place: $(AR_RESULTS)/3_place.odb
 # Only the scripts of these stages count, so that a change to the clock tree
 # hooks does not place the design again.
 AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
-AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl)
-AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,final_rc.tcl)
+AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl hold_shift.tcl)
+AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,abstract.tcl final_rc.tcl)
 
-$(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(AR_PLACE_SCRIPTS) | aarau_ric-views-ready
-	$(AR_ORFS) do-floorplan do-place do-3_place.sdc
+$(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(AR_PLACE_SCRIPTS)
+	$(AR_EARLY_ORFS) do-floorplan do-place do-3_place.sdc
 
 # clock trees and timing repair after them
 aarau_ric-cts: $(AR_RESULTS)/4_cts.odb
 
 $(AR_RESULTS)/4_cts.odb: $(AR_RESULTS)/3_place.odb $(AR_CTS_SCRIPTS)
-	$(AR_ORFS) do-cts
-	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
+	$(AR_EARLY_ORFS) do-cts
+	$(AR_EARLY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
+	$(AR_EARLY_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/hold_shift.tcl RUN_LOG_NAME_STEM=4_3_hold_shift
 
 # route, final report and GDS
 # CUGR routes globally with congestion allowed, and the detailed router takes the rest.
@@ -75,10 +78,54 @@ aarau_ric-route: $(AR_RESULTS)/6_final.gds
 AR_ROUTE_LAST_PASS ?=
 AR_ROUTE_LIMIT := $(if $(AR_ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(AR_ROUTE_LAST_PASS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
-$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS)
+$(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW_FILES)
+	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/abstract.tcl RUN_LOG_NAME_STEM=4_4_abstract
 	$(call ar_orfs,8) do-5_1_grt
-	$(call ar_orfs,8) $(AR_ROUTE_LIMIT) do-5_2_route
+	$(call ar_orfs,10) $(AR_ROUTE_LIMIT) do-5_2_route
 	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# ECO rounds on the routed top, as the flow variants eco_ROUND, each from the
+# one before: slew, capacitance and setup at SS (design), then hold at FF in
+# func (hold) and in shift (shift). Each loads one corner, repairs with every
+# other cell locked and routes the touched nets again. The last round's
+# database goes to the variant eco, where the flow's final report and GDS
+# run. A detailed route on the routed database can stop with DRT-1231 on a
+# pin whose net the repair did not touch: the pins it names are kept, and the
+# next try routes their nets again as well.
+AR_ECO_ROUNDS ?= design hold shift
+AR_ECO_ROUTE_PASSES ?= 64
+AR_ECO_TRIES ?= 3
+AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
+AR_FINAL := $(AR_ECO_RESULTS)
+
+aarau_ric-eco: $(AR_ECO_RESULTS)/6_final.gds
+
+$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/eco.tcl
+	from=base; \
+	for round in $(AR_ECO_ROUNDS); do \
+	  variant=eco_$$round; \
+	  dir=$(AR_WORK)/results/asap7/aarau_ric/$$variant; \
+	  logs=$(AR_WORK)/logs/asap7/aarau_ric/$$variant; \
+	  corner=$$( [ $$round = design ] && echo slow || echo fast ); \
+	  mkdir -p $$dir; \
+	  rm -f $$dir/eco_reroute_pins.txt $$dir/6_1_fill.odb $$dir/6_eco.spef; \
+	  for try in $$(seq $(AR_ECO_TRIES)); do \
+	    status=0; \
+	    ( $(call ar_orfs,8) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$round RIC_ECO_CORNER=$$corner \
+	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$logs/6_0_eco_$$try.log); \
+	    if [ -z "$$pins" ]; then exit 1; fi; \
+	    echo "$$pins" >> $$dir/eco_reroute_pins.txt; \
+	  done; \
+	  test -s $$dir/6_1_fill.odb; \
+	  from=$$variant; \
+	done; \
+	mkdir -p $(AR_ECO_RESULTS); \
+	cp $(AR_WORK)/results/asap7/aarau_ric/$$from/6_1_fill.odb $(AR_ECO_RESULTS)/
+	cp $(AR_RESULTS)/6_1_fill.sdc $(AR_RESULTS)/6_final.sdc $(AR_ECO_RESULTS)/
+	$(AR_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # floorplan targets on the placed design
 # The keep-out comes from the derived core in core.mk, which must keep the

@@ -17,8 +17,8 @@ RA_ORFS = mkdir -p $(RA_WORK) && cd $(RA_WORK) && timeout $(RA_TIMEOUT) \
 
 RA_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ric_antenna.json'))['files']))" 2>/dev/null)
 
-.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-route ric_antenna-eco ric_antenna-clocks \
-  ric_antenna-views ric_antenna-views-place ric_antenna-check-floorplan
+.PHONY: ric_antenna-synth ric_antenna-gp ric_antenna-place ric_antenna-cts ric_antenna-route ric_antenna-eco ric_antenna-clocks \
+  ric_antenna-views ric_antenna-views-place ric_antenna-views-cts ric_antenna-check-floorplan
 
 # synthesis
 ric_antenna-synth: $(RA_RESULTS)/1_synth.odb
@@ -41,11 +41,16 @@ ric_antenna-place: $(RA_RESULTS)/3_place.odb
 $(RA_RESULTS)/3_place.odb: $(RA_WORK)/gp.ok
 	$(RA_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# clock tree, route, final report and GDS
+# clock tree, then route, final report and GDS
 ric_antenna-route: $(RA_RESULTS)/6_final.gds
 
-$(RA_RESULTS)/6_final.gds: $(RA_RESULTS)/3_place.odb $(addprefix flow/ric_antenna/,backend.mk post_cts.tcl clock_tree.tcl)
-	$(RA_ORFS) do-cts do-route do-finish do-gds
+ric_antenna-cts: $(RA_RESULTS)/4_cts.odb
+
+$(RA_RESULTS)/4_cts.odb: $(RA_RESULTS)/3_place.odb $(addprefix flow/ric_antenna/,backend.mk post_cts.tcl clock_tree.tcl)
+	$(RA_ORFS) do-cts
+
+$(RA_RESULTS)/6_final.gds: $(RA_RESULTS)/4_cts.odb
+	$(RA_ORFS) do-route do-finish do-gds
 
 # slew repair on the routed database, as the flow variant eco
 # The final report and GDS are the flow's own, run in that variant. A detailed
@@ -102,11 +107,24 @@ endef
 
 # The views follow the slew repair's database. RA_VIEWS on the command line
 # writes them elsewhere, to compare them before they replace the top's.
-ric_antenna-views: $(RA_ECO_RESULTS)/6_final.gds
+ric_antenna-views: $(RA_VIEWS)/ric_antenna.lef
+
+$(RA_VIEWS)/ric_antenna.lef: $(RA_ECO_RESULTS)/6_final.gds flow/ric_antenna/views.tcl
 	$(call ra_views,6_final,eco)
 
 ric_antenna-views-place: $(RA_RESULTS)/3_place.odb
 	$(call ra_views,3_place)
+
+# Early views from the partition's clock-tree database, in a folder of their
+# own: the top is synthesized, placed and given its trees on them while the
+# partition routes, and takes the final views from global routing on.
+RA_CTS_VIEWS := $(RA_WORK)/views_cts
+
+ric_antenna-views-cts: $(RA_CTS_VIEWS)/ric_antenna.lef
+
+$(RA_CTS_VIEWS)/ric_antenna.lef: RA_VIEWS := $(RA_CTS_VIEWS)
+$(RA_CTS_VIEWS)/ric_antenna.lef: $(RA_RESULTS)/4_cts.odb flow/ric_antenna/views.tcl
+	$(call ra_views,4_cts)
 
 # floorplan and scan targets on the placed design
 ric_antenna-check-floorplan: $(RA_RESULTS)/3_place.odb

@@ -9,7 +9,7 @@ OWN_TIMING_ARGS := --work $(OWN_WORK) --jobs $(OWN_JOBS)
 
 # Every step runs even when an earlier one fails, and the run fails at the
 # end if any step did. Each level is built by a make of its own, because the
-# top picks the partition's final or placed views when its make starts.
+# top needs the partition's views as files when its make starts.
 signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name: $$*"; "$$@" || { echo "== $$name: FAIL"; failed="$$failed $$name"; }; }; \

@@ -29,6 +29,7 @@ export VERILOG_FILES = $(addprefix $(RIC_ROOT)/rtl/, \
   $(RIC_ROOT)/rtl/aarau_ric.sv
 export SDC_FILE = $(RIC_ROOT)/constraints/aarau_ric/func.sdc
 export RIC_SDC_FILE = $(SDC_FILE)
+export RIC_SHIFT_SDC_FILE = $(RIC_ROOT)/constraints/aarau_ric/shift.sdc
 
 # The flow's default corner is the fast one, so synthesis would map for FF.
 export CORNER = WC

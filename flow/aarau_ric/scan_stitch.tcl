@@ -311,7 +311,10 @@ foreach partition {u_ant0 u_ant1 u_ant2 u_ant3} {
 # scan_en is held at 0 by case analysis in func, so the flow's repair leaves
 # its net alone, with one load on every scan flop. Shift needs it buffered,
 # so it gets a tree here: a buffer for each 12 um bin of scan enables (at
-# most 32 a buffer), one for each 60 um bin of those, and one at the root.
+# most 32 a buffer), one for each 60 um bin of those, one for each 150 um
+# bin of those and one at the root. Without the 150 um level the root drove
+# every branch buffer across the die, at 1.42 ns of slew at SS after routing
+# (run aarau_ric_r3).
 proc ::bin_loads {block net bin most master prefix} {
   set micron [$block getDbUnitsPerMicron]
   set size [expr {round($bin * $micron)}]
@@ -361,5 +364,6 @@ set db [ord::get_db]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set leaves [::bin_loads $block $scan_en_net 12.0 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
 set branches [::bin_loads $block $scan_en_net 60.0 32 [$db findMaster BUFx12_ASAP7_75t_L] scan_en_branch]
+set trunks [::bin_loads $block $scan_en_net 150.0 16 [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_trunk]
 set roots [::bin_loads $block $scan_en_net 1000.0 64 [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
-utl::info FLW 938 "scan stitch: scan_en tree of $leaves leaf, $branches branch and $roots root buffers"
+utl::info FLW 938 "scan stitch: scan_en tree of $leaves leaf, $branches branch, $trunks trunk and $roots root buffers"

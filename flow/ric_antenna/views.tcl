@@ -12,13 +12,20 @@ source $::env(LAYER_PARASITICS_FILE)
 # The SDC is read without its driving cells, which write_timing_model would
 # otherwise count into every arc.
 set ::sdc_for_views 1
+# A routed database is read with its extracted parasitics. The clock-tree
+# database gives the early views on which the top is placed and its trees are
+# built before the partition is routed: propagated clocks and placement
+# parasitics. A placed database has ideal clocks.
 set routed [expr {$::env(RIC_DB) eq "6_final"}]
-if {$routed} {
+set tree [expr {$routed || $::env(RIC_DB) eq "4_cts"}]
+if {$tree} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(RIC_SDC_FILE)
-if {$routed} {
+if {$tree} {
   set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
   estimate_parasitics -placement
