@@ -54,7 +54,7 @@ aarau_ric-place: $(AR_RESULTS)/3_place.odb
 # Only the scripts of these stages count, so that a change to the clock tree
 # hooks does not place the design again.
 AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
-AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl hold_shift.tcl)
+AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl hold_shift.tcl shift_ports.tcl)
 AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,abstract.tcl final_rc.tcl)
 
 $(AR_RESULTS)/3_place.odb: $(AR_WORK)/core.mk $(AR_PLACE_SCRIPTS)
@@ -93,14 +93,16 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # pin whose net the repair did not touch: the pins it names are kept, and the
 # next try routes their nets again as well.
 AR_ECO_ROUNDS ?= design hold shift
-AR_ECO_ROUTE_PASSES ?= 64
+# The route's last shorts do not change under more passes (config.mk), so an
+# ECO round's router stops after pass 7 as well.
+AR_ECO_ROUTE_PASSES ?= 7
 AR_ECO_TRIES ?= 3
 AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
-AR_FINAL := $(AR_ECO_RESULTS)
+AR_FINAL ?= $(AR_ECO_RESULTS)
 
 aarau_ric-eco: $(AR_ECO_RESULTS)/6_final.gds
 
-$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/eco.tcl
+$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/eco.tcl flow/aarau_ric/shift_ports.tcl
 	from=base; \
 	for round in $(AR_ECO_ROUNDS); do \
 	  variant=eco_$$round; \
@@ -198,5 +200,5 @@ aarau_ric-place-congestion: $(AR_RESULTS)/3_place.odb
 aarau_ric-early: $(AR_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/aarau_ric.toml --early $(abspath $<) --out $(BUILD)/aarau_ric_early
 
-aarau_ric-signoff: $(AR_RESULTS)/6_final.gds
+aarau_ric-signoff: $(AR_FINAL)/6_final.gds
 	$(SIGNOFF) run signoff/aarau_ric.toml --out $(BUILD)/aarau_ric_signoff

@@ -3,10 +3,15 @@ include = "signoff/aarau_ric.limits.toml"
 design = "designs/aarau_ric.json"
 patience = 4
 
+# The layout is the ECO rounds' (flow variant eco); -D variant=base judges
+# the route before them.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v"
-odb = "build/aarau_ric/results/asap7/aarau_ric/base/6_final.odb"
-gds = "build/aarau_ric/results/asap7/aarau_ric/base/6_final.gds"
+odb = "build/aarau_ric/results/asap7/aarau_ric/$variant/6_final.odb"
+gds = "build/aarau_ric/results/asap7/aarau_ric/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,6 +30,7 @@ export VERILOG_FILES = $(addprefix $(RIC_ROOT)/rtl/, \
 export SDC_FILE = $(RIC_ROOT)/constraints/aarau_ric/func.sdc
 export RIC_SDC_FILE = $(SDC_FILE)
 export RIC_SHIFT_SDC_FILE = $(RIC_ROOT)/constraints/aarau_ric/shift.sdc
+export RIC_FLOW_DIR = $(RIC_FLOW)
 
 # The flow's default corner is the fast one, so synthesis would map for FF.
 export CORNER = WC
@@ -101,7 +102,13 @@ export HOLD_SLACK_MARGIN = 10
 # so timing is not repaired again after global routing.
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
-# A pass of the detailed router takes 40 to 75 minutes on 8 threads here.
+# The detailed router's first pass takes about 20 minutes on 10 threads
+# here. In run aarau_ric_r6 its passes fell 42,163, 5,158, 3,818, 364, 106,
+# 75, 75, 65, 65: the last 65 are shorts on M6 at the partitions' east edges
+# and at the west and east pins next to the straps, which further stubborn
+# passes (2 to 8 minutes each, up to the stock 64) did not change. The router
+# stops after pass 7, and the ECO rounds route what is left again.
+export DETAILED_ROUTE_END_ITERATION ?= 7
 # One round of antenna repair after it keeps the rerun to one.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The clock muxes select scan_clk ahead of every reference pin, where the

@@ -21,6 +21,7 @@ set ::clock_tree_built 1
 if {$repair eq "shift"} {
   read_sdc $::env(RIC_SHIFT_SDC_FILE)
   set_case_analysis 1 [get_ports scan_en]
+  source $::env(RIC_FLOW_DIR)/shift_ports.tcl
 } else {
   read_sdc $::env(RIC_SDC_FILE)
 }

@@ -5,6 +5,7 @@
 # and holds scan_en high, so that only the chains' scan inputs and the ports
 # are repaired: a functional path clocked by scan_clk has the whole 10 ns
 # period of setup slack here, and a delay put on it would cost it at clk_root.
+# The functional ports are left out of the repair (shift_ports.tcl).
 foreach library $::env(FAST_LIB_FILES) {
   read_liberty $library
 }
@@ -13,6 +14,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(RIC_SHIFT_SDC_FILE)
 set_case_analysis 1 [get_ports scan_en]
+source $::env(RIC_FLOW_DIR)/shift_ports.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
