@@ -98,7 +98,9 @@ AR_ECO_ROUNDS ?= design hold shift
 AR_ECO_ROUTE_PASSES ?= 7
 AR_ECO_TRIES ?= 3
 AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
-AR_FINAL ?= $(AR_ECO_RESULTS)
+# The hand-off and the sign-off take the route's database until the ECO
+# rounds have run on the design (AR_FINAL=$(AR_ECO_RESULTS) then).
+AR_FINAL ?= $(AR_RESULTS)
 
 aarau_ric-eco: $(AR_ECO_RESULTS)/6_final.gds
 

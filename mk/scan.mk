@@ -8,11 +8,12 @@ SCAN_SIM_TOY := --netlist tests/scan/toy_top.v --netlist tests/scan/toy_block.v 
 scan-sim: scan-sim-selftest scan-sim-ric_antenna
 
 # The script takes each level's final database once it exists, else the
-# placed one. Order-only, so that file dates never start a layout run.
-scan-sim-ric_antenna: | $(RA_RESULTS)/3_place.odb
+# placed one, and fails where there is none. No prerequisites: make would
+# bring even an order-only one up to date, and so start a layout run.
+scan-sim-ric_antenna:
 	bash scripts/scan_sim.sh --level ric_antenna
 
-scan-sim-aarau_ric: | $(AR_RESULTS)/3_place.odb $(RA_RESULTS)/3_place.odb
+scan-sim-aarau_ric:
 	bash scripts/scan_sim.sh --level aarau_ric
 
 # The toy netlist must pass, and fail with status 1 once a link is opened

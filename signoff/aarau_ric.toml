@@ -3,10 +3,10 @@ include = "signoff/aarau_ric.limits.toml"
 design = "designs/aarau_ric.json"
 patience = 4
 
-# The layout is the ECO rounds' (flow variant eco); -D variant=base judges
-# the route before them.
+# The layout is the route's (flow variant base); -D variant=eco judges the
+# database of the ECO rounds (make aarau_ric-eco) once they have run.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v"
@@ -41,6 +41,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan and global placement"
+
+# unread inputs of the APB slave
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte address's bits 1:0 are ignored (interface table); an access starts at the first selected cycle not yet taken, from apb_psel and the slave's own taken flag, and ends with apb_pready, so the slave has no use for apb_penable"
+
+# APB registers between pclk and the register side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.request"]
+reason = "four-phase request and acknowledge of ric_apb_regs, each through a two-stage ric_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.d2_read_data"]
+to = ["u_regs.apb_prdata"]
+reason = "read data held on the register side while the acknowledge is high; pclk takes it only when the synchronized acknowledge ends the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_data", "u_regs.held_word", "u_regs.held_write"]
+reason = "word, data and direction held on pclk while the request is high; the register side uses them only while the synchronized request is high and before its acknowledge"
 
 # asynchronous pins
 [[crossing]]

@@ -14,7 +14,11 @@ export ADDITIONAL_LEFS = $(foreach sram,$(RIC_SRAMS),$(PLATFORM_DIR)/lef/$(sram)
   $(RIC_PARTITION_VIEWS)/ric_antenna.lef
 RIC_SRAM_LIBS = $(foreach sram,$(RIC_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LIBS = $(RIC_SRAM_LIBS) $(RIC_PARTITION_VIEWS)/ric_antenna_slow.lib
-export GDS_ALLOW_EMPTY = fakeram.*|ric_antenna
+# The partition's own GDS is merged in, so that the top's GDS draws it as its
+# library does; the SRAMs stay black boxes.
+RIC_PARTITION_GDS ?= $(RIC_ROOT)/build/ric_antenna/results/asap7/ric_antenna/eco/6_final.gds
+export ADDITIONAL_GDS = $(RIC_PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # synthesis
 # ric_antenna comes from its Liberty view as a black box. Its RTL stays out,

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 # repair, with every placed cell locked
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -138,7 +138,7 @@ foreach net [dict values $nets] {
   }
 }
 puts "ric_eco rerouted nets [dict size $nets]"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The tree's untouched wires are read against their non-default rules by the
 # router, which then reports spacing at their pins that it never mends (seen

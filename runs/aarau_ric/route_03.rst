@@ -1,0 +1,101 @@
+Top rebuilt and routed on the partition's clock-tree views
+==========================================================
+
+Run aarau_ric_r6 takes the top from synthesis of RTL 0950ce1 through
+routing on a new build folder, with the floorplan of run aarau_ric_r3 less
+the foot's lowest row (``route_02.rst``). The partition was rebuilt from
+its synthesis in the same folder first, with the committed flow on 6
+threads, and reproduced run ric_antenna_eco_07: its whole sign-off run
+(ric_antenna_signoff4) passed with the same figures, setup +24.1 ps at SS
+and hold +4.5 ps at FF, and the record check found every figure of
+``runs/signoff.csv`` again.
+
+Flow changes
+------------
+
+* The top no longer waits for the partition's route. It is synthesized,
+  placed and given its trees on views written from the partition's
+  clock-tree database (``make ric_antenna-views-cts``: propagated clocks,
+  placement parasitics), and takes the final views from global routing on.
+  Before global routing ``abstract.tcl`` reads the final LEF, stops on any
+  pin that differs from the master in the database, and adds the final
+  obstructions to the master. The routed partition's obstructions reach
+  y = 68.909 µm, the placed one's 68.873 µm; the pins were equal. The
+  script was seen to fail on a LEF with one pin moved by 0.1 µm (FLW-0969)
+  and on an OBS line it does not read (FLW-0963), and a second run on its
+  own output adds nothing.
+* The early views give the partition 257.9 ps of clk_root insertion at SS,
+  the final views 241.2 ps (rise), so the top's tap balance aims about
+  17 ps late for the partitions' registers. The ECO rounds repair hold on
+  the final views.
+* The scan enable's tree has a fourth level of 150 µm bins: 477 leaf, 27
+  branch, 4 trunk buffers and the root. Before, the root drove every branch
+  buffer across the die (1.42 ns of slew at SS in r3).
+* ``hold_shift.tcl`` repairs hold in shift mode after ``hold_fast.tcl``, at
+  FF alone, with the shift SDC and scan_en held high. Its first version in
+  this run also repaired the functional ports, and put 24 hold buffers on
+  phase_d4 (and more on phase_d2), which then missed functional setup at SS
+  by 132.9 ps; the functional ports are now out of that repair
+  (``shift_ports.tcl``). r6's tree database was made by the first version.
+* The detailed router stops after pass 7 (below), and ``make aarau_ric-eco``
+  runs ECO rounds on the routed database: slew, capacitance and setup at SS,
+  then hold at FF in func and in shift, each with one corner loaded, every
+  other cell locked and the touched nets routed again.
+
+Placement and trees
+-------------------
+
+Floorplan check on the placed design: 51.8% (13,516.2 µm² of cells over
+26,087.4 µm²), core 291.870 x 277.020 µm, aspect 1.054, pins, macro
+orientations and keep-out as planned. Setup at SS after placement met on
+every clock (clk_d2 +69.9 ps, worst), placement parasitics, early views.
+
+The tree step's repair put in 3,007 hold buffers, hold_fast.tcl 13 and
+hold_shift.tcl 1,320 (shift hold from -193.9 to +6.5 ps at FF). After the
+tree (``make aarau_ric-clock-report AR_CLOCK_STAGE=4_cts`` on the early
+views, placement parasitics, estimates):
+
+================================ ======== ============== ==============
+figure                           limit    r3 SS          r6 SS
+================================ ======== ============== ==============
+clk_root insertion               595 ps   632.1 ps       641.1 ps
+clk_d2 insertion                 714 ps   720.2 ps       711.0 ps
+clk_d4 insertion                 714 ps   676.2 ps       732.4 ps
+clk_d2 skew, both levels         100 ps   108.4 ps       101.7 ps
+clk_d4 skew, both levels         100 ps   78.8 ps        110.9 ps
+worst setup slack, SS            0        -6.0 ps        -132.9 ps
+worst hold slack, FF             0        +10.0 ps       +10.0 ps
+================================ ======== ============== ==============
+
+r6's worst setup paths are phase_d4 (-132.9 ps) and phase_d2 (-121.0 ps),
+the hold buffers of the first shift repair above, and scan_out[4] from
+u_ant0 (-56.0 ps), where the early view gives the partition's scan output
+491 ps after its clock pin.
+
+Route
+-----
+
+Global routing (CUGR, with pin access) left 13,043 of wire overflow (r3:
+12,232). The detailed router's passes ended at::
+
+   pass        0       1       2     3     4    5    6    7    8
+   violations  42,163  5,158   3,818 364   106  75   75   65   65
+
+Pass 0 took about 20 minutes on 10 threads (r3: 39 on 8), pass 1 about 20
+(r3: 57). The last 65 are 67 shorts, 6 metal spacings and 2 cut spacings in
+the pass-5 report, nearly all on M6:
+
+* at the east edges of u_ant0 and u_ant2 (x = 139.86 µm), where top nets
+  run up to 1.1 µm into the partition's M6 obstruction and over the top's
+  VDD strap beside it,
+* at the west and east die edges at y = 69.95 to 71.24 µm, just above the
+  southern partitions, where dfe_data and fh_data pins on M6 touch the
+  VDD and VSS straps and the partitions' corner.
+
+Stubborn-tile passes 7 and 8 (2 to 8 minutes each) left them as they were,
+and the stock limit is 64 passes, so that first route was stopped in pass
+9 and run again from the same global route with the router stopping after
+pass 7 (``DETAILED_ROUTE_END_ITERATION = 7``). The pins next to the straps
+need the pin placer kept off the straps, and the edge shorts need the
+router kept out of the partitions' M6, both in a new placement; neither is
+in r6.

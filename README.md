@@ -131,11 +131,13 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ric_antenna-route` | the partition through clock tree and routing to GDS |
 | `make ric_antenna-eco` | the slew repair on the routed partition (flow variant `eco`) |
 | `make ric_antenna-views` | LEF and Liberty (one session a corner) of the repaired partition |
+| `make ric_antenna-views-cts` | early views from the partition's clock-tree database, on which the top is placed |
 | `make aarau_ric-place` | the top through detailed placement on the partition's views |
 | `make aarau_ric-check` | floorplan checks of the placed top |
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
-| `make aarau_ric-route` | the top's route to GDS (`AR_ROUTE_LAST_PASS=N` stops the detailed router after pass N) |
+| `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
+| `make aarau_ric-eco` | ECO rounds on the routed top (slew and setup at SS, hold at FF in func and shift) to GDS |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
 | `make early` | early sign-off of both levels |
 | `make own-checks` | the project's own checks on what is built |
