@@ -36,3 +36,9 @@ aarau_ric,aarau_ric_r3,cts,SS FF,-6.0,-14.2,10.0,,,
 aarau_ric,aarau_ric_r3,global route,,,,,12232,,
 aarau_ric,aarau_ric_r3,detailed route after two passes,,,,,,4431,
 aarau_ric,aarau_ric_r3,signoff timing only,SS FF,-245.9,,-208.0,,4431,
+ric_antenna,ric_antenna_signoff4,signoff,SS FF,24.1,0.0,4.5,,0,5616.4
+aarau_ric,aarau_ric_r6,detailed place,SS,69.9,0.0,,,,13516.2
+aarau_ric,aarau_ric_r6,cts,SS FF,-132.9,-383.8,10.0,,,
+aarau_ric,aarau_ric_r6,global route,,,,,13043,,
+aarau_ric,aarau_ric_r6,detailed route after eight passes,,,,,,65,
+aarau_ric,aarau_ric_r6,signoff,SS FF,-340.8,-16790.0,-218.8,,65,14111.0

@@ -120,6 +120,13 @@ proc ::port_location {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A name made from a bus port keeps no brackets: "scan_out[2]_buffer" came
+# back from the extracted SPEF as scan_out\[2\]_buffer, which the sign-off's
+# power and IR runs could not find in the netlist (run aarau_ric_r6).
+proc ::flat_name {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 proc ::new_port_buffer {block bterm name input output} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RIC_PORT_BUFFER)] $name]
   $inst setLocation {*}[::port_location $bterm]
@@ -144,8 +151,9 @@ proc ::scan_input_net {block name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  set output [odb::dbNet_create $block "${name}_buffered"]
-  ::new_port_buffer $block $bterm "${name}_buffer" $net $output
+  set base [::flat_name $name]
+  set output [odb::dbNet_create $block "${base}_buffered"]
+  ::new_port_buffer $block $bterm "${base}_buffer" $net $output
   return $output
 }
 
@@ -168,9 +176,10 @@ proc ::drive_port {block name net} {
   }
   $bterm disconnect
   ::drop_dead_driver $block $port_net
-  set port_net [odb::dbNet_create $block "${name}_port"]
+  set base [::flat_name $name]
+  set port_net [odb::dbNet_create $block "${base}_port"]
   $bterm connect $port_net
-  ::new_port_buffer $block $bterm "${name}_buffer" $net $port_net
+  ::new_port_buffer $block $bterm "${base}_buffer" $net $port_net
 }
 
 proc ::driver_of_net {net} {

@@ -99,3 +99,63 @@ pass 7 (``DETAILED_ROUTE_END_ITERATION = 7``). The pins next to the straps
 need the pin placer kept off the straps, and the edge shorts need the
 router kept out of the partitions' M6, both in a new placement; neither is
 in r6.
+
+The route to GDS then took the final report (every shape of VDD and VSS
+connected now that the foot's edge row is gone) and the GDS merge. The
+first GDS drew the partition as an empty cell (``GDS_ALLOW_EMPTY``), which
+the sign-off's LVS read as ``ric_antenna is not drawn as in its library``;
+the flow now merges the partition's own GDS (``ADDITIONAL_GDS``), the merge
+was run again on r6, and only the SRAMs stay empty.
+
+Routed picture, M6 and M7 over the cells:
+
+.. image:: routed.png
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/aarau_ric.toml -D variant=base`` on r6's final
+database and merged GDS (out folder aarau_ric_signoff1), both modes, SS, TT
+and FF. SRAM paths rest on typical-only views, so their timing is an
+estimate.
+
+============= ======= ====================================================
+check         verdict figure
+============= ======= ====================================================
+lock, design, pass
+bench,
+coverage,
+gatesim,
+equiv,
+placement,
+grid, corners,
+constrained,
+exceptions
+size          open    93,672 cells without buffers and ties, 51,000 at most
+structure     fail    apb_paddr[1:0] and apb_penable unread; listed, and
+                      an --only run (aarau_ric_logic) then passed
+crossings     fail    3,070 crossings of the APB registers unlisted; listed
+                      (request and acknowledge synchronisers, held data
+                      both ways qualified), and the --only run passed
+parasitics    fail    40 of 105,957 loaded nets without full parasitics
+electrical    fail    slew 1,309 pins at SS, worst 1.275 ns (net11600, 81 fF
+                      behind a BUFx3 of the placement's repair); capacitance
+                      9 pins, worst 101.1 fF of 92.16
+slack         fail    setup func SS -340.8 ps (108 of 24,678 endpoints,
+                      engine lane product a_q_r to m_q); output setup
+                      phase_d4 -137.6 ps; hold func SS / TT / FF -131.0 /
+                      -184.5 / -218.8 ps (432 endpoints at FF, the partitions'
+                      snap_data into the engine); hold shift FF -218.8 ps;
+                      output hold shift scan_out[0] -84.0 ps at FF
+lvs           fail    one short joining VDD, VSS, dfe_data[120] and
+                      dfe_data[96] (the west pins on the M6 straps)
+macros        fail    lef/ric_antenna: the database keeps the early
+                      abstract's 12 obstructions beside the final 12
+clocks        fail    port skew clk_d2 267.3 ps at SS (engine bank register
+                      at a port, 2 of 69); clock slew 104.4 ps at TT
+                      (u_clkgen.u_sync_rst_p, 31 pins over 60 ps)
+sdc           fail    func budgets of the partitions' scan ports sit about
+                      0.25 to 0.30 ns off the mean clock arrival
+power, ir     error   the SPEF's scan_out\[2\]_buffer was not found in the
+                      netlist (names with a bus bit in the middle)
+============= ======= ====================================================

@@ -17,15 +17,19 @@ registers and the RLS engine (four 256x64 SRAMs).
 ## Status
 
 The design is **not signed off**. The partition `ric_antenna` passes its
-whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_eco_07 on the
-routed database after its slew repair). The top `aarau_ric` is placed on a
-floorplan whose central channel has no rows above its foot, and has a first
-route to GDS (run aarau_ric_r3) that was stopped after two detailed passes
-at 4,431 violations, so it is not clean. Its timing read by the sign-off
-command misses setup by 245.9 ps and hold by up to 327.4 ps. The top is three times
-its planned cell count, and its clock insertion and skew miss their limits.
-The top's whole sign-off run, flat timing across the levels and the hand-off
-have not run yet.
+whole sign-off run (SIGNOFF PASS, 27 checks); it was rebuilt from its
+synthesis on a new build folder and reproduced run ric_antenna_eco_07 to the
+figure (run ric_antenna_signoff4). The top `aarau_ric` was rebuilt too (run
+aarau_ric_r6): placed and given its trees on the partition's clock-tree
+views, routed on its final abstract with 65 detailed-route violations left,
+and taken to GDS with the partition's own GDS merged in. Its first whole
+sign-off run in both modes (aarau_ric_signoff1, below) fails: setup misses
+by 340.8 ps and hold by up to 218.8 ps, 1,309 pins break the slew limit,
+the router's last shorts join VDD, VSS and two west pins, and the top is
+still 1.8 times its largest allowed cell count. Every miss stands in
+`signoff/pending` with its figure. The top's ECO rounds (`make
+aarau_ric-eco`) have not finished a run, and flat timing in func mode stops
+with a crash of sta.
 
 **RTL freeze** is declared at commit `0950ce1`, the last commit that changed
 `rtl/`. A later RTL change needs a reason from a report, a review or a
@@ -38,11 +42,14 @@ The die area that the 52% target gives with this RTL is a core of
 measures 51.9% (run aarau_ric_r2, floorplan check). The specification's Sizes
 section derives it.
 
-The top's figures of run aarau_ric_r3 come from the flow at commit `b67b115`
-(its finish settings and the foot's edge row changed after it).
-Partition figures come from RTL `0950ce1` (the partition's RTL is unchanged
-since `4a5e621`) in run ric_antenna_eco_07, the top's from RTL `0950ce1` in
-the run that each row names, and bench figures from `0950ce1`.
+Top figures come from run aarau_ric_r6 of RTL `0950ce1` and its whole
+sign-off run aarau_ric_signoff1. r6 was placed and given its trees by the
+flow of commit `d6574fe` (whose shift hold repair still took in the
+functional ports), routed with the pass limit of `d99394f`, and its GDS
+merged with the partition's as in `82427b4`. Partition
+figures come from RTL `0950ce1` (unchanged for the partition since
+`4a5e621`) in run ric_antenna_eco_07, which run ric_antenna_signoff4
+reproduced, and bench figures from `0950ce1`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,20 +71,24 @@ the run that each row names, and bench figures from `0950ce1`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 34,000 planned, 51,000 at most | 102,953 (open) | aarau_ric_eng2 |
-| top utilization, core aspect | 52%, 1.2 | 51.8%, 1.054 | aarau_ric_r3, floorplan check |
-| top after the clock trees, setup at SS / hold at FF | 0 | -6.0 / +10.0 ps | aarau_ric_r3, placement parasitics |
-| insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 632.1 / 720.2 / 676.2 ps (open) | aarau_ric_r3 after the tree, estimate |
-| skew across levels at SS, clk_root / clk_d2 / clk_d4 | 100 ps | 563.8 / 108.4 / 78.8 ps (open) | aarau_ric_r3 after the tree, estimate |
-| divided clock against clk_root at crossing flops | 80 ps | 557.3 ps (open) | aarau_ric_r3 after the tree, estimate |
-| top scan shift | every chain | 16 of 16 chains pass | scan_sim.sh on aarau_ric_r3 after the tree |
-| top global route overflow | 0 | 12,232 (CUGR, open) | aarau_ric_r3 |
-| top detailed route, after two passes | 0 violations | 4,431 (stopped, open) | aarau_ric_r3 |
-| top routed setup at SS, func | 0 | -245.9 ps, 151 endpoints (open) | aarau_ric_r3, signoff timing only |
-| top routed hold at SS / FF, func | 0 | -155.1 / -208.0 ps (open) | aarau_ric_r3, signoff timing only |
-| top routed hold at FF, shift | 0 | -327.4 ps (open) | aarau_ric_r3, signoff timing only |
-| top slew over limit at SS | 0 pins | 1,262 (open) | aarau_ric_r3, signoff timing only |
-| top DRC, flat timing, IR drop | see the specification | not run | . |
+| top cells at synthesis | 34,000 planned, 51,000 at most | 93,672 without buffers and ties (open) | aarau_ric_signoff1 |
+| top utilization, core aspect | 52%, 1.2 | 51.8% placed, 54.1% routed; 1.054 | aarau_ric_r6, floorplan check and own script |
+| top after the clock trees, setup at SS / hold at FF | 0 | -132.9 / +10.0 ps (open, estimates) | aarau_ric_r6, early views, placement parasitics |
+| insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 641.1 / 711.0 / 732.4 ps (open) | aarau_ric_r6 after the tree, estimate |
+| skew across levels at SS, clk_root / clk_d2 / clk_d4 | 100 ps | 574.3 / 101.7 / 110.9 ps (open) | aarau_ric_r6 after the tree, estimate |
+| divided clock against clk_root at crossing flops | 80 ps | 587.2 ps (open) | aarau_ric_r6 after the tree, estimate |
+| top scan shift | every chain | 16 of 16 chains, 30,463 flops | scan_sim.sh on aarau_ric_r6, routed |
+| top global route overflow | 0 | 13,043 (CUGR, open) | aarau_ric_r6 |
+| top detailed route | 0 violations | 65 after pass 7 (open) | aarau_ric_r6 |
+| top routed setup at SS, func | 0 | -340.8 ps, 108 endpoints (open) | aarau_ric_signoff1 |
+| top routed hold at SS / TT / FF, func | 0 | -131.0 / -184.5 / -218.8 ps (open) | aarau_ric_signoff1 |
+| top routed hold at FF, shift | 0 | -218.8 ps (open) | aarau_ric_signoff1 |
+| top slew and capacitance over limit at SS | 0 pins | 1,309 and 9 (open) | aarau_ric_signoff1 |
+| top LVS | clean | one short of VDD, VSS and two west pins (open) | aarau_ric_signoff1 |
+| top power, estimate | . | 130.2 mW | aarau_ric_names (r6 renamed) |
+| top IR drop | 2% | 7.2% (open) | aarau_ric_names (r6 renamed) |
+| top SLVT share | 28% | 11.2% (whole chip 14.3%) | own script on aarau_ric_r6 |
+| flat timing, shift, hold at FF / SS | 0 | -224.5 / -196.0 ps (open); func not run (sta crash) | own script on aarau_ric_r6 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 routed partition's views, so they are estimates. The SRAM views are typical
@@ -85,35 +96,46 @@ only, so every figure that rests on SRAM timing is an estimate too.
 
 ## Open
 
-- **Top routing.** In run aarau_ric_r2 the placer had filled the central
-  channel with about 4,000 engine cells, which left too few vertical tracks
-  for the partitions' bus nets. The channel now has no rows above its foot,
-  and the cross and the band's edge above the channel keep half of theirs
-  (`runs/aarau_ric/route_02.rst`). That took the placed design's CUGR
-  overflow from 8,874 to 5,145 (12,232 after the tree). The detailed
-  router's first pass ended at 40,384 violations (42,508 in r2) and its
-  second at 4,431, mostly end-of-line keep-outs on M2, where the route was
-  stopped to reach GDS within the session. A pass takes 40 to 75 minutes on
-  8 threads, and the full route has not run. The routed timing of that
-  stopped route, with opens still in it, misses setup and hold, and the scan
-  enable's branch buffers drive 1.42 ns slews. The foot's lowest row had
-  its VSS rail on the die's edge without a via (43 cells); the floorplan now
-  removes it, which r3 does not yet have.
+Each item stands in `signoff/pending` with its figure; the records are
+`runs/aarau_ric/route_02.rst` and `route_03.rst`.
+
+- **Top route.** r6's detailed route converges (42,163 violations after the
+  first pass, 65 after the eighth) but leaves shorts on M6 that more passes
+  do not mend: at the east edges of the western partitions, where top nets
+  reach into the partition's obstruction, and at the west and east die
+  edges, where the pin placer put dfe_data and fh_data pins on M6 over the
+  M6 straps. One of those is the LVS short of VDD, VSS and two west pins.
+  Both need a new placement (pins kept off the straps, the router kept out
+  of the partitions' M6).
+- **Top timing.** Routed, setup misses by 340.8 ps in the engine's lane
+  products (placement estimated +69.9 ps), hold by up to 218.8 ps at the
+  partitions' snapshot outputs into the engine, and 1,309 pins break the
+  slew limit behind placement buffers with long routed wires. The ECO
+  rounds on the routed database (`make aarau_ric-eco`) are written; their
+  hold round was running at the landing and no ECO database has been
+  judged.
 - **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
-  with two complex multipliers of three 33x18 Booth products. The top
-  (102,953 cells) fails the size check (at most 51,000), and the engine's
-  area is also what crowds the channels. Reaching the plan needs a narrower
-  operand in the rank-one update, which changes the reference model's
-  arithmetic. The item stands in `signoff/pending`.
-- **Clock insertion and skew.** After the tree the partitions' clk_root
-  registers arrive at 631 ps at SS (595 allowed), behind a 285 µm trunk and
-  their own 263 ps. The top's own clk_d2 tree spreads from 617 to 765 ps.
-  `ric_clkgen`'s clk_root registers stay on the root to keep the divider
-  loop and the sync strobe within a cycle, so clk_root skew and the crossing
-  offset there are about 530 ps.
-- The flat timing, clock and crossing reports across levels, the top's whole
-  sign-off run and `make handoff` wait for the routed top
-  (`signoff/pending`).
+  with two complex multipliers of three 33x18 Booth products. The top fails
+  the size check (93,672 cells without buffers and ties, at most 51,000),
+  and the engine's area is also what crowds the channels. Reaching the plan
+  needs a narrower operand in the rank-one update, which changes the
+  reference model's arithmetic.
+- **Clock insertion and skew.** After r6's tree the partitions' clk_root
+  registers arrive at 641 ps at SS (595 allowed), behind a 285 µm trunk and
+  their own 241 to 263 ps. `ric_clkgen`'s clk_root registers stay on the
+  root to keep the divider loop and the sync strobe within a cycle, so
+  clk_root skew and the crossing offset there are about 575 ps.
+- **IR drop** is 7.2% (2% allowed) at a clk_d2 clock buffer near the north
+  edge, with the supplies on the 44 M8 pin shapes (run aarau_ric_names).
+- **Sign-off items of the whole run** also open: the rtl check (54 final
+  registers without names, so the engine's reciprocal registers find no
+  partner), the partition's abstract in the top's database (early and final
+  obstructions both), port skew and clock slew, and the func budgets of the
+  partitions' scan ports.
+- **Own checks.** Flat timing, and the flat parts of the clock and crossing
+  reports, stop with a crash of sta (exit -11) in func mode after reading
+  the parasitics; shift mode runs flat and misses hold by 224.5 ps at FF.
+  `make handoff` has not run on r6.
 
 ## Use
 
