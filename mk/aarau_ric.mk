@@ -32,7 +32,7 @@ AR_EARLY_ORFS = $(call ar_orfs,4,$(AR_EARLY_VIEWS))
 
 AR_RTL := $(wildcard rtl/*.sv)
 
-.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-check aarau_ric-picture aarau_ric-routed-picture \
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-names aarau_ric-check aarau_ric-picture aarau_ric-routed-picture \
   aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-signoff
 
 # synthesis, with the partitions as black boxes
@@ -130,6 +130,17 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/eco.tcl 
 	cp $(AR_WORK)/results/asap7/aarau_ric/$$from/6_1_fill.odb $(AR_ECO_RESULTS)/
 	cp $(AR_RESULTS)/6_1_fill.sdc $(AR_RESULTS)/6_final.sdc $(AR_ECO_RESULTS)/
 	$(AR_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# A routed database placed before the scan port buffers lost their brackets
+# gets them renamed in the flow variant names (GDS copied, nothing else
+# changes), for the sign-off's power and IR runs: signoff run ... -D
+# variant=names.
+AR_NAMES_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/names
+
+aarau_ric-names: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl
+	mkdir -p $(AR_NAMES_RESULTS)
+	$(AR_ORFS) FLOW_VARIANT=names RIC_NAMES_FROM=base run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/names.tcl RUN_LOG_NAME_STEM=6_names
+	cp $(AR_RESULTS)/6_final.gds $(AR_NAMES_RESULTS)/
 
 # floorplan targets on the placed design
 # The keep-out comes from the derived core in core.mk, which must keep the

@@ -159,3 +159,41 @@ sdc           fail    func budgets of the partitions' scan ports sit about
 power, ir     error   the SPEF's scan_out\[2\]_buffer was not found in the
                       netlist (names with a bus bit in the middle)
 ============= ======= ====================================================
+drc           fail    4 of M6.AUX.3 (M6 may not bend) at the west and east
+                      pins on the straps, on 168 of the die's 840 windows
+rtl           fail    255 of 11,232 registers not proved (86 differ, 169
+                      unmatched, 82 undecided), all in the engine lanes; 54
+                      registers of the final netlist have no name
+record        error   no row for the top in runs/signoff.csv yet
+routing       open    the router's 65 violations (59 M6 shorts among them)
+============= ======= ====================================================
+
+The run ended SIGNOFF FAIL with 14 checks passed; levels and goals passed,
+and the partition's run (ric_antenna_signoff4) counted for levels. Its
+pending file was the earlier one, so most misses read FAIL, not OPEN; the
+rows now in ``signoff/pending`` carry these figures.
+
+Follow-up runs:
+
+* ``--only structure,crossings`` with the new [[allow]] and [[crossing]]
+  entries (aarau_ric_logic): both pass, 7 and 8 items.
+* ``make aarau_ric-names`` renames the 20 scan port buffers and their 20
+  nets on a copy of r6 (flow variant names), and ``--only
+  parasitics,power,ir -D variant=names`` (aarau_ric_names): parasitics pass
+  (every loaded net annotated, so the 40 were all these names), power
+  130.2 mW at TT (an estimate: SRAM power is what their Liberty states),
+  IR drop 7.18% on VDD and 7.08% on VSS against 2%, 50.2 mV at a clk_d2
+  clock buffer near the north edge, with the supplies on the 44 M8 pin
+  shapes.
+
+Own checks (``make own-checks`` against aarau_ric_signoff1 and
+ric_antenna_signoff4): utilization passes (partition 60.5%, top 54.1% of
+cells routed), SLVT share passes (partition 16.2%, top 11.2%, whole chip
+14.3%). The level-by-level sessions of the crossing report ran and list the
+misses above. Every flat session in func mode stopped with a crash of sta
+(exit -11) after the parasitics were read, in flat timing, the crossing and
+the clock report, at SS and FF; the shift sessions ran flat: hold -224.5 ps
+at FF and -196.0 ps at SS (93,094 endpoints), setup +1,944.5 ps at SS. The
+flat shift hold inside the partition reads 138.5 ps (FF) worse than the
+partition alone. The scan shift simulation on r6's routed netlist passed
+16 of 16 chains, 30,463 flops.

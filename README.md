@@ -23,13 +23,13 @@ figure (run ric_antenna_signoff4). The top `aarau_ric` was rebuilt too (run
 aarau_ric_r6): placed and given its trees on the partition's clock-tree
 views, routed on its final abstract with 65 detailed-route violations left,
 and taken to GDS with the partition's own GDS merged in. Its first whole
-sign-off run in both modes (aarau_ric_signoff1, below) fails: setup misses
-by 340.8 ps and hold by up to 218.8 ps, 1,309 pins break the slew limit,
-the router's last shorts join VDD, VSS and two west pins, and the top is
-still 1.8 times its largest allowed cell count. Every miss stands in
-`signoff/pending` with its figure. The top's ECO rounds (`make
-aarau_ric-eco`) have not finished a run, and flat timing in func mode stops
-with a crash of sta.
+sign-off run in both modes (aarau_ric_signoff1, below) ends SIGNOFF FAIL
+with 14 checks passed: setup misses by 340.8 ps and hold by up to 218.8 ps,
+1,309 pins break the slew limit, the router's last shorts join VDD, VSS and
+two west pins, and the top is still 1.8 times its largest allowed cell
+count. Every miss stands in `signoff/pending` with its figure. The top's ECO
+rounds (`make aarau_ric-eco`) have not finished a run, and flat timing in
+func mode stops with a crash of sta.
 
 **RTL freeze** is declared at commit `0950ce1`, the last commit that changed
 `rtl/`. A later RTL change needs a reason from a report, a review or a
@@ -85,6 +85,7 @@ reproduced, and bench figures from `0950ce1`.
 | top routed hold at FF, shift | 0 | -218.8 ps (open) | aarau_ric_signoff1 |
 | top slew and capacitance over limit at SS | 0 pins | 1,309 and 9 (open) | aarau_ric_signoff1 |
 | top LVS | clean | one short of VDD, VSS and two west pins (open) | aarau_ric_signoff1 |
+| top DRC | 0 | 4, M6 bends at the west and east pins (open; 168 of 840 windows) | aarau_ric_signoff1 |
 | top power, estimate | . | 130.2 mW | aarau_ric_names (r6 renamed) |
 | top IR drop | 2% | 7.2% (open) | aarau_ric_names (r6 renamed) |
 | top SLVT share | 28% | 11.2% (whole chip 14.3%) | own script on aarau_ric_r6 |
@@ -160,6 +161,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
 | `make aarau_ric-eco` | ECO rounds on the routed top (slew and setup at SS, hold at FF in func and shift) to GDS |
+| `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
 | `make early` | early sign-off of both levels |
 | `make own-checks` | the project's own checks on what is built |
