@@ -1,4 +1,4 @@
-"""Merges the routed partition's GDS into the top's GDS for hand-off."""
+"""Checks the partition in the top's GDS for hand-off, merging it in where the top drew it empty."""
 import argparse
 import sys
 
@@ -17,9 +17,12 @@ if cell is None:
     sys.exit("FAIL the top's GDS has no ric_antenna cell")
 top_shapes = sum(cell.shapes(index).size() for index in layout.layer_indexes())
 
-# Reading the partition into the same layout fills its cell by name.
-layout.read(args.block)
-cell = layout.cell("ric_antenna")
+# The flow now merges the partition's GDS into the top's. A top GDS whose
+# partition cell is still empty gets it here: reading the partition into the
+# same layout fills its cell by name.
+if top_shapes == 0 and cell.child_cells() == 0:
+    layout.read(args.block)
+    cell = layout.cell("ric_antenna")
 shapes = sum(cell.shapes(index).size() for index in layout.layer_indexes())
 children = cell.child_cells()
 if shapes == 0 and children == 0:

@@ -197,3 +197,22 @@ at FF and -196.0 ps at SS (93,094 endpoints), setup +1,944.5 ps at SS. The
 flat shift hold inside the partition reads 138.5 ps (FF) worse than the
 partition alone. The scan shift simulation on r6's routed netlist passed
 16 of 16 chains, 30,463 flops.
+
+ECO hold round
+--------------
+
+``make aarau_ric-eco AR_ECO_ROUNDS=hold`` on r6, FF alone, functional SDC,
+the route's SPEF: 929 endpoints missed hold, worst -218.8 ps. The repair
+left -116.0 ps (RSZ-0064 at u_engine.tap_addr[13]) with 2,287 new or
+resized cells, no other cell moved, and 3,733 nets to route again. Its
+detailed route was stopped in its first pass at the landing, so the round
+wrote no database and its figures rest on the route's parasitics with the
+new cells unrouted.
+
+Hand-off
+--------
+
+``make handoff`` on r6 wrote the GDS (the partition drawn in the top, four
+instances), both levels' netlists and SPEF, both modes' constraints, the
+top's views one corner a session and the partition's, and the crossing
+report of the level-by-level sessions (its flat sessions crashed, above).

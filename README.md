@@ -29,7 +29,7 @@ with 14 checks passed: setup misses by 340.8 ps and hold by up to 218.8 ps,
 two west pins, and the top is still 1.8 times its largest allowed cell
 count. Every miss stands in `signoff/pending` with its figure. The top's ECO
 rounds (`make aarau_ric-eco`) have not finished a run, and flat timing in
-func mode stops with a crash of sta.
+func mode stops with a crash of sta. `make handoff` ran on r6.
 
 **RTL freeze** is declared at commit `0950ce1`, the last commit that changed
 `rtl/`. A later RTL change needs a reason from a report, a review or a
@@ -112,9 +112,11 @@ Each item stands in `signoff/pending` with its figure; the records are
   products (placement estimated +69.9 ps), hold by up to 218.8 ps at the
   partitions' snapshot outputs into the engine, and 1,309 pins break the
   slew limit behind placement buffers with long routed wires. The ECO
-  rounds on the routed database (`make aarau_ric-eco`) are written; their
-  hold round was running at the landing and no ECO database has been
-  judged.
+  rounds on the routed database (`make aarau_ric-eco`) are written. Their
+  hold round on r6 repaired FF hold from -218.8 to -116.0 ps on the routed
+  parasitics (2,287 new or resized cells, RSZ-0064 at u_engine.tap_addr),
+  and was stopped in its detailed route at the landing, so no ECO database
+  has been judged.
 - **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
   with two complex multipliers of three 33x18 Booth products. The top fails
   the size check (93,672 cells without buffers and ties, at most 51,000),
@@ -136,7 +138,9 @@ Each item stands in `signoff/pending` with its figure; the records are
 - **Own checks.** Flat timing, and the flat parts of the clock and crossing
   reports, stop with a crash of sta (exit -11) in func mode after reading
   the parasitics; shift mode runs flat and misses hold by 224.5 ps at FF.
-  `make handoff` has not run on r6.
+  `make handoff` ran on r6 (GDS with the partition drawn, netlists, SPEF,
+  constraints, views), with the crossing report of the level-by-level
+  sessions only.
 
 ## Use
 
