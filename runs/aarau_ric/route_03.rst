@@ -205,7 +205,7 @@ ECO hold round
 the route's SPEF: 929 endpoints missed hold, worst -218.8 ps. The repair
 left -116.0 ps (RSZ-0064 at u_engine.tap_addr[13]) with 2,287 new or
 resized cells, no other cell moved, and 3,733 nets to route again. Its
-detailed route was stopped in its first pass at the landing, so the round
+detailed route was stopped in its first pass for time, so the round
 wrote no database and its figures rest on the route's parasitics with the
 new cells unrouted.
 

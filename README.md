@@ -115,7 +115,7 @@ Each item stands in `signoff/pending` with its figure; the records are
   rounds on the routed database (`make aarau_ric-eco`) are written. Their
   hold round on r6 repaired FF hold from -218.8 to -116.0 ps on the routed
   parasitics (2,287 new or resized cells, RSZ-0064 at u_engine.tap_addr),
-  and was stopped in its detailed route at the landing, so no ECO database
+  and was stopped in its detailed route for time, so no ECO database
   has been judged.
 - **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
   with two complex multipliers of three 33x18 Booth products. The top fails
