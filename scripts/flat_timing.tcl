@@ -41,7 +41,7 @@ foreach line [split $annotation "\n"] {
     lappend unannotated $name
     continue
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     lappend unannotated $name
   }
 }
@@ -70,9 +70,44 @@ proc source {args} {
   }
   return $result
 }
+
+# The top's SDC counts each partition's scan ports from the partition's clock
+# pin. Flat, u_ant0/clk_root and the like are hierarchical pins, and sta
+# crashes (SIGSEGV) at the next timing update after a port delay with such a
+# reference pin. The flat session therefore refers these delays to the load of
+# the partition's clock port, the first buffer of that partition's tree, which
+# the clock reaches at most 5 ps after the pin.
+proc partition_reference {arguments} {
+  set at [lsearch -exact $arguments -reference_pin]
+  if {$at < 0} {
+    return $arguments
+  }
+  set pin [get_pins [lindex $arguments $at+1]]
+  if {![get_property $pin is_hierarchical]} {
+    return $arguments
+  }
+  set loads [get_pins -quiet -of_objects [get_nets [get_full_name $pin]] -filter "direction == input"]
+  if {![llength $loads]} {
+    error "no load inside the partition on [get_full_name $pin]"
+  }
+  return [lreplace $arguments $at+1 $at+1 [lindex $loads 0]]
+}
+rename set_input_delay ::ric_set_input_delay
+rename set_output_delay ::ric_set_output_delay
+proc set_input_delay {args} {
+  uplevel 1 [list ::ric_set_input_delay {*}[partition_reference $args]]
+}
+proc set_output_delay {args} {
+  uplevel 1 [list ::ric_set_output_delay {*}[partition_reference $args]]
+}
+
 read_sdc $::env(RIC_SDC)
 rename source {}
 rename ::ric_source source
+rename set_input_delay {}
+rename ::ric_set_input_delay set_input_delay
+rename set_output_delay {}
+rename ::ric_set_output_delay set_output_delay
 set_propagated_clock [all_clocks]
 
 # worst and total slack by capture clock and by level
