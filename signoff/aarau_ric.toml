@@ -1,5 +1,7 @@
 # Top level with four antenna partitions
-include = "signoff/aarau_ric.limits.toml"
+# The bump file holds the supply feed points that scripts/bump_sources.py
+# writes from the routed grid.
+include = ["signoff/aarau_ric.limits.toml", "signoff/aarau_ric.bumps.toml"]
 design = "designs/aarau_ric.json"
 patience = 4
 
