@@ -33,7 +33,7 @@ AR_EARLY_ORFS = $(call ar_orfs,4,$(AR_EARLY_VIEWS))
 AR_RTL := $(wildcard rtl/*.sv)
 
 .PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-names aarau_ric-check aarau_ric-picture aarau_ric-routed-picture \
-  aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-signoff
+  aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-bumps aarau_ric-signoff
 
 # synthesis, with the partitions as black boxes
 aarau_ric-synth: $(AR_RESULTS)/1_synth.odb
@@ -53,7 +53,7 @@ aarau_ric-place: $(AR_RESULTS)/3_place.odb
 
 # Only the scripts of these stages count, so that a change to the clock tree
 # hooks does not place the design again.
-AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
+AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pins_off_straps.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
 AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl hold_shift.tcl shift_ports.tcl)
 AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,abstract.tcl final_rc.tcl)
 
@@ -85,32 +85,40 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # ECO rounds on the routed top, as the flow variants eco_ROUND, each from the
-# one before: slew, capacitance and setup at SS (design), then hold at FF in
-# func (hold) and in shift (shift). Each loads one corner, repairs with every
+# one before: west and east pins off the M6 straps and long clock branches
+# split (clock), slew, capacitance and setup at SS (design), then hold at FF
+# in func (hold) and in shift (shift). Each loads one corner, repairs with every
 # other cell locked and routes the touched nets again. The last round's
-# database goes to the variant eco, where the flow's final report and GDS
-# run. A detailed route on the routed database can stop with DRT-1231 on a
-# pin whose net the repair did not touch: the pins it names are kept, and the
-# next try routes their nets again as well.
-AR_ECO_ROUNDS ?= design hold shift
-# The route's last shorts do not change under more passes (config.mk), so an
-# ECO round's router stops after pass 7 as well.
-AR_ECO_ROUTE_PASSES ?= 7
+# database goes to the variant eco, where the scan port buffers of a route
+# placed before scan_stitch.tcl named them without brackets are renamed
+# (names.tcl), the database is read again from its DEF with the final
+# partition LEF alone (refresh_abstract.tcl), and the flow's final report and
+# GDS run. A detailed route on
+# the routed database can stop with DRT-1231 on a pin whose net the repair
+# did not touch: the pins it names are kept, and the next try routes their
+# nets again as well.
+AR_ECO_ROUNDS ?= clock design hold shift
+# A later round can start from an earlier round's variant.
+AR_ECO_FROM ?= base
+# In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,
+# 70, 64, 64, 59, 59 (13 minutes for the first, 4 to 7 for each later one),
+# the last being the route's old shorts, so a round stops after pass 3.
+AR_ECO_ROUTE_PASSES ?= 3
 AR_ECO_TRIES ?= 3
 AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
-# The hand-off and the sign-off take the route's database until the ECO
-# rounds have run on the design (AR_FINAL=$(AR_ECO_RESULTS) then).
-AR_FINAL ?= $(AR_RESULTS)
+# The hand-off and the sign-off take the last ECO round's database
+# (AR_FINAL=$(AR_RESULTS) gives the route's).
+AR_FINAL ?= $(AR_ECO_RESULTS)
 
 aarau_ric-eco: $(AR_ECO_RESULTS)/6_final.gds
 
-$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/eco.tcl flow/aarau_ric/shift_ports.tcl
-	from=base; \
+$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl flow/aarau_ric/refresh_abstract.tcl flow/aarau_ric/eco.tcl flow/aarau_ric/eco_clock.tcl flow/aarau_ric/pins_off_straps.tcl flow/aarau_ric/shift_ports.tcl
+	from=$(AR_ECO_FROM); \
 	for round in $(AR_ECO_ROUNDS); do \
 	  variant=eco_$$round; \
 	  dir=$(AR_WORK)/results/asap7/aarau_ric/$$variant; \
 	  logs=$(AR_WORK)/logs/asap7/aarau_ric/$$variant; \
-	  corner=$$( [ $$round = design ] && echo slow || echo fast ); \
+	  corner=$$(case $$round in hold|shift) echo fast;; *) echo slow;; esac); \
 	  mkdir -p $$dir; \
 	  rm -f $$dir/eco_reroute_pins.txt $$dir/6_1_fill.odb $$dir/6_eco.spef; \
 	  for try in $$(seq $(AR_ECO_TRIES)); do \
@@ -129,6 +137,12 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/eco.tcl 
 	mkdir -p $(AR_ECO_RESULTS); \
 	cp $(AR_WORK)/results/asap7/aarau_ric/$$from/6_1_fill.odb $(AR_ECO_RESULTS)/
 	cp $(AR_RESULTS)/6_1_fill.sdc $(AR_RESULTS)/6_final.sdc $(AR_ECO_RESULTS)/
+	$(AR_ORFS) FLOW_VARIANT=eco RIC_NAMES_FROM=eco RIC_NAMES_FILE=6_1_fill run \
+	  RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/names.tcl RUN_LOG_NAME_STEM=6_0_names
+	for step in write read; do \
+	  $(AR_ORFS) FLOW_VARIANT=eco RIC_REFRESH_FILE=6_1_fill RIC_REFRESH_STEP=$$step run \
+	    RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/refresh_abstract.tcl RUN_LOG_NAME_STEM=6_0_refresh_$$step || exit 1; \
+	done
 	$(AR_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # A routed database placed before the scan port buffers lost their brackets
@@ -208,6 +222,12 @@ aarau_ric-clock-report:
 # global route of the placed design, read for congestion only
 aarau_ric-place-congestion: $(AR_RESULTS)/3_place.odb
 	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/place_congestion.tcl 2>&1 | tee $(abspath $(AR_WORK))/place_congestion.log
+
+# supply feed points of the bumps for the sign-off's IR check, from the
+# routed grid (signoff/aarau_ric.bumps.toml is committed)
+aarau_ric-bumps: $(AR_FINAL)/6_final.odb
+	openroad -python -no_splash -no_init -threads 1 -exit scripts/bump_sources.py \
+	  --odb $< --out signoff/aarau_ric.bumps.toml
 
 # early sign-off on the placed design, and the whole sign-off once routed
 aarau_ric-early: $(AR_RESULTS)/3_place.odb

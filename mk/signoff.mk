@@ -14,7 +14,7 @@ signoff:
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name: $$*"; "$$@" || { echo "== $$name: FAIL"; failed="$$failed $$name"; }; }; \
 	step ric_antenna-build $(MAKE) ric_antenna-route ric_antenna-views; \
-	step aarau_ric-build $(MAKE) aarau_ric-route; \
+	step aarau_ric-build $(MAKE) aarau_ric-eco; \
 	step signoff-ric_antenna $(SIGNOFF) run signoff/ric_antenna.toml --out $(BUILD)/signoff/ric_antenna; \
 	step signoff-aarau_ric $(SIGNOFF) run signoff/aarau_ric.toml --out $(BUILD)/signoff/aarau_ric; \
 	step reset-sim $(MAKE) reset-sim; \

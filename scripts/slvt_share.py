@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser(
     usage="%(prog)s [--block-odb ODB] [--top-odb ODB] [--copies 4] [--limit 28]",
     description="Fill, decap and tap cells are left out of both counts.")
 parser.add_argument("--block-odb", default=BUILD.format("ric_antenna", "eco"))
-parser.add_argument("--top-odb", default=BUILD.format("aarau_ric", "base"))
+parser.add_argument("--top-odb", default=BUILD.format("aarau_ric", "eco"))
 parser.add_argument("--copies", type=int, default=4, help="partition instances at the top")
 parser.add_argument("--limit", type=float, default=28.0, help="largest SLVT share in percent")
 args = parser.parse_args()

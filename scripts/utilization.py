@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser(
     usage="%(prog)s [--block-odb ODB] [--top-odb ODB] [--block-target 58] [--top-target 52] [--tolerance 3]",
     description="Cell area counts taps and leaves out fill and decap.")
 parser.add_argument("--block-odb", default=BUILD.format("ric_antenna", "eco"))
-parser.add_argument("--top-odb", default=BUILD.format("aarau_ric", "base"))
+parser.add_argument("--top-odb", default=BUILD.format("aarau_ric", "eco"))
 parser.add_argument("--block-target", type=float, default=58.0, help="partition utilization in percent")
 parser.add_argument("--top-target", type=float, default=52.0, help="top utilization in percent")
 parser.add_argument("--tolerance", type=float, default=3.0, help="allowed distance from the target in points")

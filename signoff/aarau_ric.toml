@@ -5,10 +5,10 @@ include = ["signoff/aarau_ric.limits.toml", "signoff/aarau_ric.bumps.toml"]
 design = "designs/aarau_ric.json"
 patience = 4
 
-# The layout is the route's (flow variant base); -D variant=eco judges the
-# database of the ECO rounds (make aarau_ric-eco) once they have run.
+# The layout is the last ECO round's (make aarau_ric-eco, flow variant eco);
+# -D variant=base judges the route's own.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v"

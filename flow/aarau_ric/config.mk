@@ -76,6 +76,9 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # placement
+# West and east pins that the pin placer put on M6 over the supply straps move
+# to M4 before the cells are placed.
+export PRE_GLOBAL_PLACE_TCL = $(RIC_FLOW)/pins_off_straps.tcl
 export POST_GLOBAL_PLACE_TCL = $(RIC_FLOW)/scan_stitch.tcl
 export RIC_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # The rows taken out of the channels leave a least feasible density of 0.70.

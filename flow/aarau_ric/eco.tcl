@@ -8,6 +8,7 @@
 #   RIC_ECO_REPAIR = hold     hold at the fast corner, functional SDC
 #   RIC_ECO_REPAIR = shift    hold at the fast corner, shift SDC, scan_en high
 #   RIC_ECO_REPAIR = design   slew, capacitance and setup at the slow corner
+#   RIC_ECO_REPAIR = clock    pins off the straps and long clock branches split
 set repair $::env(RIC_ECO_REPAIR)
 set corner $::env(RIC_ECO_CORNER)
 set source_dir $::env(RESULTS_DIR)/../$::env(RIC_ECO_FROM)
@@ -55,6 +56,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
+set ::ric_eco_nets {}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -65,6 +67,9 @@ foreach inst [$block getInsts] {
 switch -- $repair {
   hold - shift {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+  clock {
+    source $::env(RIC_FLOW_DIR)/eco_clock.tcl
   }
   design {
     repair_design -verbose
@@ -109,7 +114,7 @@ if {$moved} {
 
 # nets to route again: those of new and resized cells, and those of the pins
 # that an earlier try's detailed_route stopped on (DRT-1231)
-set nets {}
+set nets $::ric_eco_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
