@@ -140,8 +140,8 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	$(AR_ORFS) FLOW_VARIANT=eco RIC_NAMES_FROM=eco RIC_NAMES_FILE=6_1_fill run \
 	  RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/names.tcl RUN_LOG_NAME_STEM=6_0_names
 	for step in write read; do \
-	  $(AR_ORFS) FLOW_VARIANT=eco RIC_REFRESH_FILE=6_1_fill RIC_REFRESH_STEP=$$step run \
-	    RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/refresh_abstract.tcl RUN_LOG_NAME_STEM=6_0_refresh_$$step || exit 1; \
+	  ( $(AR_ORFS) FLOW_VARIANT=eco RIC_REFRESH_FILE=6_1_fill RIC_REFRESH_STEP=$$step run \
+	    RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/refresh_abstract.tcl RUN_LOG_NAME_STEM=6_0_refresh_$$step ) || exit 1; \
 	done
 	$(AR_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
