@@ -199,3 +199,45 @@ insertion and skew are a little pessimistic. It pairs each crossing endpoint
 only with the register that launches its worst setup path, so a launching
 register that is never the worst at any endpoint is not counted in the
 offsets.
+
+Flat sessions in func mode
+--------------------------
+
+On run aarau_ric_r6 every flat session in func mode stopped with a crash of
+sta (exit -11) after the parasitics were read. The top's func SDC refers the
+port delays of the partitions' scan chains to the partition's clock pins
+(``-reference_pin [get_pins u_ant0/clk_root]`` and the like). Timed alone,
+``u_ant0`` is a Liberty cell and those are cell pins; flat, they are
+hierarchical pins, and sta dereferences a null pointer at the next timing
+update. Keeping only the two ``scan_in[4]`` delays on ``u_ant0/clk_root``
+was enough to crash it, the same delays on the input of the partition's first
+clock buffer ran, and a two-cell design reproduced it. ``flat_timing.tcl``
+now wraps ``set_input_delay`` and ``set_output_delay`` while it reads the SDC
+and refers such a delay to the load of the partition's clock port, which the
+clock reaches 4 to 5 ps after the pin. Sessions of one level are unchanged,
+and a partition clock port without a load stops the session.
+
+``make own-checks`` on aarau_ric_signoff2 (run aarau_ric_eco1) and
+ric_antenna_signoff4, flat, worst slack and endpoints by clock::
+
+   mode   corner clock     check     WNS ps      TNS ps  endpoints
+   func   FF     clk_root  setup     -101.3      -101.3      11275
+   func   FF     clk_d4    hold      -245.6    -12446.3       4253
+   func   FF     clk_root  hold      -127.7    -20233.2      11274
+   func   SS     clk_d2    setup      -64.8      -342.6      47036
+   func   SS     clk_root  setup     -344.9      -636.4      11275
+   shift  FF     scan_clk  hold      -245.6   -104294.4      93094
+
+   level        check  mode   corner  alone ps   flat ps  flat - alone
+   ric_antenna  hold   func   FF           4.5    -111.8        -116.3
+   ric_antenna  hold   shift  SS          22.5    -198.0        -220.5
+   aarau_ric    setup  func   SS         -64.8    -344.9        -280.1
+
+The flat clk_root setup figure is the top's own clk_root port paths
+(scan_in[0] to the root reset synchronizer's scan input). Flat, the SDC's
+mean clock arrival averages the partitions' clk_root registers as well,
+which sit about 600 ps after ric_clkgen's own at SS, so those port budgets
+move by that much. Inside the partitions hold is 100 to 220 ps worse flat
+than alone, because the top's three clocks reach the partitions' pins tens
+of picoseconds apart and the top's clk_root registers far earlier, which
+the partition's own run cannot see.

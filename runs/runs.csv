@@ -42,3 +42,7 @@ aarau_ric,aarau_ric_r6,cts,SS FF,-132.9,-383.8,10.0,,,
 aarau_ric,aarau_ric_r6,global route,,,,,13043,,
 aarau_ric,aarau_ric_r6,detailed route after eight passes,,,,,,65,
 aarau_ric,aarau_ric_r6,signoff,SS FF,-340.8,-16790.0,-218.8,,65,14111.0
+aarau_ric,aarau_ric_eco1,ECO clock round,SS,-340.0,-16526.5,-179.3,,59,
+aarau_ric,aarau_ric_eco1,ECO design round,SS,-64.8,-342.6,-195.6,,79,
+aarau_ric,aarau_ric_eco1,ECO hold round (stopped in route),FF,218.8,,-241.0,,102359,
+aarau_ric,aarau_ric_eco1,signoff,SS FF,-64.8,-342.6,-241.0,,79,13997.0

@@ -17,19 +17,20 @@ registers and the RLS engine (four 256x64 SRAMs).
 ## Status
 
 The design is **not signed off**. The partition `ric_antenna` passes its
-whole sign-off run (SIGNOFF PASS, 27 checks); it was rebuilt from its
-synthesis on a new build folder and reproduced run ric_antenna_eco_07 to the
-figure (run ric_antenna_signoff4). The top `aarau_ric` was rebuilt too (run
-aarau_ric_r6): placed and given its trees on the partition's clock-tree
-views, routed on its final abstract with 65 detailed-route violations left,
-and taken to GDS with the partition's own GDS merged in. Its first whole
-sign-off run in both modes (aarau_ric_signoff1, below) ends SIGNOFF FAIL
-with 14 checks passed: setup misses by 340.8 ps and hold by up to 218.8 ps,
-1,309 pins break the slew limit, the router's last shorts join VDD, VSS and
-two west pins, and the top is still 1.8 times its largest allowed cell
-count. Every miss stands in `signoff/pending` with its figure. The top's ECO
-rounds (`make aarau_ric-eco`) have not finished a run, and flat timing in
-func mode stops with a crash of sta. `make handoff` ran on r6.
+whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_signoff4,
+which reproduced run ric_antenna_eco_07 to the figure). The top
+`aarau_ric` was routed in run aarau_ric_r6 and repaired on its routed
+database by the ECO rounds of run aarau_ric_eco1 (a clock round, then the
+design round; the hold round was stopped in its route and the shift round
+not run, for time). Its whole sign-off run in both modes on that ECO
+database (aarau_ric_signoff2) passes grid, power, IR drop (fed at the bumps
+now), parasitics, macros, structure, crossings and the other front-end and
+layout checks, and stays open on setup (-64.8 ps at SS, 12 endpoints), hold
+(-241.0 ps at FF), 510 slew pins, five LVS shorts and 79 router violations
+at the partitions' edges by the channel cross, clock port skew, the rtl
+proof and the top's size, which is still 1.8 times the largest allowed cell
+count. Every miss stands in `signoff/pending` with its figure. The own
+checks, flat timing in func mode included, run on it (below).
 
 **RTL freeze** is declared at commit `0950ce1`, the last commit that changed
 `rtl/`. A later RTL change needs a reason from a report, a review or a
@@ -42,13 +43,18 @@ The die area that the 52% target gives with this RTL is a core of
 measures 51.9% (run aarau_ric_r2, floorplan check). The specification's Sizes
 section derives it.
 
-Top figures come from run aarau_ric_r6 of RTL `0950ce1` and its whole
-sign-off run aarau_ric_signoff1. r6 was placed and given its trees by the
-flow of commit `d6574fe` (whose shift hold repair still took in the
-functional ports), routed with the pass limit of `d99394f`, and its GDS
-merged with the partition's as in `82427b4`. Partition
-figures come from RTL `0950ce1` (unchanged for the partition since
-`4a5e621`) in run ric_antenna_eco_07, which run ric_antenna_signoff4
+Top figures come from run aarau_ric_r6 of RTL `0950ce1`, repaired by the
+ECO rounds of run aarau_ric_eco1, and from its whole sign-off run
+aarau_ric_signoff2. r6 was placed and given its trees by the flow of commit
+`d6574fe` (whose shift hold repair still took in the functional ports),
+routed with the pass limit of `d99394f`, and its GDS merged with the
+partition's as in `82427b4`. The ECO rounds ran with the scripts of commit
+`b9c5b61`: the clock round with `AR_ECO_ROUTE_PASSES=7`, then the design
+round from it (`AR_ECO_FROM=eco_clock`), and the last steps from the
+design round (`AR_ECO_FROM=eco_design AR_ECO_ROUNDS=`). Figures marked r6
+come from the route before the ECO (whole run aarau_ric_signoff1).
+Partition figures come from RTL `0950ce1` (unchanged for the partition
+since `4a5e621`) in run ric_antenna_eco_07, which run ric_antenna_signoff4
 reproduced, and bench figures from `0950ce1`.
 
 | target | limit | measured | run |
@@ -71,25 +77,28 @@ reproduced, and bench figures from `0950ce1`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 34,000 planned, 51,000 at most | 93,672 without buffers and ties (open) | aarau_ric_signoff1 |
-| top utilization, core aspect | 52%, 1.2 | 51.8% placed, 54.1% routed; 1.054 | aarau_ric_r6, floorplan check and own script |
+| top cells at synthesis | 34,000 planned, 51,000 at most | 93,672 without buffers and ties (open) | aarau_ric_signoff2 |
+| top utilization, core aspect | 52%, 1.2 | 51.8% placed, 54.2% after the ECO; 1.054 | aarau_ric_r6 floorplan check, own script on aarau_ric_eco1 |
 | top after the clock trees, setup at SS / hold at FF | 0 | -132.9 / +10.0 ps (open, estimates) | aarau_ric_r6, early views, placement parasitics |
 | insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 641.1 / 711.0 / 732.4 ps (open) | aarau_ric_r6 after the tree, estimate |
 | skew across levels at SS, clk_root / clk_d2 / clk_d4 | 100 ps | 574.3 / 101.7 / 110.9 ps (open) | aarau_ric_r6 after the tree, estimate |
 | divided clock against clk_root at crossing flops | 80 ps | 587.2 ps (open) | aarau_ric_r6 after the tree, estimate |
-| top scan shift | every chain | 16 of 16 chains, 30,463 flops | scan_sim.sh on aarau_ric_r6, routed |
+| top scan shift | every chain | 16 of 16 chains, 30,463 flops | scan_sim.sh on aarau_ric_eco1 |
 | top global route overflow | 0 | 13,043 (CUGR, open) | aarau_ric_r6 |
-| top detailed route | 0 violations | 65 after pass 7 (open) | aarau_ric_r6 |
-| top routed setup at SS, func | 0 | -340.8 ps, 108 endpoints (open) | aarau_ric_signoff1 |
-| top routed hold at SS / TT / FF, func | 0 | -131.0 / -184.5 / -218.8 ps (open) | aarau_ric_signoff1 |
-| top routed hold at FF, shift | 0 | -218.8 ps (open) | aarau_ric_signoff1 |
-| top slew and capacitance over limit at SS | 0 pins | 1,309 and 9 (open) | aarau_ric_signoff1 |
-| top LVS | clean | one short of VDD, VSS and two west pins (open) | aarau_ric_signoff1 |
-| top DRC | 0 | 4, M6 bends at the west and east pins (open; 168 of 840 windows) | aarau_ric_signoff1 |
-| top power, estimate | . | 130.2 mW | aarau_ric_names (r6 renamed) |
-| top IR drop | 2% | 7.2% (open) | aarau_ric_names (r6 renamed) |
-| top SLVT share | 28% | 11.2% (whole chip 14.3%) | own script on aarau_ric_r6 |
-| flat timing, shift, hold at FF / SS | 0 | -224.5 / -196.0 ps (open); func not run (sta crash) | own script on aarau_ric_r6 |
+| top detailed route | 0 violations | 79, nearly all at the partitions' edges by the channel cross (open; r6 65) | aarau_ric_signoff2 |
+| top routed setup at SS, func | 0 | -64.8 ps, 12 endpoints (open; r6 -340.8 ps) | aarau_ric_signoff2 |
+| top routed hold at SS / TT / FF, func | 0 | -195.6 / -216.6 / -241.0 ps (open; r6 -131.0 / -184.5 / -218.8) | aarau_ric_signoff2 |
+| top routed hold at FF, shift | 0 | -241.0 ps (open; r6 -218.8) | aarau_ric_signoff2 |
+| top slew and capacitance over limit at SS | 0 pins | 510 and 0 (open; r6 1,309 and 9) | aarau_ric_signoff2 |
+| top LVS | clean | 5 shorts at the partitions' edges by the channel cross (open) | aarau_ric_signoff2 |
+| top DRC | 0 | 2 M5 bends at u_ant0's corner (open; 168 of 840 windows) | aarau_ric_signoff2 |
+| top power, estimate | . | 129.5 mW | aarau_ric_signoff2 |
+| top IR drop, fed at the bumps | 2% | 1.85% on VSS, 1.11% on VDD | aarau_ric_signoff2 |
+| top SLVT share | 28% | 11.3% (whole chip 14.4%) | own script on aarau_ric_eco1 |
+| flat timing, func, setup at SS / hold at FF | 0 | -344.9 / -245.6 ps (open) | own script on aarau_ric_eco1 |
+| flat timing, shift, hold at FF / SS | 0 | -245.6 / -205.5 ps (open) | own script on aarau_ric_eco1 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 674.9 / 883.0 / 1,001.7 ps (open) | own script on aarau_ric_eco1 |
+| flat skew across the partitions at SS | 100 ps | 21.1 / 25.0 / 11.0 ps | own script on aarau_ric_eco1 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 routed partition's views, so they are estimates. The SRAM views are typical
@@ -98,25 +107,25 @@ only, so every figure that rests on SRAM timing is an estimate too.
 ## Open
 
 Each item stands in `signoff/pending` with its figure; the records are
-`runs/aarau_ric/route_02.rst` and `route_03.rst`.
+`runs/aarau_ric/route_03.rst` (route) and `eco_01.rst` (ECO rounds).
 
-- **Top route.** r6's detailed route converges (42,163 violations after the
-  first pass, 65 after the eighth) but leaves shorts on M6 that more passes
-  do not mend: at the east edges of the western partitions, where top nets
-  reach into the partition's obstruction, and at the west and east die
-  edges, where the pin placer put dfe_data and fh_data pins on M6 over the
-  M6 straps. One of those is the LVS short of VDD, VSS and two west pins.
-  Both need a new placement (pins kept off the straps, the router kept out
-  of the partitions' M6).
-- **Top timing.** Routed, setup misses by 340.8 ps in the engine's lane
-  products (placement estimated +69.9 ps), hold by up to 218.8 ps at the
-  partitions' snapshot outputs into the engine, and 1,309 pins break the
-  slew limit behind placement buffers with long routed wires. The ECO
-  rounds on the routed database (`make aarau_ric-eco`) are written. Their
-  hold round on r6 repaired FF hold from -218.8 to -116.0 ps on the routed
-  parasitics (2,287 new or resized cells, RSZ-0064 at u_engine.tap_addr),
-  and was stopped in its detailed route for time, so no ECO database
-  has been judged.
+- **Top route.** The route's last violations sit at the partitions' edges
+  by the channel cross (x = 135 to 154 µm), where top nets run into a
+  partition's M6 obstruction and over the top's straps beside it. After the
+  ECO there are 79, which also give the five LVS shorts and the two DRC
+  markers. More router passes did not mend them, so they need a new
+  placement that keeps the router out of the partitions' M6 there. The west
+  and east pins that sat on the M6 straps in r6 (the earlier LVS short) are
+  now on M4, and `pins_off_straps.tcl` keeps new placements off the straps.
+- **Top timing.** The ECO's design round took setup at SS from -340.8 to
+  -64.8 ps and the slew pins from 1,309 to 510. Its clock round gave the
+  middle channel's and the foot's clk_d2 leaves buffers of their own, which
+  took the snapshot paths off the worst hold list, but its split of a clk_d4
+  net was routed 273 ps long at FF, so the fronthaul sample registers now
+  miss hold by 241.0 ps at FF and set the clk_d4 port skew. The hold round's
+  route began at 102,359 violations and was stopped, and the shift round has
+  not run. Hold needs that clk_d4 buffer undone and a hold round that routes
+  cleanly.
 - **Top size.** The RLS engine synthesizes to about 93,400 cells, each lane
   with two complex multipliers of three 33x18 Booth products. The top fails
   the size check (93,672 cells without buffers and ties, at most 51,000),
@@ -128,19 +137,20 @@ Each item stands in `signoff/pending` with its figure; the records are
   their own 241 to 263 ps. `ric_clkgen`'s clk_root registers stay on the
   root to keep the divider loop and the sync strobe within a cycle, so
   clk_root skew and the crossing offset there are about 575 ps.
-- **IR drop** is 7.2% (2% allowed) at a clk_d2 clock buffer near the north
-  edge, with the supplies on the 44 M8 pin shapes (run aarau_ric_names).
-- **Sign-off items of the whole run** also open: the rtl check (54 final
-  registers without names, so the engine's reciprocal registers find no
-  partner), the partition's abstract in the top's database (early and final
-  obstructions both), port skew and clock slew, and the func budgets of the
-  partitions' scan ports.
-- **Own checks.** Flat timing, and the flat parts of the clock and crossing
-  reports, stop with a crash of sta (exit -11) in func mode after reading
-  the parasitics; shift mode runs flat and misses hold by 224.5 ps at FF.
-  `make handoff` ran on r6 (GDS with the partition drawn, netlists, SPEF,
-  constraints, views), with the crossing report of the level-by-level
-  sessions only.
+- **Sign-off items of the whole run** also open: the rtl check (Yosys
+  turns the reciprocal's seed table into a ROM and moves a register into
+  it, so 255 engine registers find no proof), clock port skew and clock
+  slew, and the func budgets of the partitions' scan ports.
+- **Own checks.** Flat timing now runs in func mode as well (sta crashed
+  on the partitions' clock pins as reference pins of port delays, which the
+  flat session now refers to the first buffer behind each pin). On
+  aarau_ric_eco1 it misses as the top does, and shows hold inside the
+  partitions 116 to 220 ps worse than the partition alone, because the
+  top's clocks reach the partitions' pins apart. The clock report misses
+  insertion (674.9 / 883.0 / 1,001.7 ps at SS) and the divided clocks'
+  offset against clk_root (549.8 and 833.0 ps); skew across the partitions
+  passes. Utilization and SLVT share pass, and the scan shift simulation
+  passes 16 of 16 chains on the ECO netlist.
 
 ## Use
 
@@ -164,7 +174,8 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
-| `make aarau_ric-eco` | ECO rounds on the routed top (slew and setup at SS, hold at FF in func and shift) to GDS |
+| `make aarau_ric-eco` | ECO rounds on the routed top (pins off the straps and long clock branches split, slew and setup at SS, hold at FF in func and shift) to GDS, read again with the final partition LEF |
+| `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
 | `make early` | early sign-off of both levels |
