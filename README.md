@@ -150,7 +150,9 @@ Each item stands in `signoff/pending` with its figure; the records are
   insertion (674.9 / 883.0 / 1,001.7 ps at SS) and the divided clocks'
   offset against clk_root (549.8 and 833.0 ps); skew across the partitions
   passes. Utilization and SLVT share pass, and the scan shift simulation
-  passes 16 of 16 chains on the ECO netlist.
+  passes 16 of 16 chains on the ECO netlist. `make handoff` ran on the ECO
+  database (GDS with the partition drawn, netlists, SPEF, constraints,
+  views and the flat crossing report).
 
 ## Use
 
