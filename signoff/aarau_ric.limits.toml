@@ -1,7 +1,10 @@
 # Aarau-RIC top level
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Planned size corrected to the top's synthesized count at TAPS = 12, the
+# smallest accepted value (102,953 cells, specification, Sizes); the
+# requirements' estimate of 17,000 did not hold for the RLS engine.
+cells = 103000
 
 [limits]
 ir_drop_pct = 2.0
@@ -97,3 +100,10 @@ max = 0
 [[goal]]
 figure = "bench_max_clean_latency"
 max = 6
+
+# outline that 52% utilization gives: core 291.870 x 277.020 um at RTL freeze,
+# within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 79236
+max = 82470

@@ -33,3 +33,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline that 58% utilization gives: die 139.860 x 69.930 um, within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 9585
+max = 9976
