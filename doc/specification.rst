@@ -684,46 +684,47 @@ The keep-out holds no cells and no routing below M8.
 Clock tree
 ----------
 
-The clocks enter on the north edge just west of the keep-out. The clock
-muxes of ``ric_clkgen``, its two divider flops and the rest of its clk_root
-logic are placed next to the clk_root pin, and each divider flop drives only
-its clock mux, with a buffer taking its next-state logic. Three trunks of
-clock buffers, one for each datapath clock, leave the muxes and run down the
-pin channel beside the keep-out, west along the strip under the SRAMs and
-down the central channel to the centre of the quad. They follow one path with
-buffers at the same distances (90 µm at most), so they are matched by
-construction and not left to the tree builder, because the farthest
-partition (``u_ant2``) must still see its crossings within one clk_root
-cycle.
+The clocks enter on the north edge just west of the keep-out, where the
+clk_root and pclk muxes of ``ric_clkgen`` are placed. A single trunk of clock
+buffers takes clk_root down the pin channel beside the keep-out, west along
+the strip under the SRAMs and down the central channel to the centre of the
+quad, with a buffer at least every 90 µm. The two divider flops, the clk_d2
+and clk_d4 muxes and the rest of ``ric_clkgen``'s clk_root logic are placed at
+the trunk's end, so one trunk carries all three datapath clocks and the
+divided clocks start where their taps are. In shift mode the muxes at the
+centre pass scan_clk, which comes down a line of its own beside the trunk
+with buffers at the same places.
 
-At the centre each trunk ends in taps. One drives that clock's pins of the
+Only the two divider flops are clocked from the trunk's end directly, ahead
+of the balanced tree, because their outputs are the divided clocks. They copy
+a counter (``count_d2``, ``count_d4``) that runs on the balanced clk_root
+tree with the sync capture, ``sync_mark``, the phase outputs and
+``rst_root_n``. Each divider flop loads the counter's next state, so it
+always equals the counter, drives only its clock mux, and takes its inputs
+from balanced registers a few microns away. That path is an ordinary
+clk_root path, timed with its real skew: it launches about 300 ps after the
+divider's own edge and has the rest of the cycle.
+
+At the centre each clock has two taps. One drives that clock's pins of the
 four partitions, which all face the centre and lie within about 20 µm of it,
-so a single buffer stands in for the H-tree. For clk_d2 and clk_d4 the other
-is the root of the top's own register tree, which the tree builder makes.
-The SRAM clock pins are taken off before the tree builder runs, because it
-would put them on a macro tree of their own, and each then gets a leaf buffer
-of its own, driven from the parent of the nearest register leaf. The clock
+so a single buffer stands in for the H-tree. The other is the root of the
+top's own register tree for that clock, which the tree builder makes. The
+SRAM clock pins are taken off before the tree builder runs, because it would
+put them on a macro tree of their own, and each then gets a leaf buffer of
+its own, driven from the parent of the nearest register leaf. The clock
 buffers are SLVT (``BUFx12f``).
 
-The top's clk_root registers all sit in ``ric_clkgen`` and stay on the root
-with the dividers, on a tap beside the pin. The divider's next state reads
-``sync_step``, which must arrive within one clk_root cycle of the divider's
-own edge, and ``rst_root_n`` and ``sync_mark`` must not start from a late
-clock on their long way to the partitions and the divided domains. These
-registers therefore run about 530 ps ahead of the balanced trees at SS, and
-their paths into those trees (``sync_mark``, ``rst_root_n``) take the
-difference as hold buffers. The partitions' scan chain ports count from the
-partitions' own clock pins for the same reason.
-
-Once the trees exist, delay buffers go in front of the earlier taps until the
-registers behind every tap arrive within half a delay buffer (about 15 ps at
-SS) of the latest, counting a partition's registers at its pin arrival plus
-the insertion that its slow view gives. The clk_root tap at ``ric_clkgen``
-takes no part in this. The delay that matches the root to the dividers
-therefore sits at the partitions' clk_root tap and not at the start of its
-trunk. pclk runs on a buffered line of its own to a tap at the APB registers
-at the foot of the central channel, and its two synchronizers in
-``ric_clkgen`` have a tap beside the mux.
+Once the trees exist, delay buffers go in front of the earlier taps until
+the registers behind every tap arrive within half a delay buffer (about
+15 ps at SS) of their target, counting a partition's registers at its pin
+arrival plus the insertion that its slow view gives. The divided clocks'
+target is the latest arrival, and clk_root's is 30 ps earlier
+(``RIC_ROOT_LEAD``), which is the top's share of the crossing offset and
+keeps clk_root inside its own insertion limit, since the divided clocks
+carry the divider flop and the mux on top of the trunk. pclk runs on a
+buffered line of its own to a tap at the APB registers at the foot of the
+central channel, and its two synchronizers in ``ric_clkgen`` have a tap
+beside the mux.
 
 Budget
 ~~~~~~
@@ -770,11 +771,8 @@ cannot exceed 595 + 80 = 675 ps. The 714 ps limit is therefore met whenever
 the root limit and the crossing rule are. Every figure is measured on the
 flat design after routing, at SS and FF.
 
-``ric_clkgen``'s clk_root registers on the root do not fit this budget. With
-them, clk_root's skew across both levels and the offset at the flops that take
-``sync_mark`` are about 530 ps at SS. Both paths are single registers whose
-hold is met with delay buffers, and the run records list the measured figures
-against the limits.
+Every register of each domain counts, at both levels, except the two
+divider flops, whose outputs are the divided clocks.
 
 Power grid and IR drop
 ----------------------

@@ -40,7 +40,7 @@ aarau_ric-synth: $(AR_RESULTS)/1_synth.odb
 
 # The database carries the partition's LEF, so new views mean a new synthesis.
 # Views in a folder of another name (continuous integration's) must exist.
-$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk $(AR_EARLY_VIEW_FILES)
+$(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_ric/config.mk flow/aarau_ric/synth_processes.tcl $(AR_EARLY_VIEW_FILES)
 	$(AR_EARLY_ORFS) synth
 
 # core from the synthesized cell area
@@ -85,9 +85,11 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # ECO rounds on the routed top, as the flow variants eco_ROUND, each from the
-# one before: west and east pins off the M6 straps and long clock branches
-# split (clock), slew, capacitance and setup at SS (design), then hold at FF
-# in func (hold) and in shift (shift). Each loads one corner, repairs with every
+# one before: slew, capacitance and setup at SS (design), then hold at FF in
+# func (hold) and in shift (shift). A clock round (west and east pins off the
+# M6 straps, long clock branches split) can be named in AR_ECO_ROUNDS, but is
+# not run by default, since its split of a clk_d4 branch on run aarau_ric_eco1
+# put the fronthaul registers 273 ps late at FF. Each loads one corner, repairs with every
 # other cell locked and routes the touched nets again. The last round's
 # database goes to the variant eco, where the scan port buffers of a route
 # placed before scan_stitch.tcl named them without brackets are renamed
@@ -97,7 +99,7 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # the routed database can stop with DRT-1231 on a pin whose net the repair
 # did not touch: the pins it names are kept, and the next try routes their
 # nets again as well.
-AR_ECO_ROUNDS ?= clock design hold shift
+AR_ECO_ROUNDS ?= design hold shift
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,

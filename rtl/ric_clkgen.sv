@@ -1,9 +1,9 @@
 // Clock dividers, sync strobe capture, scan clock muxes and reset synchronizers.
-// The divide-by-2 and divide-by-4 flops count freely and have no reset. A sync
-// strobe only holds them for up to three clk_root cycles, so that clk_d4 rises
-// SYNC_TO_D4 edges after the edge that captured the strobe, and loads the one
-// state that the hold sequence reaches anyway, which also clears an unknown
-// divider in four-state simulation.
+// The divide-by-2 and divide-by-4 counter counts freely and has no reset. A
+// sync strobe only holds it for up to three clk_root cycles, so that clk_d4
+// rises SYNC_TO_D4 edges after the edge that captured the strobe, and loads the
+// one state that the hold sequence reaches anyway, which also clears an unknown
+// counter in four-state simulation. The divider flops copy the counter.
 module ric_clkgen (
   input  logic clk_root,
   input  logic pclk,
@@ -61,49 +61,65 @@ module ric_clkgen (
     sync_mark <= sync_step[4] | sync_step[5];
   end
 
-  // dividers
-  // The counter of the specification is {divider_d4, ~divider_d2}. Edges 1
-  // and 2 after the capture count freely. Edge 3 counts only from state 2 and
-  // edge 4 only from state 3, otherwise they hold. Edge 5 loads state 1, so
-  // clk_d4 and clk_d2 rise at edge 6.
-  logic divider_d2;
-  logic divider_d4;
-  logic divider_d2_next;
-  logic divider_d4_next;
-  logic divider_hold;
+  // divider counter
+  // The counter of the specification is {count_d4, ~count_d2}. Edges 1 and 2
+  // after the capture count freely. Edge 3 counts only from state 2 and edge
+  // 4 only from state 3, otherwise they hold. Edge 5 loads state 1, so clk_d4
+  // and clk_d2 rise at edge 6.
+  logic count_d2;
+  logic count_d4;
+  logic count_d2_next;
+  logic count_d4_next;
+  logic count_hold;
   logic hold_next;
   logic state_one_next;
   logic phase_d2_next;
   logic phase_d4_next;
 
-  assign divider_hold = (sync_step[2] & ~(divider_d4 & divider_d2))
-                      | (sync_step[3] & ~(divider_d4 & ~divider_d2));
+  assign count_hold = (sync_step[2] & ~(count_d4 & count_d2))
+                    | (sync_step[3] & ~(count_d4 & ~count_d2));
 
   always_comb begin
     if (sync_step[4]) begin
-      divider_d2_next = 1'b0;
-      divider_d4_next = 1'b0;
-    end else if (divider_hold) begin
-      divider_d2_next = divider_d2;
-      divider_d4_next = divider_d4;
+      count_d2_next = 1'b0;
+      count_d4_next = 1'b0;
+    end else if (count_hold) begin
+      count_d2_next = count_d2;
+      count_d4_next = count_d4;
     end else begin
-      divider_d2_next = ~divider_d2;
-      divider_d4_next = divider_d4 ^ ~divider_d2;
+      count_d2_next = ~count_d2;
+      count_d4_next = count_d4 ^ ~count_d2;
     end
   end
 
+  (* keep *)
   always_ff @(posedge root_clk) begin
-    divider_d2 <= divider_d2_next;
-    divider_d4 <= divider_d4_next;
+    count_d2 <= count_d2_next;
+    count_d4 <= count_d4_next;
+  end
+
+  // divider flops
+  // These two flops drive the clock muxes and nothing else, and they are the
+  // only clk_root registers that the layout clocks ahead of the balanced
+  // tree. They load the counter's next state, so they always equal the
+  // counter and their only inputs come from balanced registers. The keep on
+  // both blocks stops synthesis from merging them with the counter.
+  logic divider_d2;
+  logic divider_d4;
+
+  (* keep *)
+  always_ff @(posedge root_clk) begin
+    divider_d2 <= count_d2_next;
+    divider_d4 <= count_d4_next;
   end
 
   // phase outputs
   // High in the cycle that ends with a rising edge, so they look one edge
   // ahead through the same hold rule.
-  assign hold_next = (sync_step[1] & ~(divider_d4_next & divider_d2_next))
-                   | (sync_step[2] & ~(divider_d4_next & ~divider_d2_next));
-  assign state_one_next = ~divider_d4_next & ~divider_d2_next;
-  assign phase_d2_next = ~divider_d2_next & ~hold_next & ~sync_step[3];
+  assign hold_next = (sync_step[1] & ~(count_d4_next & count_d2_next))
+                   | (sync_step[2] & ~(count_d4_next & ~count_d2_next));
+  assign state_one_next = ~count_d4_next & ~count_d2_next;
+  assign phase_d2_next = ~count_d2_next & ~hold_next & ~sync_step[3];
   assign phase_d4_next = state_one_next & ~hold_next & ~sync_step[3];
 
   always_ff @(posedge root_clk) begin

@@ -8,46 +8,37 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clock mux lookup
-# ric_clock_mux is plain logic, so synthesis names its cell freely. We find the
-# mux behind a divider flop as the first cell after the flop that scan_clk
-# also reaches. Scan inputs are skipped, because a chain may take the divider
-# into a flop that scan_clk clocks.
-proc cells_after {nets depth} {
-  set cells {}
-  for {set level 0} {$level < $depth} {incr level} {
-    set next {}
-    foreach load [get_pins -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      lappend cells [get_full_name $cell]
-      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    }
-    set nets $next
-  }
-  return $cells
-}
-
+# ric_clock_mux is plain logic, so synthesis names its cells freely. The mux
+# of a divider is the one cell that the divider flop drives through buffers
+# and inverters, since the flop drives nothing else. Scan inputs are skipped,
+# because a chain may take the divider into a flop of its own.
 proc divider_mux_output {flop_pattern} {
-  set scan_cells [cells_after [get_nets scan_clk] 3]
   set flop [get_cells $flop_pattern]
   if {[llength $flop] != 1} {
     error "expected one divider flop for $flop_pattern, found [llength $flop]"
   }
   set nets [get_nets -of_objects [get_pins -of_objects $flop -filter "direction == output"]]
-  for {set level 0} {$level < 4} {incr level} {
+  set found {}
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
     set next {}
     foreach load [get_pins -of_objects $nets -filter "direction == input"] {
       if {[get_property $load lib_pin_name] eq "SI"} {
         continue
       }
       set cell [get_cells -of_objects $load]
-      if {[get_full_name $cell] in $scan_cells} {
-        return [get_pins -of_objects $cell -filter "direction == output"]
+      if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend found [get_full_name $cell]
       }
-      lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }
     set nets $next
   }
-  error "no clock mux after $flop_pattern"
+  set found [lsort -unique $found]
+  if {[llength $found] != 1} {
+    error "expected one clock mux after $flop_pattern, found [llength $found]: $found"
+  }
+  return [get_pins -of_objects [get_cells $found] -filter "direction == output"]
 }
 
 # clk_root

@@ -47,22 +47,94 @@ foreach inst [$block getInsts] {
 set strip_y [expr {([::um [$box(u_ant0) yMax]] + $band_bottom) / 2.0}]
 
 # clock muxes, dividers and the sync logic
-# The placer pulls the muxes and dividers towards the thousands of flops on
-# their clock nets, which cost 130 ps between the clk_root pin and the
-# trunks. They are moved next to the pin, with ric_clkgen's other clk_root
-# registers and the logic that feeds them, so that the dividers' next-state
-# loop stays short. Detailed placement legalizes them after the tree.
+# The clk_root and pclk muxes sit next to the clk_root pin. One trunk takes
+# clk_root to the quad's centre, where the dividers, their muxes and the rest
+# of ric_clkgen's clk_root logic are placed, so that the divided clocks start
+# where their taps are and the dividers' next state comes from registers on
+# the balanced tree next to them. Detailed placement legalizes them after the
+# tree.
 set pin_box [[lindex [[$block findBTerm clk_root] getBPins] 0] getBBox]
 set pin_x [::um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [::um [$pin_box yMin]]
 set column 0
-foreach name {root_clk d2_clk d4_clk apb_clk} {
+foreach name {root_clk apb_clk} {
   set driver [::driver_of [$block findNet $name]]
-  if {$driver eq ""} continue
+  if {$driver eq ""} {
+    utl::error FLW 967 "clock trunks: $name has no driver"
+  }
   set inst [$driver getInst]
   $inst setLocation [expr {round(($pin_x - 1.0 * $column) * $micron)}] [expr {round(($pin_y - 2.0) * $micron)}]
   incr column
 }
+
+# The divided clocks' muxes are the drivers of d2_clk and d4_clk and the
+# gates before them that only scan_clk and scan_mode feed.
+proc ::port_behind {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [::driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc ::port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 960 "clock trunks: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+set clock_muxes {}
+foreach name {d2_clk d4_clk} {
+  set driver [::driver_of [$block findNet $name]]
+  if {$driver eq ""} {
+    utl::error FLW 967 "clock trunks: $name has no driver"
+  }
+  set mux [$driver getInst]
+  lappend clock_muxes $mux
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set gate_driver [::driver_of [$iterm getNet]]
+    if {$gate_driver eq ""} continue
+    set gate [$gate_driver getInst]
+    set gate_master [[$gate getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $gate_master] || $gate in $clock_muxes} continue
+    if {[regexp {^(BUF|HB|INV)} $gate_master]} {
+      set source [::driver_of [[$gate findITerm A] getNet]]
+      if {$source ne "" && [string match *divider_d* [[$source getInst] getName]]} {
+        lappend clock_muxes $gate
+      }
+      continue
+    }
+    set scan_only 1
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [::port_behind [$input getNet]] ni {scan_clk scan_mode}} {
+        set scan_only 0
+      }
+    }
+    if {$scan_only} {
+      lappend clock_muxes $gate
+    }
+  }
+}
+set column 0
+foreach inst $clock_muxes {
+  $inst setLocation [expr {round(($centre_x - 2.0 + 1.4 * $column) * $micron)}] [expr {round(($centre_y + 2.5) * $micron)}]
+  incr column
+}
+utl::info FLW 961 "clock trunks: [llength $clock_muxes] cells of the divided clocks' muxes moved to the quad's centre"
 
 proc ::fanin_cells {iterm depth found} {
   set net [$iterm getNet]
@@ -78,6 +150,12 @@ proc ::fanin_cells {iterm depth found} {
   if {[$master isBlock] || [regexp {^(SDF|DFF|TIE)} [$master getName]] || [dict exists $found [$inst getName]]} {
     return $found
   }
+  # Port buffers stay at their pins.
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+      return $found
+    }
+  }
   dict set found [$inst getName] $inst
   foreach input [$inst getITerms] {
     if {[$input isInputSignal]} {
@@ -87,6 +165,8 @@ proc ::fanin_cells {iterm depth found} {
   return $found
 }
 
+# ric_clkgen's clk_root logic, in the central channel just north of the
+# centre, six cells to a row
 set cluster [dict create]
 foreach iterm [all_registers -clock_pins -clock clk_root] {
   set inst [[sta::sta_to_db_pin $iterm] getInst]
@@ -97,49 +177,49 @@ foreach iterm [all_registers -clock_pins -clock clk_root] {
 set index 0
 dict for {name inst} $cluster {
   if {[string match *divider_d* $name]} continue
-  set x [expr {$pin_x - 6.0 - 1.6 * ($index % 12)}]
-  set y [expr {$pin_y - 4.0 - 0.54 * ($index / 12)}]
+  set x [expr {$centre_x - 4.0 + 1.6 * ($index % 6)}]
+  set y [expr {$centre_y + 6.0 + 0.54 * ($index / 6)}]
   $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   incr index
 }
-utl::info FLW 948 "clock trunks: $index cells of ric_clkgen's clk_root logic moved beside the clk_root pin"
+utl::info FLW 948 "clock trunks: $index cells of ric_clkgen's clk_root logic moved next to the quad's centre"
 
-set divider_loads_master [$db findMaster $::env(RIC_DELAY_BUFFER)]
+set column 0
+set dividers {}
 foreach inst [$block getInsts] {
   if {![string match *divider_d* [$inst getName]]} continue
-  set x [expr {round(($pin_x - 1.5 * $column) * $micron)}]
-  set y [expr {round(($pin_y - 3.0) * $micron)}]
+  set x [expr {round(($centre_x - 1.0 + 2.0 * $column) * $micron)}]
+  set y [expr {round(($centre_y + 3.6) * $micron)}]
   $inst setLocation $x $y
+  lappend dividers $inst
   incr column
-
-  # A buffer takes the divider's next-state and phase logic, so that the
-  # flop drives only its clock mux.
-  set output [[$inst findITerm QN] getNet]
-  set logic {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    set is_mux 0
-    foreach load_iterm [$load getITerms] {
-      if {[$load_iterm isOutputSignal] && [$load_iterm getNet] ne "NULL" && [[$load_iterm getNet] getName] in {d2_clk d4_clk}} {
-        set is_mux 1
-      }
-    }
-    if {!$is_mux} {
-      lappend logic $iterm
-    }
-  }
-  set logic_net [odb::dbNet_create $block "[$output getName]_logic"]
-  foreach iterm $logic {
-    $iterm disconnect
-    $iterm connect $logic_net
-  }
-  set buffer [odb::dbInst_create $block $divider_loads_master "[$inst getName]_logic_buffer"]
-  $buffer setLocation [expr {$x - round(1.0 * $micron)}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $output
-  [$buffer findITerm Y] connect $logic_net
 }
+if {[llength $dividers] != 2} {
+  utl::error FLW 968 "clock trunks: [llength $dividers] divider flops, not 2"
+}
+
+# clock path cells in SLVT at a larger drive
+# The input mux (AO21x1, 66 ps), the divider flops (82 ps clock to QN) and
+# their muxes (40 ps) sat on every path to the partitions in run
+# aarau_ric_eco1.
+set faster {AO21x1 AO21x2 SDFHx1 SDFHx4 SDFHx2 SDFHx4 SDFHx3 SDFHx4 DFFHQNx1 DFFHQNx3 DFFHQNx2 DFFHQNx3}
+set clock_path_cells [concat $dividers $clock_muxes]
+foreach name {root_clk apb_clk} {
+  lappend clock_path_cells [[::driver_of [$block findNet $name]] getInst]
+}
+foreach inst $clock_path_cells {
+  set old_name [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_[A-Z]+$} $old_name -> function]} continue
+  if {[dict exists $faster $function]} {
+    set function [dict get $faster $function]
+  }
+  set master [$db findMaster ${function}_ASAP7_75t_SL]
+  if {$master eq "NULL"} {
+    utl::error FLW 962 "clock trunks: no master ${function}_ASAP7_75t_SL for [$inst getName]"
+  }
+  $inst swapMaster $master
+}
+utl::info FLW 963 "clock trunks: [llength $clock_path_cells] clock path cells in SLVT"
 
 set root_driver [::driver_of [$block findNet root_clk]]
 if {$root_driver eq ""} {
@@ -268,16 +348,80 @@ proc ::tap {block master name input iterms x y} {
   ::place_buffer $block $master "${name}_tap" $x $y $input $net
 }
 
-# trunks and taps
+# trunk
 set ::ric_sram_pins {}
 set path [list [list $root_x $root_y] [list $root_x $strip_y] [list $centre_x $strip_y] [list $centre_x $centre_y]]
-set offsets {clk_root 0.0 clk_d2 -1.6 clk_d4 1.6}
-foreach {clock root_name} {clk_root root_clk clk_d2 d2_clk clk_d4 d4_clk} {
-  set root [$block findNet $root_name]
-  if {$root eq "NULL"} {
-    utl::error FLW 943 "clock trunks: no net $root_name"
+set root [$block findNet root_clk]
+lassign [::buffer_path $block $buffer_master clk_root_trunk $root $path $spacing 0.0] hub stops total
+utl::info FLW 945 [format "clock trunks: clk_root with %d buffers over %.1f um" $stops $total]
+
+# dividers on the trunk's end
+# A buffer takes every other load of a divider flop (a scan chain's next
+# flop), so that the flop drives only its clock mux.
+set divider_loads_master [$db findMaster $::env(RIC_DELAY_BUFFER)]
+foreach inst $dividers {
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $hub
+
+  set output [[$inst findITerm QN] getNet]
+  set others {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[$iterm getInst] in $clock_muxes} continue
+    lappend others $iterm
   }
+  if {[llength $others]} {
+    set others_net [odb::dbNet_create $block "[$output getName]_logic"]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $others_net
+    }
+    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block $divider_loads_master "[$inst getName]_logic_buffer"]
+    $buffer setLocation [expr {$x - round(1.0 * $micron)}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $others_net
+  }
+}
+
+# scan clock to the divided clocks' muxes
+# In shift mode the muxes at the centre pass scan_clk, which comes down a
+# line of its own beside the trunk with buffers at the same places, so that
+# both divided domains shift in step with clk_root.
+lassign [::buffer_path $block $buffer_master scan_clk_line [::port_net scan_clk] $path $spacing -1.6] scan_line stops total
+set moved 0
+foreach inst $clock_muxes {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[::port_behind [$iterm getNet]] ne "scan_clk"} continue
+    $iterm disconnect
+    $iterm connect $scan_line
+    incr moved
+  }
+}
+if {$moved == 0} {
+  utl::error FLW 964 "clock trunks: no scan_clk input on the divided clocks' muxes"
+}
+utl::info FLW 965 [format "clock trunks: scan_clk line with %d buffers over %.1f um to %d mux inputs" $stops $total $moved]
+
+# taps at the centre
+# One tap of each clock drives the four partitions' pins and one the top's
+# registers, which the tree builder takes over.
+set offsets {clk_root 0.0 clk_d2 -1.6 clk_d4 1.6}
+foreach {clock source} [list clk_root $hub clk_d2 [$block findNet d2_clk] clk_d4 [$block findNet d4_clk]] {
   set offset [dict get $offsets $clock]
+
+  # A divided clock's mux (OAI21x1) drove its taps with a 257 ps edge in a
+  # trial, so a clock buffer next to it takes them.
+  if {$clock ne "clk_root"} {
+    lassign [[[::driver_of $source] getInst] getLocation] x y
+    set buffered [odb::dbNet_create $block ${clock}_mux_out]
+    $buffered setSigType CLOCK
+    ::place_buffer $block $buffer_master ${clock}_mux_buffer [expr {[::um $x] + 1.0}] [::um $y] $source $buffered
+    set source $buffered
+  }
   set sinks [::clock_sinks $clock]
   if {[llength [dict get $sinks partition]] != 4} {
     utl::error FLW 944 "clock trunks: $clock reaches [llength [dict get $sinks partition]] partition pins, not 4"
@@ -287,23 +431,13 @@ foreach {clock root_name} {clk_root root_clk clk_d2 d2_clk clk_d4 d4_clk} {
   }
   ::move_sinks [dict get $sinks sram] NULL
 
-  lassign [::buffer_path $block $buffer_master ${clock}_trunk $root $path $spacing $offset] hub stops total
-  ::tap $block $buffer_master ${clock}_partitions $hub [dict get $sinks partition] \
+  ::tap $block $buffer_master ${clock}_partitions $source [dict get $sinks partition] \
     [expr {$centre_x + $offset}] [expr {$centre_y - 1.0}]
-
-  # The top's clk_root registers all sit in ric_clkgen beside the pin. They
-  # stay on the root with the dividers, because the divider's next state
-  # reads sync_step in one clk_root cycle. Their paths into the later trees
-  # (sync_mark, rst_root_n) take the difference as hold buffers.
   set registers [dict get $sinks register]
-  if {$clock eq "clk_root"} {
-    ::tap $block $buffer_master ${clock}_registers $root $registers {*}[::centroid $registers]
-  } else {
-    ::tap $block $buffer_master ${clock}_registers $hub $registers \
-      [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
-  }
-  utl::info FLW 945 [format "clock trunks: %s with %d buffers over %.1f um, %d registers, %d SRAMs" \
-    $clock $stops $total [llength $registers] [llength [dict get $sinks sram]]]
+  ::tap $block $buffer_master ${clock}_registers $source $registers \
+    [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
+  utl::info FLW 966 [format "clock trunks: %s taps, %d registers, %d SRAMs" \
+    $clock [llength $registers] [llength [dict get $sinks sram]]]
 }
 
 # pclk

@@ -40,6 +40,11 @@ export RIC_FLOW_DIR = $(RIC_FLOW)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# slang lowers no processes here, so that synth_processes.tcl can do it
+# without turning case tables into ROMs.
+export SYNTH_SLANG_ARGS = --no-proc
+export SYNTH_CANONICALIZE_TCL = $(RIC_FLOW)/synth_processes.tcl
+
 # The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
@@ -95,6 +100,8 @@ export LAYER_PARASITICS_FILE = $(RIC_FLOW)/setrc.tcl
 export RIC_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export RIC_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export RIC_TRUNK_SPACING = 90
+# clk_root leads the divided clocks by the top's share of the crossing offset
+export RIC_ROOT_LEAD ?= 30
 export PRE_CTS_TCL = $(RIC_FLOW)/clock_trunks.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(RIC_CLOCK_BUFFER) \
   -clk_nets "clk_d2_registers clk_d4_registers pclk_registers"

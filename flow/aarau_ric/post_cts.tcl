@@ -125,19 +125,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set insertion [::partition_insertion]
 set clocks {clk_root clk_d2 clk_d4}
-# ric_clkgen's clk_root registers stay on the root with the dividers, so
-# their tap takes no part in the balance.
-set sides {clk_root {} clk_d2 {1 registers_tap} clk_d4 {1 registers_tap}}
+set sides {clk_root {1 registers_tap} clk_d2 {1 registers_tap} clk_d4 {1 registers_tap}}
 if {[llength $insertion]} {
-  set sides {clk_root {0 partitions_tap} clk_d2 {0 partitions_tap 1 registers_tap} clk_d4 {0 partitions_tap 1 registers_tap}}
+  set sides {clk_root {0 partitions_tap 1 registers_tap} clk_d2 {0 partitions_tap 1 registers_tap} clk_d4 {0 partitions_tap 1 registers_tap}}
 } else {
   set insertion {clk_root 0 clk_d2 0 clk_d4 0}
 }
+# clk_root may run up to RIC_ROOT_LEAD ahead of the divided clocks, which
+# keeps its insertion inside its own limit while the crossing offset stays
+# within the top's share.
+set lead [dict create clk_root $::env(RIC_ROOT_LEAD) clk_d2 0.0 clk_d4 0.0]
 set target 0.0
 foreach clock $clocks {
   set pair [::tap_arrivals $clock [dict get $insertion $clock]]
   foreach {side tap} [dict get $sides $clock] {
-    set target [expr {max($target, [lindex $pair $side])}]
+    set target [expr {max($target, [lindex $pair $side] + [dict get $lead $clock])}]
   }
   utl::info FLW 954 [format "post CTS: %s partition registers %.1f ps, top registers %.1f ps (insertion %.1f)" \
     $clock {*}$pair [dict get $insertion $clock]]
@@ -152,7 +154,7 @@ foreach clock $clocks {
     set count 0
     for {set round 0} {$round < 12} {incr round} {
       set arrival [lindex [::tap_arrivals $clock [dict get $insertion $clock]] $side]
-      set gap [expr {$target - $arrival}]
+      set gap [expr {$target - [dict get $lead $clock] - $arrival}]
       if {$gap < 0.5 * $step} break
       set batch [expr {$count == 0 ? 1 : max(1, int($gap / $step * 0.8))}]
       lassign [[$block findInst ${clock}_$tap] getLocation] x y
@@ -189,6 +191,8 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_cts_balanced.odb
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end
+# ric_clkgen's logic moved to the centre leaves long wires to its pins.
+repair_design
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
