@@ -4,41 +4,167 @@ Aarau-RIC integration notes
 Aarau-RIC (``aarau_ric``) sits between the digital front end and the
 fronthaul framer of a four-antenna TDD radio and removes a distant base
 station's downlink from the four uplink streams. It takes the received
-samples on the west edge, returns the cleaned samples on the east edge, gets
-the aggressor symbols over AXI4-Stream and its configuration over APB on the
-south edge, and its clocks and the sync strobe on the north edge, next to the
-chip's sampling PLL. The ports and registers are given in the *Aarau-RIC
-interface* document, and the behaviour behind them in the *Aarau-RIC
-specification*.
+samples on the west edge and returns the cleaned samples on the east edge.
+The aggressor symbols arrive over AXI4-Stream and the configuration over APB
+on the south edge, and the clocks and the sync strobe enter on the north
+edge, next to the chip's sampling PLL. The ports and registers are specified
+in the *Aarau-RIC interface* document, and the behaviour behind them in the
+*Aarau-RIC specification*.
+
+The block is not signed off yet. The open items at the end list every miss
+with its figure and the run that measured it, and every figure in these notes
+names its run.
+
+Hand-off package
+----------------
+
+``make handoff`` writes the package into ``build/handoff`` from the routed
+databases of both levels and their sign-off runs. ``manifest.txt`` lists
+every file with its SHA-256, size and content, under the commit and the runs
+that it comes from.
+
+=============== ===================================================================
+folder          content
+=============== ===================================================================
+``gds``         ``aarau_ric.gds`` with the four ``ric_antenna`` instances merged
+                in, and ``ric_antenna.gds`` alone
+``netlist``     both levels as routed, ``LEVEL.v`` without physical-only cells or
+                supply nets, ``LEVEL_physical.v`` with fill, tap and decap cells
+                and ``VDD`` and ``VSS``
+``spef``        both levels at SS, TT and FF from the sign-off extraction
+``constraints`` ``func`` and ``shift`` of both levels, plain SDC
+``views``       LEF of both levels, and Liberty at SS, TT and FF (``_slow``,
+                ``_typical``, ``_fast``) in mode ``func``
+``reports``     crossing report, clock report, power and IR drop, scan chains
+=============== ===================================================================
+
+The kit has a single RC rule set, so the three SPEF files of a level are
+identical. The SRAM Liberty is typical only, so every timing and power figure
+that rests on the SRAMs is an estimate, and so is every top-level figure that
+rests on the partition's Liberty rather than its netlist and SPEF.
+
+The project's constraints count each port budget from the mean clock arrival
+at the registers, which a procedure of the sign-off tool measures while the SDC
+is read. The hand-off SDC is resolved once by ``scripts/resolve_sdc.py`` in
+``sta`` on the delivered netlist with the SPEF of all three corners. Each
+budget then refers to the register clock pin that lies nearest the mean at
+every corner (``-reference_pin``), the divided clocks are created on named
+clock mux pins, and the exceptions, case analysis and clocks are as in the
+source. Each file's header names its source, its database and the mean
+arrivals. The files read in any SDC timer and expect propagated clocks. The
+Liberty models cover ``func`` only, so ``shift`` is timed on the netlist.
+
+``make handoff-check`` reads the package back and fails on any mismatch. It
+checks that every file has its manifest checksum and that no file is
+unlisted. Every port must agree in name, direction and width across the LEF,
+the three Liberty files and both netlists, and every port is named by one of
+the two SDC files with its own direction. The GDS must hold the top cell and
+``ric_antenna`` with the LEF's size within 0.1 µm (the kit's cells reach
+63 nm past the top's north edge), and the top must hold four instances. Each
+SDC is read in ``sta`` with its netlist and the SPEF of every corner, and the
+check fails on any warning, on any fault that ``check_setup -verbose``
+reports (unconstrained endpoints included), and on any exception that covers
+no path. The one warning let through is a clock pin of the other mode's
+clock without an input delay (``scan_clk`` in ``func``, ``clk_root`` and
+``pclk`` in ``shift``). The check reads the constraints but judges no slack,
+which is the sign-off's. ``make handoff-check-selftest`` renames a port in the
+LEF of a copy and changes a file after its checksum, and requires the check
+to fail.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of about 291.9 × 277.0 µm (see the specification,
-Floorplan) with a 40 × 40 µm keep-out at its northeast corner reserved for
-the PLL. The block places no cells there and crosses it only on M8 and M9. It
-routes signals up to M7.
+The block is 291.87 × 277.02 µm with a 40 × 40 µm keep-out in its northeast
+corner for the PLL. No cell is placed in the keep-out, and only the M8 and
+M9 supply straps cross it. The block routes its signals on M2 to M7 and its
+supply grid on M7 to M9. The clock and control pins are placed about 20 µm
+west of the keep-out.
 
-====== ================================================================ ===========
-edge   ports                                                            clock
-====== ================================================================ ===========
-north  ``clk_root``, ``pclk``, ``scan_clk``, ``rst_n``, ``presetn``,    clk_root
-       ``sync_in``, ``phase_d2``, ``phase_d4``, west of the keep-out
-west   ``dfe_valid``, ``dfe_data``                                      clk_d4
-east   ``fh_valid``, ``fh_data``                                        clk_d4
-south  ``agg_*``                                                        clk_d2
-south  ``apb_*``                                                        pclk
-south  ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``            scan_clk
-====== ================================================================ ===========
+.. generated pin map, make handoff-doc
 
-Clocks and the sync strobe
---------------------------
+======================== ===== ====== ================
+port                     edge  layer  position, µm
+======================== ===== ====== ================
+``pclk``                 north M5     231.60 to 231.62
+``phase_d2``             north M5     231.70 to 231.72
+``phase_d4``             north M5     231.79 to 231.82
+``presetn``              north M5     231.89 to 231.91
+``rst_n``                north M5     231.98 to 232.01
+``scan_clk``             north M5     232.08 to 232.10
+``sync_in``              north M5     232.18 to 232.20
+``clk_root``             north M5     232.27 to 232.30
+``dfe_data`` (128 bits)  west  M4, M6 70.18 to 81.77
+``dfe_valid``            west  M6     79.30 to 79.33
+``fh_data`` (128 bits)   east  M4, M6 70.18 to 81.77
+``fh_valid``             east  M4     78.86 to 78.89
+``apb_paddr`` (12 bits)  south M5     139.92 to 151.85
+``agg_tdata`` (64 bits)  south M7     139.97 to 151.39
+``apb_penable``          south M5     140.11 to 140.14
+``scan_en``              south M5     140.21 to 140.23
+``scan_in`` (16 bits)    south M5, M7 140.30 to 149.22
+``scan_out`` (16 bits)   south M7     140.35 to 151.14
+``agg_tlast``            south M7     144.32 to 144.35
+``apb_pwrite``           south M5     144.53 to 144.55
+``apb_pwdata`` (32 bits) south M5     144.62 to 147.62
+``apb_pslverr``          south M5     147.70 to 147.72
+``apb_psel``             south M5     147.79 to 147.82
+``apb_pready``           south M5     147.89 to 147.91
+``apb_prdata`` (32 bits) south M5     147.98 to 150.98
+``agg_tready``           south M7     148.54 to 148.58
+``agg_tvalid``           south M7     148.67 to 148.70
+``scan_mode``            south M7     150.34 to 150.37
+======================== ===== ====== ================
+
+Positions run along the edge from the block's origin (x on the north and south
+edges, y on the west and east ones), from the abstract of run aarau_ric_eco1,
+sign-off run aarau_ric_signoff2. The keep-out spans x = 251.87 to 291.87 µm
+and y = 237.02 to 277.02 µm.
+
+.. end of generated pin map
+
+Clocks
+------
 
 The chip supplies three clocks. clk_root is 1228.8 MHz from the sampling PLL,
 ten times the sample rate. pclk is the 100 MHz APB clock and is asynchronous
 to clk_root. scan_clk is 100 MHz and is used only for scan shift. clk_d2
 (614.4 MHz) and clk_d4 (307.2 MHz) are made inside the block by dividers on
-clk_root, and the ``dfe_``, ``fh_`` and ``agg_`` ports run on them.
+clk_root, and the ``dfe_``, ``fh_`` and ``agg_`` ports run on them. They
+leave ``ric_clkgen`` at its clock muxes, where the SDC creates them.
+
+The table gives the arrival of each clock at the register clock pins, counted
+from the block's pin. The top's clock structure is being reworked, so these
+latencies will change with the next database. ``make handoff handoff-doc``
+writes the table again from the new package.
+
+.. generated clock latency, make handoff-doc
+
+============ ===================== ========= ======= ======= =============== ==============
+clock        entry                 registers mean SS mean FF flat range SS   flat range FF
+============ ===================== ========= ======= ======= =============== ==============
+``clk_d2``   clk_root pin, divider top       560.3   431.2   617.5 to 883.0  390.7 to 625.1
+``clk_d4``   clk_root pin, divider top       651.0   505.2   625.6 to 1001.7 377.3 to 729.4
+``clk_root`` pin, north            top       150.1   90.2    66.6 to 674.9   33.3 to 449.6
+``pclk``     pin, north            top       310.8   209.2   239.1 to 356.2  136.8 to 246.1
+``scan_clk`` pin, north            top       500.9   337.5   -               -
+``clk_d2``   partition pin         partition 233.6   160.9   -               -
+``clk_d4``   partition pin         partition 246.3   159.8   -               -
+``clk_root`` partition pin         partition 235.9   161.0   -               -
+``scan_clk`` partition pin         partition 235.5   160.8   -               -
+============ ===================== ========= ======= ======= =============== ==============
+
+Arrivals in ps at the register clock pins, counted from the block's clock pin,
+which for the divided clocks is clk_root's, through the divider and the clock
+mux. The mean is taken over one level's own registers, as the port budgets of
+its constraints count from it, for the top from run aarau_ric_eco1, sign-off
+run aarau_ric_signoff2 and for the partition alone from sign-off run
+ric_antenna_signoff4. The flat range covers the top's registers and all four
+partitions together, from the clock report of run aarau_ric_eco1.
+
+.. end of generated clock latency
+
+Sync strobe
+-----------
 
 The dividers take their phase from ``sync_in`` and from nothing else.
 ``sync_in`` is captured by a clk_root register at the pin, and clk_d4 (and
@@ -47,16 +173,19 @@ edge that first captured it high. For example, if edge 0 captures the strobe,
 clk_d4 rises at edges 6, 10, 14 and so on, and clk_d2 at edges 6, 8, 10. A
 neighbour that divides clk_root from the same strobe with the same latency is
 therefore in phase with the block. A strobe that finds the phase already
-right changes nothing, and a re-phase only ever stretches a divided cycle,
-never shortens it.
+right changes nothing, and a re-phase only stretches a divided cycle, never
+shortens it.
 
 The dividers are unknown after power-up, so one strobe is required after
-power-up and before or during the first datapath reset. A datapath reset
-leaves the phase alone. The block's sample timeline also counts from the
-sync event: the first received sample after the strobe has tag 0, and the
-aggressor slots start ``COARSE_DELAY`` samples after it. The strobe should
-therefore come at a known point of the chip's frame timing.
+power-up and before or during the first datapath reset. The block's sample
+timeline also counts from the strobe. The first received sample after it has
+tag 0, and the aggressor slots start ``COARSE_DELAY`` samples after it, so the
+strobe should come at a known point of the chip's frame timing. Scan shift
+loses the phase too, so a strobe is needed again after ``scan_mode`` returns
+to 0.
 
+``rst_n`` leaves the dividers, their phase, the sync capture and
+``phase_d2`` and ``phase_d4`` alone, and a strobe is honoured during a reset.
 ``phase_d2`` and ``phase_d4`` are clk_root output registers that are high in
 the clk_root cycle that ends with a rising edge of clk_d2 and clk_d4. In the
 example above ``phase_d4`` is high from edge 5 to edge 6. A neighbour can use
@@ -67,7 +196,7 @@ Resets
 
 Both resets are active low and asynchronous at the pins. The block
 synchronizes them onto every clock itself, so they may be asserted and
-released at any time as long as the clocks run.
+released at any time while the clocks run.
 
 =========== ============================ ======================================
 reset       minimum low time             resets
@@ -79,18 +208,18 @@ reset       minimum low time             resets
 
 The 64 cycles hold for any pclk down to 96 MHz, because ``rst_n`` must also
 clear the APB crossing on pclk. The specification (Resets) derives both
-lengths and lists what each reset alone does. Neither reset clears the
-SRAMs, so the symbols, matrices and taps survive, and neither touches the
-dividers.
+lengths. Neither reset clears the SRAMs, so the symbols, matrices and taps
+survive.
 
 While ``rst_n`` is low, ``agg_tready`` and ``fh_valid`` are low, received
 samples are ignored, and APB accesses to the clk_d2-side registers end at once
-with ``apb_pslverr``. After ``rst_n`` rises, the APB side sees the release up
-to three pclk cycles later, and until then clk_d2-side accesses are still
-refused. The clk_d2-side registers come out of reset with their reset values,
-so software writes the configuration again after every datapath reset. The
-aggressor source may keep sending, because the block discards beats up to
-the first ``agg_tlast`` after a reset. A power-up sequence is:
+with ``apb_pslverr``. The APB side sees the release up to three pclk cycles
+after ``rst_n`` rises, and until then clk_d2-side accesses are still refused.
+The clk_d2-side registers come out of reset with their reset values, so
+software writes the configuration again after every datapath reset and reads
+``STATUS.RESTORED`` to learn which antennas restarted from their initial
+matrix. ``presetn`` alone leaves the datapath running and holds
+``apb_pready`` low. A power-up sequence is:
 
 #. Start clk_root and pclk.
 #. Assert ``rst_n`` and ``presetn``.
@@ -102,12 +231,11 @@ the first ``agg_tlast`` after a reset. A power-up sequence is:
 Port timing budgets
 -------------------
 
-The chip's side of every port is given as an external delay from the limits
-of the specification. The delays of the divided-clock ports are measured
-from the clk_root edge at the block's ``clk_root`` pin at which that divided
-clock rises. The block's share is the period less the external delay and the
-setup uncertainty (3% of the period), and it covers the block's clock
-insertion as well as the path to or from the port register.
+The chip's side of every port is an external delay from the limits of the
+specification. The delays of the divided-clock ports count from the clk_root
+edge at which that divided clock rises, at the block's mean register arrival.
+The block's share is the period less the external delay and the setup
+uncertainty (3% of the period).
 
 ============ ========= ========== ============================ ========== ===========
 ports        clock     period     external delay               setup      block's
@@ -121,71 +249,205 @@ ports        clock     period     external delay               setup      block'
 ============ ========= ========== ============================ ========== ===========
 
 Hold is checked with an uncertainty of 8 ps. The ``dfe_*`` inputs are the
-only ports with a minimum delay above zero (0.10 ns). ``phase_d2`` and
-``phase_d4`` have no budget in the limits, and the chip should time them
-from the block's output timing views.
+only ports with a minimum delay above zero. ``phase_d2`` and ``phase_d4``
+have no budget in the limits and carry the sync strobe's 0.29 ns in the SDC.
+In ``shift`` every port has 6 ns on scan_clk.
 
-Scan
-----
+APB registers
+-------------
 
-In scan shift, ``scan_mode`` = 1 switches every domain to scan_clk (100 MHz)
-and bypasses the dividers, and ``scan_en`` = 1 shifts. The block has sixteen
-chains, each in one clock domain at one level, so no lockup latch is needed.
-The chain lengths come from the stitched netlist.
+The block decodes a 4 KiB window (``apb_paddr[11:0]``, bits 1:0 ignored). The
+pclk-side registers answer at once. The clk_d2-side registers are reached
+through a request and acknowledge crossing, so their accesses take wait
+states, and they are refused with ``apb_pslverr`` while the datapath is in
+reset. An address not listed completes at once with ``apb_pslverr``. The
+interface document gives the fields.
 
-============================== ====================================== =============
-``scan_in`` / ``scan_out``     chain                                  length
-============================== ====================================== =============
-0, 1, 2, 3                     top clk_root, clk_d2, clk_d4, pclk     14, 10,891, 276, 118
-4 + 3a, 5 + 3a, 6 + 3a         partition a (``u_ant0`` to             1,405, 2,940, 446
-                               ``u_ant3``): clk_root, clk_d2, clk_d4
-============================== ====================================== =============
+======= ================= ====== ====== ============ =================================
+offset  name              side   access reset        purpose
+======= ================= ====== ====== ============ =================================
+0x000   ID                pclk   RO     0x52494301   block identity
+0x004   SCRATCH           pclk   RW     0            software scratch
+0x008   CTRL              clk_d2 RW     0            PLAY and ENGINE enables
+0x00C   CMD               clk_d2 WO     .            INIT of every antenna
+0x010   LAMBDA_SHIFT      clk_d2 RW     7            forgetting factor
+0x014   DELTA_INV         clk_d2 RW     0x01000000   initial matrix diagonal
+0x018   COARSE_DELAY      clk_d2 RW     0            slot origin after the strobe
+0x01C   CP_LEN            clk_d2 RW     288          cyclic prefix
+0x020   POWER_THRESHOLD   clk_d2 RW     0x000100     snapshot power threshold
+0x024   ANT_DELAY0 to 3   clk_d2 RW     0            fine delay per antenna, 4 apart
+0x040   STATUS            clk_d2 RW1C   0            sticky events, BUSY
+0x044   ROUND_COUNT       clk_d2 RO     0            rounds since reset
+0x048   ROUND_CYCLES      clk_d2 RO     0            last and longest round
+0x050   MEM_ADDR          clk_d2 RW     0            matrix read address, starts a read
+0x054   MEM_DATA_I        clk_d2 RO     0            read data, upper word
+0x058   MEM_DATA_Q        clk_d2 RO     0            read data, lower word
+0x05C   MEM_STATUS        clk_d2 RO     0            read done
+======= ================= ====== ====== ============ =================================
 
-Every ASAP7 scan flop has only QN, so a chain of odd length gives its shifted
-data back inverted (the partition's clk_root chain, for example). The scan
-shift simulation (``make scan-sim``) checks every chain with its inversion.
+Aggressor stream
+----------------
 
-The block has no capture mode of its own. The dividers lose their phase in
-scan shift, so a sync strobe is needed after returning to ``func``.
+A symbol is 4,096 samples sent as 2,048 beats of 64 bits on clk_d2. Beat b
+carries sample 2b in ``agg_tdata[31:0]`` and sample 2b+1 in
+``agg_tdata[63:32]``, and ``agg_tlast`` is high on beat 2047 only. A beat
+transfers at a clk_d2 edge at which ``agg_tvalid`` and ``agg_tready`` are
+both high. ``agg_tready`` is low while both buffer halves are in use and while
+the datapath is in reset.
 
-Hand-off views
---------------
+After a datapath reset the receiver discards beats up to and including the
+first ``agg_tlast``, because the source may be in the middle of a symbol, and
+takes the next beat as beat 0 of a new symbol. The source may therefore keep
+sending through a reset, and a symbol cut by the reset is lost. A symbol with
+``agg_tlast`` on any beat other than 2047, or without it on beat 2047, is
+dropped the same way and sets ``STATUS.AGG_FRAMING``. The discard after a
+reset does not set it.
 
-================================= =====================================================
-view                              content
-================================= =====================================================
-GDS                               the routed block, partitions included
-netlists                          top and partition, after routing, with scan chains
-constraints                       ``func`` and ``shift`` for each level
-partition abstracts               LEF and Liberty of ``ric_antenna``
-block views                       LEF, Liberty and SPEF of ``aarau_ric``
-crossing report                   every clock pair with its endpoint count and worst
-                                  slack at SS and FF, from flat timing of both levels
-================================= =====================================================
+Bumps and supplies
+------------------
 
-The SRAM timing and power models are typical only, so every figure in the
-views that rests on them is an estimate.
+The block has one supply, ``VDD`` at 0.70 V nominal, and ``VSS``. The chip
+feeds both from bumps on a 50 µm grid for each rail, every bump landing on a
+16 µm pad over the block's M9 straps. The first VDD bump sits at (15.5, 9.25)
+µm from the block's origin, and every VSS bump 25 µm north of a VDD bump. No
+bump lands on the keep-out, which leaves 35 VDD and 29 VSS bumps.
+``scripts/bump_sources.py`` derives the feed points from the routed grid
+(``make aarau_ric-bumps``), and ``signoff/aarau_ric.bumps.toml`` holds them
+for the sign-off's IR analysis. The 3% IR limit of each rail is shared as 2%
+at the top and 1% inside a partition.
 
 Power and IR drop
 -----------------
 
-The chip supplies VDD and VSS from bumps on a 50 µm grid for each rail, with
-the two rails offset by 25 µm and every bump on a 16 µm pad over the block's
-M9 straps. The 3% IR limit of each rail is shared as 2% at the top and 1%
-inside a partition. The SRAMs are counted at 4 mW per 256x128 and 2 mW per
-256x64, 40 mW for all twelve, and the logic at the activity of the workload
-run. The measured figures will come from the sign-off runs.
+.. generated power, make handoff-doc
 
-======================================== ========== ============
-figure                                   limit      measured
-======================================== ========== ============
-block power, workload run                none       pending
-partition power, one copy                none       10.9 mW
-IR drop VDD, top                         2%         pending
-IR drop VSS, top                         2%         pending
-IR drop, partition, worst rail           1%         0.64%
-IR drop per rail, both levels            3%         pending
-======================================== ========== ============
+================================= ========= =====================
+figure                            aarau_ric ric_antenna, one copy
+================================= ========= =====================
+total, mW                         129.54    10.89
+internal, mW                      35.93     7.21
+switching, mW                     8.29      3.57
+leakage, mW                       1.74      0.11
+clock network, mW                 8.13      2.92
+registers, mW                     9.38      3.67
+logic, mW                         7.06      4.30
+macros (SRAMs and partitions), mW 104.97    0.00
+workload length, ns               171099.14 171099.14
+energy over the workload, nJ      22163.57  1863.90
+================================= ========= =====================
 
-The partition's figures come from the sign-off run on its routed database
-(run ric_antenna_route_06). The top is not routed yet.
+==== =============== ============== ============= ========
+rail level           worst drop, mV worst drop, % limit, %
+==== =============== ============== ============= ========
+VDD  ``aarau_ric``   7.78           1.11          2
+VSS  ``aarau_ric``   12.90          1.85          2
+VDD  ``ric_antenna`` 3.30           0.47          1
+VSS  ``ric_antenna`` 4.46           0.64          1
+==== =============== ============== ============= ========
+
+Power at TT over the workload run, run aarau_ric_eco1, sign-off run
+aarau_ric_signoff2 and sign-off run ric_antenna_signoff4. The top's figure
+holds the four partitions (macro power). The SRAM share rests on typical-only
+models and is an estimate.
+
+.. end of generated power
+
+Scan
+----
+
+In ``shift``, ``scan_mode`` = 1 switches every domain to scan_clk and bypasses
+the dividers, and ``scan_en`` = 1 shifts and opens every clock gate.
+``scan_mode`` is static. The block has sixteen chains, each in one clock
+domain at one level, so no lockup latch is needed, and every partition chain
+runs through one partition with no top register on it. Every ASAP7 scan flop
+has only QN, so a chain of odd length gives its data back inverted. The
+block has no capture mode of its own.
+
+.. generated scan chains, make handoff-doc
+
+===== ======== ============== ====== ======= ====================
+chain clock    through        length inverts shift at 100 MHz, µs
+===== ======== ============== ====== ======= ====================
+0     clk_root top            14     no      0.14
+1     clk_d2   top            10891  yes     108.91
+2     clk_d4   top            276    no      2.76
+3     pclk     top            118    no      1.18
+4     clk_root u_ant0 chain 0 1405   yes     14.05
+5     clk_d2   u_ant0 chain 1 2940   no      29.40
+6     clk_d4   u_ant0 chain 2 446    no      4.46
+7     clk_root u_ant1 chain 0 1405   yes     14.05
+8     clk_d2   u_ant1 chain 1 2940   no      29.40
+9     clk_d4   u_ant1 chain 2 446    no      4.46
+10    clk_root u_ant2 chain 0 1405   yes     14.05
+11    clk_d2   u_ant2 chain 1 2940   no      29.40
+12    clk_d4   u_ant2 chain 2 446    no      4.46
+13    clk_root u_ant3 chain 0 1405   yes     14.05
+14    clk_d2   u_ant3 chain 1 2940   no      29.40
+15    clk_d4   u_ant3 chain 2 446    no      4.46
+===== ======== ============== ====== ======= ====================
+
+A full load takes the longest chain, 10,891 cycles or 108.91 µs. The lengths
+are the stitch's, each confirmed by the scan shift simulation of run
+aarau_ric_eco1.
+
+.. end of generated scan chains
+
+Open items
+----------
+
+The partition passes sign-off (sign-off run ric_antenna_signoff4). The top
+does not, and the misses below stand in the sign-off's pending list. The top's
+figures come from run aarau_ric_eco1 and its sign-off run aarau_ric_signoff2,
+and the flat figures from the project's own timing of the same database with
+the partition's netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - item
+     - figure
+     - limit
+   * - setup, ``func`` at SS
+     - -64.8 ps on 12 endpoints in the engine (TNS -342.6 ps), and -17.4 ps
+       on the output ``scan_out[4]``
+     - 0
+   * - setup, flat
+     - -344.9 ps at SS on the top's clk_root port paths
+     - 0
+   * - hold at FF, ``func`` and ``shift``
+     - -241.0 ps on 316 endpoints, the partitions' ``tx_data`` into the
+       fronthaul registers behind a clk_d4 buffer, and -29.1 ps on the
+       output ``phase_d2`` in ``shift``
+     - 0
+   * - clock insertion at SS
+     - clk_root 674.9 ps, clk_d2 883.0 ps, clk_d4 1,001.7 ps
+     - 595 ps and 714 ps
+   * - divided clocks against clk_root at crossing flops, SS
+     - 549.8 ps (clk_d2) and 833.0 ps (clk_d4)
+     - 80 ps
+   * - port register skew at SS
+     - clk_d2 219.2 ps, clk_d4 238.4 ps
+     - 81.4 ps and 162.8 ps
+   * - slew
+     - 510 pins over the limit at SS, worst 1.211 ns
+     - kit limit
+   * - clock slew at TT
+     - 97.2 ps, 31 pins over
+     - 60 ps
+   * - routing, DRC and LVS
+     - 79 router violations (55 M6 shorts at the partitions' east and west
+       edges by the channel cross), 2 DRC markers (M5.AUX.3) and 5 LVS shorts
+     - 0
+   * - partition scan port budgets in ``func``
+     - 0.25 to 0.34 ns off the mean clock arrival, because those chains count
+       from the partitions' own clock pins
+     - sign-off's port rule
+   * - registers proved against the RTL
+     - 255 of 11,232 not proved, all in the engine's reciprocal, while
+       equivalence of the final netlist with synthesis and gate simulation
+       pass
+     - all
+
+The hold misses and the clock figures come from the clock structure that is
+now being reworked, so they will change with the next database.

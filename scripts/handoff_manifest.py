@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Provenance, Liberty headers and the manifest of the hand-off package."""
+import argparse
+import fnmatch
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+MANIFEST = "manifest.txt"
+VIEW_CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
+
+# what each file is, by pattern
+CONTENTS = (
+    ("gds/aarau_ric.gds", "GDS of aarau_ric, the four ric_antenna instances merged in"),
+    ("gds/ric_antenna.gds", "GDS of ric_antenna alone"),
+    ("netlist/*_physical.v", "routed netlist with fill, tap and decap cells and the supply nets"),
+    ("netlist/*.v", "routed netlist without physical-only cells or supply nets"),
+    ("spef/*_SS.spef", "extracted parasitics, SS corner"),
+    ("spef/*_TT.spef", "extracted parasitics, TT corner"),
+    ("spef/*_FF.spef", "extracted parasitics, FF corner"),
+    ("constraints/*_func.sdc", "resolved constraints, functional mode"),
+    ("constraints/*_shift.sdc", "resolved constraints, scan shift mode"),
+    ("views/*.lef", "abstract"),
+    ("views/*_slow.lib", "timing model, mode func, SS corner"),
+    ("views/*_typical.lib", "timing model, mode func, TT corner"),
+    ("views/*_fast.lib", "timing model, mode func, FF corner"),
+    ("reports/crossing_report.txt", "clock pairs with endpoints and worst slack, SS and FF"),
+    ("reports/clock_report.log", "clock insertion, skew and crossing offsets, SS and FF"),
+    ("reports/power_ir.txt", "power at the workload and static IR drop"),
+    ("reports/scan_chains.txt", "scan chains with clock, ports, length and shift time"),
+)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def fail(message):
+    print(f"handoff_manifest: FAIL {message}")
+    sys.exit(1)
+
+
+def pairs(values, option):
+    found = {}
+    for value in values:
+        name, separator, rest = value.partition("=")
+        if not separator:
+            fail(f"{option} {value}: expected NAME=VALUE")
+        found[name] = rest
+    return found
+
+
+def verify(args):
+    """Each level's sign-off report must have run on the database that the package takes."""
+    reports = pairs(args.signoff, "--signoff")
+    databases = pairs(args.database, "--database")
+    for level, database in databases.items():
+        if level not in reports or not os.path.isfile(reports[level]):
+            fail(f"{level}: no sign-off report {reports.get(level)}")
+        if not os.path.isfile(database):
+            fail(f"{level}: no database {database}")
+        with open(reports[level]) as source:
+            inputs = json.load(source).get("inputs", {})
+        target = os.path.realpath(database)
+        signed = [digest for name, digest in inputs.items() if os.path.realpath(os.path.join(ROOT, name)) == target]
+        if not signed:
+            fail(f"{level}: {reports[level]} names no {database}")
+        actual = sha256(database)
+        if signed[0] != actual:
+            fail(f"{level}: {database} changed after the sign-off run in {os.path.dirname(reports[level])} "
+                 f"(sha256 {actual[:12]}, signed off {signed[0][:12]})")
+        print(f"handoff_manifest: {level} sign-off ran on {database} (sha256 {actual[:12]})")
+
+
+def liberty(args):
+    views = pairs(args.view, "--view")
+    writers = pairs(args.writer, "--writer")
+    for level, folder in views.items():
+        for view, corner in VIEW_CORNERS:
+            source = os.path.join(folder, f"{level}_{view}.lib")
+            if not os.path.isfile(source) or os.path.getsize(source) == 0:
+                fail(f"no {source}")
+            with open(source) as handle:
+                text = handle.read()
+            header = (f"/* {level}_{view}: timing model of {level} in mode {args.mode}, corner {corner}, "
+                      f"written by write_timing_model ({writers.get(level, 'unknown')}) */\n")
+            with open(os.path.join(args.out, f"{level}_{view}.lib"), "w") as handle:
+                handle.write(header + text)
+
+
+def git(*words):
+    result = subprocess.run(["git", "-C", ROOT, *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def write(args):
+    commit = git("rev-parse", "HEAD").strip()
+    changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line.strip()]
+    files = []
+    for folder, _, names in os.walk(args.package):
+        for name in names:
+            path = os.path.relpath(os.path.join(folder, name), args.package)
+            if path != MANIFEST:
+                files.append(path)
+    if not files:
+        fail(f"{args.package} is empty")
+
+    lines = [
+        "# Aarau-RIC hand-off package",
+        "# Generated by scripts/handoff_manifest.py (make handoff). Columns: sha256, bytes, file, content.",
+        f"commit {commit}, checked out when the package was written" + (f", the working tree differing in {len(changed)} tracked files" if changed else ""),
+    ]
+    sources = set()
+    for path in files:
+        if path.startswith("constraints/"):
+            with open(os.path.join(args.package, path)) as handle:
+                sources.update(re.findall(r"^# \S+ at commit (\w+)", handle.read(), re.M))
+    if sources:
+        lines.append(f"constraints from commit {', '.join(sorted(sources))}, as read by the sign-off runs")
+    lines += [f"run {run}" for run in args.run]
+    for path in sorted(files):
+        content = next((text for pattern, text in CONTENTS if fnmatch.fnmatch(path, pattern)), None)
+        if content is None:
+            fail(f"{path} is no part of the package")
+        full = os.path.join(args.package, path)
+        lines.append(f"{sha256(full)}  {os.path.getsize(full)}  {path}  {content}")
+    with open(os.path.join(args.package, MANIFEST), "w") as output:
+        output.write("\n".join(lines) + "\n")
+    print(f"handoff_manifest: {len(files)} files in {os.path.join(args.package, MANIFEST)}")
+
+
+parser = argparse.ArgumentParser()
+commands = parser.add_subparsers(dest="command", required=True)
+command = commands.add_parser("verify")
+command.add_argument("--signoff", action="append", default=[], help="LEVEL=report.json")
+command.add_argument("--database", action="append", default=[], help="LEVEL=6_final.odb")
+command = commands.add_parser("liberty")
+command.add_argument("--out", required=True)
+command.add_argument("--mode", required=True)
+command.add_argument("--view", action="append", default=[], help="LEVEL=views folder")
+command.add_argument("--writer", action="append", default=[], help="LEVEL=script and run")
+command = commands.add_parser("write")
+command.add_argument("--package", required=True)
+command.add_argument("--run", action="append", default=[])
+args = parser.parse_args()
+{"verify": verify, "liberty": liberty, "write": write}[args.command](args)
