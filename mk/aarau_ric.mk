@@ -53,7 +53,7 @@ aarau_ric-place: $(AR_RESULTS)/3_place.odb
 
 # Only the scripts of these stages count, so that a change to the clock tree
 # hooks does not place the design again.
-AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pins_off_straps.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl)
+AR_PLACE_SCRIPTS := $(addprefix flow/aarau_ric/,floorplan.tcl pins.tcl pins_off_straps.tcl pdn.tcl edge_guard.tcl scan_swap.tcl scan_stitch.tcl)
 AR_CTS_SCRIPTS := $(addprefix flow/aarau_ric/,setrc.tcl clock_trunks.tcl post_cts.tcl hold_fast.tcl hold_shift.tcl shift_ports.tcl)
 AR_ROUTE_SCRIPTS := $(addprefix flow/aarau_ric/,abstract.tcl final_rc.tcl)
 

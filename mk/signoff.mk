@@ -20,7 +20,9 @@ signoff:
 	step reset-sim $(MAKE) reset-sim; \
 	step scan-sim $(MAKE) scan-sim; \
 	step own-checks $(MAKE) own-checks; \
+	step clock-budget $(MAKE) clock-budget; \
 	step handoff $(MAKE) handoff; \
+	step handoff-check $(MAKE) handoff-check; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

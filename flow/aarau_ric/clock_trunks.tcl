@@ -38,6 +38,9 @@ foreach name {u_ant0 u_ant1 u_ant2} {
 }
 set centre_x [expr {([::um [$box(u_ant0) xMax]] + [::um [$box(u_ant1) xMin]]) / 2.0}]
 set centre_y [expr {([::um [$box(u_ant2) yMax]] + [::um [$box(u_ant0) yMin]]) / 2.0}]
+# The cross itself takes no cells, so ric_clkgen's cells go just west of it
+# in the middle channel.
+set west_x [expr {[::um [$box(u_ant0) xMax]] - 1.5}]
 set band_bottom 1e9
 foreach inst [$block getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -131,7 +134,7 @@ foreach name {d2_clk d4_clk} {
 }
 set column 0
 foreach inst $clock_muxes {
-  $inst setLocation [expr {round(($centre_x - 2.0 + 1.4 * $column) * $micron)}] [expr {round(($centre_y + 2.5) * $micron)}]
+  $inst setLocation [expr {round(($west_x - 1.4 * $column) * $micron)}] [expr {round(($centre_y + 2.2) * $micron)}]
   incr column
 }
 utl::info FLW 961 "clock trunks: [llength $clock_muxes] cells of the divided clocks' muxes moved to the quad's centre"
@@ -165,8 +168,7 @@ proc ::fanin_cells {iterm depth found} {
   return $found
 }
 
-# ric_clkgen's clk_root logic, in the central channel just north of the
-# centre, six cells to a row
+# ric_clkgen's clk_root logic, six cells to a row
 set cluster [dict create]
 foreach iterm [all_registers -clock_pins -clock clk_root] {
   set inst [[sta::sta_to_db_pin $iterm] getInst]
@@ -177,8 +179,8 @@ foreach iterm [all_registers -clock_pins -clock clk_root] {
 set index 0
 dict for {name inst} $cluster {
   if {[string match *divider_d* $name]} continue
-  set x [expr {$centre_x - 4.0 + 1.6 * ($index % 6)}]
-  set y [expr {$centre_y + 6.0 + 0.54 * ($index / 6)}]
+  set x [expr {$west_x - 3.0 - 1.6 * ($index % 6)}]
+  set y [expr {$centre_y - 2.0 + 0.54 * ($index / 6)}]
   $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
   incr index
 }
@@ -188,8 +190,8 @@ set column 0
 set dividers {}
 foreach inst [$block getInsts] {
   if {![string match *divider_d* [$inst getName]]} continue
-  set x [expr {round(($centre_x - 1.0 + 2.0 * $column) * $micron)}]
-  set y [expr {round(($centre_y + 3.6) * $micron)}]
+  set x [expr {round(($west_x - 2.0 * $column) * $micron)}]
+  set y [expr {round(($centre_y + 1.1) * $micron)}]
   $inst setLocation $x $y
   lappend dividers $inst
   incr column

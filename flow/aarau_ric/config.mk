@@ -72,6 +72,9 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PRE_IO_PLACEMENT_TCL = $(RIC_FLOW)/pins.tcl
 export PDN_TCL = $(RIC_FLOW)/pdn.tcl
+# M7 guard along the partitions' central channel edges, after the grid so
+# that its straps stay whole
+export POST_PDN_TCL = $(RIC_FLOW)/edge_guard.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6

@@ -198,3 +198,10 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
   }
 }
+
+# channel cross
+# Every partition's clock and bus pins face the cross, and global routing
+# overflowed most there (M4, run aarau_ric_r7), so it loses the rest of its
+# rows. The clock taps and ric_clkgen's cells that the tree step puts at the
+# centre are legalized beside it.
+::cut_rows $block $central_left $channel_bottom $central_right $north_y
