@@ -7,7 +7,9 @@ corners, the clock and power plans, and the design's own hazards. Every fault
 that could be shown with a failing case is listed below with its fix, which
 the specification now carries, and the test or run that covers it. R1 to R8
 come from the first review. R9 to R13 come from a second reading of the plan,
-in which nothing was run. A state is open until its test or run has passed
+in which nothing was run. R14 and R15 come from reading the clock structure
+again against the flat clock report of the first routed top (run
+aarau_ric_eco1), which changed the plan and the RTL after freeze. A state is open until its test or run has passed
 on the current design.
 
 .. list-table::
@@ -187,3 +189,29 @@ on the current design.
        partitions' taps equal the SRAM taps read back over ``MEM_ADDR``, and
        an assertion checks that no snapshot strobe precedes the commit.
      - closed: restore run passes; the engine asserts that no strobe precedes the restore commit
+   * - R14
+     - ``ric_clkgen``'s clk_root registers stayed on the root with the
+       dividers, about 530 ps ahead of the balanced trees, so at every flop
+       that takes ``sync_mark`` or ``rst_root_n`` the divided clocks arrived
+       549.8 ps (clk_d2) and 833.0 ps (clk_d4) after clk_root at SS, against
+       80 ps (run aarau_ric_eco1, flat).
+     - serious
+     - Only the two divider flops are clocked ahead of the tree. They copy a
+       counter on the balanced tree, so every other register of
+       ``ric_clkgen`` is balanced with the partitions, and the dividers sit
+       at the trunk's end by the quad's centre (specification, Clock tree).
+       The change is cycle for cycle the same, so the model and the latencies
+       stand.
+     - Bench, coverage and mutants on the new RTL; the flat clock report
+       (insertion, skew, crossing offsets) on the routed top at SS and FF.
+     - open until the flat clock report passes on a routed top
+   * - R15
+     - The divider flops load the same next state as the counter on the same
+       clock, so synthesis merges each pair, and the merged flop would put
+       the counter back ahead of the tree.
+     - serious
+     - Both blocks carry a keep attribute, and the tree step stops unless it
+       finds exactly two divider flops (FLW-0998).
+     - Synthesis of run aarau_ric_r7 keeps ``count_d2``, ``count_d4``,
+       ``divider_d2`` and ``divider_d4``.
+     - closed: run aarau_ric_r7 synthesis has all four flops

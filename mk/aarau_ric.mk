@@ -32,7 +32,7 @@ AR_EARLY_ORFS = $(call ar_orfs,4,$(AR_EARLY_VIEWS))
 
 AR_RTL := $(wildcard rtl/*.sv)
 
-.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-names aarau_ric-check aarau_ric-picture aarau_ric-routed-picture \
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-names aarau_ric-check aarau_ric-picture aarau_ric-routed-picture aarau_ric-unit-picture \
   aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-bumps aarau_ric-signoff
 
 # synthesis, with the partitions as black boxes
@@ -203,6 +203,13 @@ aarau_ric-routed-picture: $(AR_RESULTS)/6_final.odb
 	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/picture.tcl
 	RIC_DEF=$(abspath $(AR_WORK))/routed_picture.def RIC_LEFS='$(AR_PICTURE_LEFS)' RIC_ROUTING='M6 M7' \
 	  RIC_PICTURE=$(CURDIR)/runs/aarau_ric/routed.png timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
+
+# picture of the final top with its cells by unit and its clock trunks
+aarau_ric-unit-picture: $(AR_FINAL)/6_final.odb
+	mkdir -p runs/aarau_ric
+	RIC_ODB=$(abspath $<) RIC_DUMP=$(abspath $(AR_WORK))/unit_picture.txt \
+	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/unit_picture.tcl
+	python3 scripts/unit_picture.py --dump $(AR_WORK)/unit_picture.txt --out runs/aarau_ric/units.png
 
 # setup at SS on the placed design, per clock
 aarau_ric-placed-timing: $(AR_RESULTS)/3_place.odb

@@ -46,3 +46,6 @@ aarau_ric,aarau_ric_eco1,ECO clock round,SS,-340.0,-16526.5,-179.3,,59,
 aarau_ric,aarau_ric_eco1,ECO design round,SS,-64.8,-342.6,-195.6,,79,
 aarau_ric,aarau_ric_eco1,ECO hold round (stopped in route),FF,218.8,,-241.0,,102359,
 aarau_ric,aarau_ric_eco1,signoff,SS FF,-64.8,-342.6,-241.0,,79,13997.0
+aarau_ric,aarau_ric_r7,cts,SS FF,-55.8,-192.3,10.0,,,
+aarau_ric,aarau_ric_r7,global route,,,,,18822,,
+aarau_ric,aarau_ric_r7,detailed route after eight passes,,,,,,1,

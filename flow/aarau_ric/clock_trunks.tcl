@@ -63,7 +63,7 @@ set column 0
 foreach name {root_clk apb_clk} {
   set driver [::driver_of [$block findNet $name]]
   if {$driver eq ""} {
-    utl::error FLW 967 "clock trunks: $name has no driver"
+    utl::error FLW 997 "clock trunks: $name has no driver"
   }
   set inst [$driver getInst]
   $inst setLocation [expr {round(($pin_x - 1.0 * $column) * $micron)}] [expr {round(($pin_y - 2.0) * $micron)}]
@@ -94,7 +94,7 @@ proc ::port_behind {net} {
 proc ::port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
-    utl::error FLW 960 "clock trunks: no port $name"
+    utl::error FLW 990 "clock trunks: no port $name"
   }
   return [$bterm getNet]
 }
@@ -103,7 +103,7 @@ set clock_muxes {}
 foreach name {d2_clk d4_clk} {
   set driver [::driver_of [$block findNet $name]]
   if {$driver eq ""} {
-    utl::error FLW 967 "clock trunks: $name has no driver"
+    utl::error FLW 997 "clock trunks: $name has no driver"
   }
   set mux [$driver getInst]
   lappend clock_muxes $mux
@@ -137,7 +137,7 @@ foreach inst $clock_muxes {
   $inst setLocation [expr {round(($west_x - 1.4 * $column) * $micron)}] [expr {round(($centre_y + 2.2) * $micron)}]
   incr column
 }
-utl::info FLW 961 "clock trunks: [llength $clock_muxes] cells of the divided clocks' muxes moved to the quad's centre"
+utl::info FLW 991 "clock trunks: [llength $clock_muxes] cells of the divided clocks' muxes moved to the quad's centre"
 
 proc ::fanin_cells {iterm depth found} {
   set net [$iterm getNet]
@@ -197,7 +197,7 @@ foreach inst [$block getInsts] {
   incr column
 }
 if {[llength $dividers] != 2} {
-  utl::error FLW 968 "clock trunks: [llength $dividers] divider flops, not 2"
+  utl::error FLW 998 "clock trunks: [llength $dividers] divider flops, not 2"
 }
 
 # clock path cells in SLVT at a larger drive
@@ -217,11 +217,11 @@ foreach inst $clock_path_cells {
   }
   set master [$db findMaster ${function}_ASAP7_75t_SL]
   if {$master eq "NULL"} {
-    utl::error FLW 962 "clock trunks: no master ${function}_ASAP7_75t_SL for [$inst getName]"
+    utl::error FLW 992 "clock trunks: no master ${function}_ASAP7_75t_SL for [$inst getName]"
   }
   $inst swapMaster $master
 }
-utl::info FLW 963 "clock trunks: [llength $clock_path_cells] clock path cells in SLVT"
+utl::info FLW 993 "clock trunks: [llength $clock_path_cells] clock path cells in SLVT"
 
 set root_driver [::driver_of [$block findNet root_clk]]
 if {$root_driver eq ""} {
@@ -404,9 +404,9 @@ foreach inst $clock_muxes {
   }
 }
 if {$moved == 0} {
-  utl::error FLW 964 "clock trunks: no scan_clk input on the divided clocks' muxes"
+  utl::error FLW 994 "clock trunks: no scan_clk input on the divided clocks' muxes"
 }
-utl::info FLW 965 [format "clock trunks: scan_clk line with %d buffers over %.1f um to %d mux inputs" $stops $total $moved]
+utl::info FLW 995 [format "clock trunks: scan_clk line with %d buffers over %.1f um to %d mux inputs" $stops $total $moved]
 
 # taps at the centre
 # One tap of each clock drives the four partitions' pins and one the top's
@@ -438,7 +438,7 @@ foreach {clock source} [list clk_root $hub clk_d2 [$block findNet d2_clk] clk_d4
   set registers [dict get $sinks register]
   ::tap $block $buffer_master ${clock}_registers $source $registers \
     [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
-  utl::info FLW 966 [format "clock trunks: %s taps, %d registers, %d SRAMs" \
+  utl::info FLW 996 [format "clock trunks: %s taps, %d registers, %d SRAMs" \
     $clock [llength $registers] [llength [dict get $sinks sram]]]
 }
 

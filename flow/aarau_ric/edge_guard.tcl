@@ -128,3 +128,5 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 987 "edge_guard: $removed M5 strap segments with $removed_vias vias left out over [llength $pins] partition M5 pins"
+
+source $::env(RIC_FLOW_DIR)/supply_patches.tcl

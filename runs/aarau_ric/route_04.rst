@@ -1,0 +1,120 @@
+Top with one clock trunk and the dividers at the centre
+=======================================================
+
+Run aarau_ric_r7 builds the top from a new synthesis with the clock
+structure of the specification's Clock tree section as it now stands, and the
+routing fixes at the channel cross. The partition is the one of run
+ric_antenna_eco_07 (its views unchanged).
+
+Cause
+-----
+
+The flat clock report of run aarau_ric_eco1 put clk_root at 674.9 ps at SS
+against 595, and the divided clocks 549.8 ps (clk_d2) and 833.0 ps (clk_d4)
+after clk_root at the flops that take ``sync_mark``, against 80. The clock
+budget by segment (``make clock-budget``) showed where the time went::
+
+   segment                          clk_root   clk_d2
+   input mux AO21x1                   65.7      65.7
+   divider clock to QN, mux OAI21       -       121.8
+   five trunk buffers, 287 um          186.9    168.3
+   delay buffers from the balance      131.4      -
+   partition tap and pin               24.8     28.5
+   partition tree, flat                265.9    259.0
+
+The root was delayed to match the divided clocks, which carry the divider and
+its mux on top of the same trunk, and ``ric_clkgen``'s own clk_root registers
+sat ahead of everything on the root, 530 ps before the trees.
+
+Fix
+---
+
+* RTL (after freeze, for the clock report above): the divider flops copy a
+  counter that runs on the balanced tree, so every other clk_root register of
+  ``ric_clkgen`` is balanced with the partitions. The change is cycle for
+  cycle the same, and the bench, coverage and mutants pass on it (30 of 30,
+  19 of 20). Both blocks carry a keep, since synthesis would merge each pair.
+* One trunk takes clk_root to the quad's centre, where the dividers, their
+  muxes and ``ric_clkgen``'s logic are placed. scan_clk comes down a matched
+  line for the muxes in shift mode. The input mux, the divider flops and
+  their muxes are SLVT at a larger drive.
+* A first tree showed each divided mux (OAI21x1) driving its two taps, one of
+  which the tree builder had moved 75 µm north, with a 257 ps edge::
+
+     2   16.4  257.3   76.6  299.3 ^ _190748_/Y (OAI21x1_ASAP7_75t_SL)
+     1    2.4   26.7   77.7  377.1 ^ clk_d2_registers_tap_delay_014703/Y (BUFx4_ASAP7_75t_L)
+
+  A clock buffer next to each mux now takes the taps.
+* clk_root is balanced 30 ps ahead of the divided clocks (``RIC_ROOT_LEAD``).
+* Synthesis keeps case tables as logic (slang ``--no-proc``, then ``proc
+  -norom``), so the reciprocal's seed table is no longer a ROM that swallows
+  the ``mant`` register. The top has 102,602 cells at synthesis (102,953
+  before).
+* Routing at the cross: M7 is blocked over 5.4 µm inside each partition's
+  central channel edge, the 16 top M5 strap segments that ended on a
+  partition M5 pin's track are left out with their vias (616), and the cross
+  lost its rows (see below).
+
+Figures at the tree
+-------------------
+
+Placement parasitics and the partition's clock-tree views, so estimates.
+
+================================== ================= =================
+figure                             r6                r7
+================================== ================= =================
+partition registers, clk_root      639.2 ps          544.5 ps
+partition registers, clk_d2        642.2 ps          568.2 ps
+partition registers, clk_d4        640.8 ps          568.4 ps
+top registers, clk_root            98.2 ps           540.2 ps
+delay buffers on clk_root taps     5                 16 (13 on the
+                                                     registers' tap)
+setup WNS / TNS at SS              -132.9 / -383.8   -55.8 / -192.3
+hold at FF after the hold steps    +10.0             +10.0
+================================== ================= =================
+
+Global route
+------------
+
+CUGR's overflow rose, and its bottleneck stayed on M4 at gcell (244, 135),
+just west of the cross::
+
+   r6, as routed                        13,043
+   r6 placement with the M7 guard       13,626 (no net drops inside a partition)
+   r7, first placement, guard           15,964
+   r7, cross without rows, guard        18,822
+
+With the cross's rows gone its 461 cells (the APB configuration registers
+at the partitions' corner pins, the engine's and ``ric_clkgen``'s) moved into
+the middle channel beside it, further from the corner pins that they serve,
+so emptying the cross made the congestion worse. The detailed route was
+started from the last placement all the same, against the rule of starting
+only from a global route without overflow, so that the new clock structure
+could be measured after routing in this session.
+
+Detailed route
+--------------
+
+The router's passes fell 33,073, 4,928, 3,844, 159, 7, 1, 1, 1 (r6: 42,163
+after pass 0 and 65 after pass 7). The one left is an M4 spacing marker.
+None of r6's M6 shorts at the partitions' edges came back.
+
+The final report then stopped with PSM-0069 on 104 dangling M3 patches of
+VDD: leaving out the 16 strap segments had removed the vias of their stacks
+but not the stacks' M3 and M4 landing patches. ``supply_patches.tcl``
+removed 189 such shapes (both nets) from the routed ``6_1_fill.odb``, after
+which the final report and GDS were run again. ``edge_guard.tcl`` now runs
+it after the trim, so a new placement has no such patches.
+
+``runs/aarau_ric/units.png`` (``make aarau_ric-unit-picture``) shows r7's
+global-route database: partitions grey, SRAMs blue, the keep-out light
+grey, cells coloured by unit (engine orange, buffer green, waveform purple,
+registers cyan, sample I/O yellow, ``ric_clkgen`` black, unassigned buffers
+beige), and the trunks, lines and taps in red, drawn from each driver to its
+loads.
+
+Not run
+-------
+
+No sign-off run, own check, ECO round or scan simulation has run on r7 yet,
+so its routed timing, clock figures, LVS and DRC are not known.

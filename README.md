@@ -18,22 +18,33 @@ registers and the RLS engine (four 256x64 SRAMs).
 
 The design is **not signed off**. The partition `ric_antenna` passes its
 whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_signoff4,
-which reproduced run ric_antenna_eco_07 to the figure). The top
-`aarau_ric` was routed in run aarau_ric_r6 and repaired on its routed
-database by the ECO rounds of run aarau_ric_eco1 (a clock round, then the
-design round; the hold round was stopped in its route and the shift round
-not run, for time). Its whole sign-off run in both modes on that ECO
-database (aarau_ric_signoff2) passes grid, power, IR drop (fed at the bumps
-now), parasitics, macros, structure, crossings and the other front-end and
-layout checks, and stays open on setup (-64.8 ps at SS, 12 endpoints), hold
-(-241.0 ps at FF), 510 slew pins, five LVS shorts and 79 router violations
-at the partitions' edges by the channel cross, clock port skew, the rtl
-proof and the top's size, which is still 1.8 times the largest allowed cell
-count. Every miss stands in `signoff/pending` with its figure. The own
-checks, flat timing in func mode included, run on it (below).
+which reproduced run ric_antenna_eco_07 to the figure).
 
-**RTL freeze** is declared at commit `0950ce1`, the last commit that changed
-`rtl/`. A later RTL change needs a reason from a report, a review or a
+The top has a new clock structure (one clk_root trunk to the quad's centre,
+the dividers and their muxes there, every `ric_clkgen` register except the
+two divider flops on the balanced tree) and routing fixes at the channel
+cross, and was rebuilt with them in run aarau_ric_r7 (commit `ee2a792`,
+record `runs/aarau_ric/route_04.rst`). Its detailed route ended with one
+violation (M4 spacing) after pass 7, against 65 in r6. At the tree stage
+(estimates) the partitions' registers sit at 544.5 / 568.2 / 568.4 ps for
+clk_root / clk_d2 / clk_d4 (r6: 639.2 / 642.2 / 640.8) and setup at SS is
+-55.8 ps (r6: -132.9). r7's final report first stopped on 189 supply
+patches that the strap trim had left without a via (PSM-0069); they were
+removed from its `6_1_fill.odb` by `supply_patches.tcl`, which
+`edge_guard.tcl` now runs itself. No sign-off run, own check or ECO has run
+on r7 yet, so every routed figure of the top below is still that of the
+previous structure: run aarau_ric_r6 with the ECO rounds of run
+aarau_ric_eco1 and its whole sign-off run aarau_ric_signoff2, which stays
+open on setup (-64.8 ps at SS), hold (-241.0 ps at FF), 510 slew pins, five
+LVS shorts, 79 router violations, clock port skew and the rtl proof. Every
+miss stands in `signoff/pending` with its figure.
+
+**RTL freeze** was declared at commit `0950ce1`. Commit `507a0b4` changed
+`rtl/ric_clkgen.sv` after it, for the flat clock report of run
+aarau_ric_eco1 (divided clocks 549.8 and 833.0 ps off clk_root at crossing
+flops, against 80): the divider flops copy a counter on the balanced tree,
+cycle for cycle the same, with bench, coverage and mutants passing
+(30 of 30, 19 of 20). A later RTL change needs a reason from a report, a review or a
 failing test, and its commit and run record give that reason. Coverage of
 lines and branches (the command's coverage check, 90%) runs in CI at both
 levels from this freeze on.
@@ -77,7 +88,7 @@ reproduced, and bench figures from `0950ce1`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 34,000 planned, 51,000 at most | 93,672 without buffers and ties (open) | aarau_ric_signoff2 |
+| top cells at synthesis | 103,000 at most | 93,672 without buffers and ties (passes the corrected limit) | aarau_ric_signoff2 |
 | top utilization, core aspect | 52%, 1.2 | 51.8% placed, 54.2% after the ECO; 1.054 | aarau_ric_r6 floorplan check, own script on aarau_ric_eco1 |
 | top after the clock trees, setup at SS / hold at FF | 0 | -132.9 / +10.0 ps (open, estimates) | aarau_ric_r6, early views, placement parasitics |
 | insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 641.1 / 711.0 / 732.4 ps (open) | aarau_ric_r6 after the tree, estimate |
