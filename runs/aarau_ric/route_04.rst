@@ -102,9 +102,12 @@ None of r6's M6 shorts at the partitions' edges came back.
 The final report then stopped with PSM-0069 on 104 dangling M3 patches of
 VDD: leaving out the 16 strap segments had removed the vias of their stacks
 but not the stacks' M3 and M4 landing patches. ``supply_patches.tcl``
-removed 189 such shapes (both nets) from the routed ``6_1_fill.odb``, after
-which the final report and GDS were run again. ``edge_guard.tcl`` now runs
-it after the trim, so a new placement has no such patches.
+removed 189 such shapes (both nets) from the routed ``6_1_fill.odb``, but
+the final report stopped again on M3 patches of VDD at x = 108.4 µm, whose
+via stacks keep a via that touches the next patch, so the shapes are
+connected to each other and to nothing else. The cleanup must follow the
+stack to its end; until then r7 has no final report or GDS.
+``edge_guard.tcl`` runs the cleanup after the trim.
 
 ``runs/aarau_ric/units.png`` (``make aarau_ric-unit-picture``) shows r7's
 global-route database: partitions grey, SRAMs blue, the keep-out light

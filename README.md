@@ -28,10 +28,11 @@ record `runs/aarau_ric/route_04.rst`). Its detailed route ended with one
 violation (M4 spacing) after pass 7, against 65 in r6. At the tree stage
 (estimates) the partitions' registers sit at 544.5 / 568.2 / 568.4 ps for
 clk_root / clk_d2 / clk_d4 (r6: 639.2 / 642.2 / 640.8) and setup at SS is
--55.8 ps (r6: -132.9). r7's final report first stopped on 189 supply
-patches that the strap trim had left without a via (PSM-0069); they were
-removed from its `6_1_fill.odb` by `supply_patches.tcl`, which
-`edge_guard.tcl` now runs itself. No sign-off run, own check or ECO has run
+-55.8 ps (r6: -132.9). r7's final report stops on supply patches that the
+strap trim left behind (PSM-0069, dangling M3 shapes of VDD):
+`supply_patches.tcl` removed 189 shapes without a via from its
+`6_1_fill.odb`, but the report still stops on stacks whose patches touch
+each other's vias (at x = 108.4 µm), so r7 has no final report or GDS yet. No sign-off run, own check or ECO has run
 on r7 yet, so every routed figure of the top below is still that of the
 previous structure: run aarau_ric_r6 with the ECO rounds of run
 aarau_ric_eco1 and its whole sign-off run aarau_ric_signoff2, which stays
