@@ -101,13 +101,22 @@ None of r6's M6 shorts at the partitions' edges came back.
 
 The final report then stopped with PSM-0069 on 104 dangling M3 patches of
 VDD: leaving out the 16 strap segments had removed the vias of their stacks
-but not the stacks' M3 and M4 landing patches. ``supply_patches.tcl``
-removed 189 such shapes (both nets) from the routed ``6_1_fill.odb``, but
-the final report stopped again on M3 patches of VDD at x = 108.4 µm, whose
-via stacks keep a via that touches the next patch, so the shapes are
-connected to each other and to nothing else. The cleanup must follow the
-stack to its end; until then r7 has no final report or GDS.
-``edge_guard.tcl`` runs the cleanup after the trim.
+but not the stacks' M3 landing patches. A first cleanup removed 189 such
+shapes (both nets) from the routed ``6_1_fill.odb``, but the final report
+stopped again on three M3 patches of VDD at x = 108.4 µm. The cleanup had
+taken any via whose outline overlapped a patch as its landing, whatever its
+layers, and an M8 to M9 via array lies over those three. ``supply_patches.tcl``
+now follows each stack from the top down and counts only vias on the
+patch's own layer: a patch stays while a via comes down onto it, and a via
+between M2 and M5 stays while its top layer holds a shape of the net or a
+via stacked on it (the via stacks here have no M4 shape of their own; their
+M4 is the enclosures of the two vias). The bottom side is not judged, since
+the M5 straps reach the SRAMs' M4 supply pins by vias with nothing of the
+net below them. On the routed database before any cleanup it removes 192
+patches and no via, and the supply connectivity check then passes on both
+nets; on the database after the first cleanup it removes the three left.
+The final report and GDS of r7 then ran. ``edge_guard.tcl`` runs the same
+cleanup after the trim, so a new placement starts without open stacks.
 
 ``runs/aarau_ric/units.png`` (``make aarau_ric-unit-picture``) shows r7's
 global-route database: partitions grey, SRAMs blue, the keep-out light
