@@ -49,3 +49,4 @@ aarau_ric,aarau_ric_eco1,signoff,SS FF,-64.8,-342.6,-241.0,,79,13997.0
 aarau_ric,aarau_ric_r7,cts,SS FF,-55.8,-192.3,10.0,,,
 aarau_ric,aarau_ric_r7,global route,,,,,18822,,
 aarau_ric,aarau_ric_r7,detailed route after eight passes,,,,,,1,
+aarau_ric,aarau_ric_r7,signoff (aarau_ric_signoff3; route without ECO),SS FF,-279.4,-11620.0,-152.3,,1,13860.0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat clock figures: insertion, skew across the partitions and the divided clocks at the crossings."""
+"""Flat clock figures: insertion, skew across the partitions and over both levels, and the divided clocks at the crossings."""
 import argparse
 import os
 import sys
@@ -7,6 +7,8 @@ import sys
 from flat_timing import COPIES, Miss, add_run_arguments, flat_design, run_all, sdc, session
 
 DOMAINS = ("clk_root", "clk_d2", "clk_d4")
+# every register of each domain at both levels, the divider flops excepted
+ALL_DOMAINS = DOMAINS + ("pclk",)
 
 # the crossings that the specification names, which must be found
 NAMED_CROSSINGS = (("clk_d2", "clk_root"), ("clk_root", "clk_d4"))
@@ -66,6 +68,18 @@ def main():
             print(f"  {clock:<9} {skew:27.1f} {args.skew:7g}")
             if skew > args.skew:
                 misses.append(f"{corner} {clock} skew {skew:.1f} ps over {args.skew:g}")
+
+        domains = {clock: (int(count), float(low), float(high))
+                   for _, clock, count, low, high in (line for line in lines if line[0] == "domain")}
+        print(f"  {'domain':<9} {'registers':>9} {'skew over both levels':>22} {'limit':>7}")
+        for clock in ALL_DOMAINS:
+            if clock not in domains:
+                misses.append(f"{corner} no domain arrivals for {clock}")
+                continue
+            count, low, high = domains[clock]
+            print(f"  {clock:<9} {count:>9} {high - low:22.1f} {args.skew:7g}")
+            if high - low > args.skew:
+                misses.append(f"{corner} {clock} skew over both levels {high - low:.1f} ps over {args.skew:g}")
 
         print(f"  {'launch':<9} {'capture':<9} {'pairs':>7} {'offset':>7} {'worst':>7} {'spread':>7} {'limit':>7}")
         for _, launch, capture, count, mean, worst, low, high in (line for line in lines if line[0] == "offset"):

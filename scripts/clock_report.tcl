@@ -5,6 +5,7 @@
 
 proc clock_report {} {
   set arrival {}
+  set balanced {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set times {}
@@ -19,6 +20,12 @@ proc clock_report {} {
       lappend times $time
       set region [expr {[regexp {^(u_ant[0-9]+)/} $instance -> copy] ? $copy : "top"}]
       dict lappend regions $region $time
+
+      # The divider flops are the divided clocks' sources, clocked ahead of
+      # the balanced tree on purpose, so they take no part in clk_root's skew.
+      if {![string match u_clkgen.divider_d* $instance]} {
+        dict lappend balanced $name $time
+      }
     }
     if {![llength $times]} {
       puts "ric insertion $name 0 - - -"
@@ -29,6 +36,11 @@ proc clock_report {} {
       [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
     dict for {region values} $regions {
       puts [format "ric region %s %s %d %.1f %.1f" $name $region [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    if {[dict exists $balanced $name]} {
+      set values [dict get $balanced $name]
+      puts [format "ric domain %s %d %.1f %.1f" $name [llength $values] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
   }

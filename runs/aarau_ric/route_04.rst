@@ -125,8 +125,70 @@ registers cyan, sample I/O yellow, ``ric_clkgen`` black, unassigned buffers
 beige), and the trunks, lines and taps in red, drawn from each driver to its
 loads.
 
-Not run
--------
+Sign-off of the route
+---------------------
 
-No sign-off run, own check, ECO round or scan simulation has run on r7 yet,
-so its routed timing, clock figures, LVS and DRC are not known.
+``signoff run signoff/aarau_ric.toml -D variant=base -j 6`` judged the
+route itself (aarau_ric_signoff3, 60 minutes), with no ECO round. The
+design round that was started on it was killed by the kernel for memory
+after 7 minutes of its detailed route (30 GB, beside the sign-off's DRC),
+so r7 has no ECO database.
+
+============= ======= ========================================================
+check         verdict figure
+============= ======= ========================================================
+lvs           clean   no short or open; only the pending row from
+                      aarau_ric_eco1 is left to remove
+drc           clean   no marker judged on 168 of 840 windows (the pending
+                      row is left to remove)
+routing       open    1 M4 spacing marker, u_engine.u_matrix0.rdata[0]
+                      against u_matrix1's SRAM at (231.79, 234.74) µm
+slack         open    setup func SS -279.4 ps (112 endpoints, TNS -11.62 ns,
+                      engine lane 0 ``cross_q`` to ``m_q``), hold func FF
+                      -152.3 ps (622 endpoints), hold shift FF -152.3 ps
+                      (731), output setup -173.3 ps (scan_out[0])
+electrical    open    slew over the limit at 1,492 pins at SS (worst
+                      984 ps), capacitance at 4
+clocks        open    port skew clk_root 44.5 ps against 40.7
+                      (``u_clkgen.sync_mark``), clock slew 129.3 ps at TT
+                      at ``u_sync_preset`` (11 pins); clk_d2 and clk_d4
+                      port skew pass
+ir            fail    3.95% on VDD and 5.43% on VSS, at the cross
+                      (137.9, 74.3) µm
+macros        fail    the route's database carries the early partition
+                      LEF (the ECO variant reads it again with the final one)
+rtl           open    211 of 11,234 registers not proved (``u_recip``'s
+                      ``mant`` and ``result``, ``u_waveform.divide_rest``)
+sdc           open    func budgets of the partitions' scan ports
+power         pass    130.0 mW at TT (estimate)
+============= ======= ========================================================
+
+The other checks pass (placement, size, grid, design, structure, equiv,
+crossings, coverage, parasitics, corners, bench, gatesim, mutants,
+exceptions, constrained, levels and goals). The scan shift simulation
+passes all 16 chains (30,421 flops) on the route's netlist.
+
+Three findings decide the next run:
+
+* The detailed router detoured heavily where the global route had
+  overflowed. Nets of the slew list run two to five times their pins' span
+  (``net15061``, 63 µm apart, 320 µm routed; ``net5608``, 189 µm and
+  454 µm), which gives the slew misses and most of the setup loss against
+  the tree stage (-55.8 ps).
+* The hold misses sit behind one clock net. The tree builder centres its
+  tree on its sinks, so clk_d2's 336 registers in the middle channel and the
+  foot hung on a level-6 buffer at the band's edge
+  (``clkbuf_6_10_0_clk_d2_registers`` at (135.4, 153.0) µm), whose net ran
+  381 µm routed for 157 µm between its pins::
+
+     9  112.0555  0.0201  0.0270  0.3806 ^ clkbuf_6_10_0_clk_d2_registers/Y (BUFx12f_ASAP7_75t_SL)
+    24   16.1530  0.0370  0.2478  0.6284 ^ clkbuf_leaf_594_clk_d2_registers/Y (BUFx12f_ASAP7_75t_SL)
+
+  so their captures came about 250 ps late at FF.
+* The drop at the cross follows from the cut rows. Without rows in the
+  cross, the rails of the middle channel west of it end at x = 139.9 µm and
+  hang on the strap at 124.6 µm, since the trim also took out the straps
+  between 103 and 124 µm, while the taps, delay buffers and ``ric_clkgen``
+  sit at their end.
+
+Run aarau_ric_r8 (``route_05.rst``) takes these up.
