@@ -410,7 +410,30 @@ utl::info FLW 995 [format "clock trunks: scan_clk line with %d buffers over %.1f
 
 # taps at the centre
 # One tap of each clock drives the four partitions' pins and one the top's
-# registers, which the tree builder takes over.
+# registers, which the tree builder takes over. The tree builder centres its
+# tree on its sinks, so with clk_d2's 10,510 band registers and its 336 in
+# the middle channel and the foot on one tap (run aarau_ric_r7), the
+# channels' leaves hung on a level-6 buffer at the band's edge, whose net
+# ran 381 um routed for 157 um between its pins and clocked them about
+# 250 ps late at FF (hold -152 ps at FF, engine and register captures in
+# the channels). A clock named in RIC_SPLIT_CLOCKS gets a second register
+# tap for its registers south of the band, listed in CTS_ARGS' -clk_nets.
+set split_clocks $::env(RIC_SPLIT_CLOCKS)
+set band_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ric_antenna"} continue
+  set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
+}
+if {$band_y == 0} {
+  utl::error FLW 972 "clock trunks: no ric_antenna instance for the band's edge"
+}
+proc ::inst_names {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names [[$iterm getInst] getName]
+  }
+  return $names
+}
 set offsets {clk_root 0.0 clk_d2 -1.6 clk_d4 1.6}
 foreach {clock source} [list clk_root $hub clk_d2 [$block findNet d2_clk] clk_d4 [$block findNet d4_clk]] {
   set offset [dict get $offsets $clock]
@@ -436,10 +459,38 @@ foreach {clock source} [list clk_root $hub clk_d2 [$block findNet d2_clk] clk_d4
   ::tap $block $buffer_master ${clock}_partitions $source [dict get $sinks partition] \
     [expr {$centre_x + $offset}] [expr {$centre_y - 1.0}]
   set registers [dict get $sinks register]
-  ::tap $block $buffer_master ${clock}_registers $source $registers \
-    [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
-  utl::info FLW 996 [format "clock trunks: %s taps, %d registers, %d SRAMs" \
-    $clock [llength $registers] [llength [dict get $sinks sram]]]
+  set ::ric_register_taps($clock) {}
+  if {$clock in $split_clocks} {
+    # The band's registers and the channels' (middle channel and foot) get
+    # a tap each, so that the tree builder's tree over the band does not
+    # also carry the channels' leaves (see the note above).
+    set band {}
+    set channel {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y >= $band_y} {
+        lappend band $iterm
+      } else {
+        lappend channel $iterm
+      }
+    }
+    if {![llength $band] || ![llength $channel]} {
+      utl::error FLW 973 "clock trunks: $clock has [llength $band] band and [llength $channel] channel registers, so no split"
+    }
+    ::tap $block $buffer_master ${clock}_registers $source $band \
+      [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
+    ::tap $block $buffer_master ${clock}_channel $source $channel \
+      [expr {$centre_x + $offset}] [expr {$centre_y + 2.0}]
+    set ::ric_register_taps($clock) [list registers_tap [::inst_names $band] channel_tap [::inst_names $channel]]
+    utl::info FLW 974 [format "clock trunks: %s taps, %d band and %d channel registers, %d SRAMs" \
+      $clock [llength $band] [llength $channel] [llength [dict get $sinks sram]]]
+  } else {
+    ::tap $block $buffer_master ${clock}_registers $source $registers \
+      [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
+    set ::ric_register_taps($clock) [list registers_tap [::inst_names $registers]]
+    utl::info FLW 996 [format "clock trunks: %s taps, %d registers, %d SRAMs" \
+      $clock [llength $registers] [llength [dict get $sinks sram]]]
+  }
 }
 
 # pclk
@@ -463,6 +514,7 @@ lassign [[[::driver_of $apb_root] getInst] getLocation] apb_x apb_y
 set apb_x [::um $apb_x]
 set apb_y [::um $apb_y]
 ::tap $block $buffer_master pclk_local $apb_root $local {*}[::centroid $local]
+set ::ric_register_taps(pclk) [list local_tap [::inst_names $local] registers_tap [::inst_names $remote]]
 lassign [::centroid $remote] remote_x remote_y
 set apb_path [list [list $apb_x $apb_y] [list $apb_x $strip_y] [list $centre_x $strip_y] [list $centre_x $remote_y] [list $remote_x $remote_y]]
 lassign [::buffer_path $block $buffer_master pclk_line $apb_root $apb_path $spacing 2.6] line_end stops total

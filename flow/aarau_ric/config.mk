@@ -107,7 +107,9 @@ export RIC_TRUNK_SPACING = 90
 export RIC_ROOT_LEAD ?= 30
 export PRE_CTS_TCL = $(RIC_FLOW)/clock_trunks.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(RIC_CLOCK_BUFFER) \
-  -clk_nets "clk_d2_registers clk_d4_registers pclk_registers"
+  -clk_nets "clk_d2_registers clk_d2_channel clk_d4_registers pclk_registers pclk_local"
+# clk_d2's registers south of the band get a tap of their own (clock_trunks.tcl)
+export RIC_SPLIT_CLOCKS = clk_d2
 export POST_CTS_TCL = $(RIC_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

@@ -73,11 +73,14 @@ utl::info FLW 986 "edge_guard: $guards M7 obstructions, [expr {double($guard_wid
 # M5 straps on a partition pin's track
 # A top M5 strap that ends at a partition's edge on the track of one of its
 # M5 pins covers that pin (rx_data[4] of u_ant0 was shorted to VSS so in run
-# aarau_ric_r6). Such a strap segment is left out with its vias, and the
-# middle channel's rows keep their supply through the straps beside it.
+# aarau_ric_r6). Such a strap is cut back at that end, so that the router
+# can reach the pin along its track, and the vias beyond the new end go.
+# Run aarau_ric_r7 left these 16 segments out whole, and the rails of the
+# middle channel between x = 103 and 124 um then hung on straps 21 um apart.
 set m5 [$tech findLayer M5]
 set clearance [expr {round(0.1 * $micron)}]
 set reach [expr {round(1.0 * $micron)}]
+set cut_back [expr {round(2.0 * $micron)}]
 set pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ric_antenna"} continue
@@ -96,37 +99,52 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set removed 0
+set shortened 0
 set removed_vias 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
-    set doomed {}
+    set cuts {}
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set bottom $y0
+      set top $y1
       foreach pin $pins {
-        lassign $pin x0 y0 x1 y1
-        if {[$box xMax] + $clearance <= $x0 || [$box xMin] - $clearance >= $x1} continue
-        if {[$box yMax] + $reach < $y0 || [$box yMin] - $reach > $y1} continue
-        lappend doomed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        odb::dbSBox_destroy $box
-        incr removed
-        break
-      }
-    }
-    foreach span $doomed {
-      lassign $span x0 y0 x1 y1
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          odb::dbSBox_destroy $box
-          incr removed_vias
+        lassign $pin px0 py0 px1 py1
+        if {$x1 + $clearance <= $px0 || $x0 - $clearance >= $px1} continue
+        if {$y1 + $reach >= $py0 && $y1 < $py0 + $reach} {
+          set top [expr {min($top, $py0 - $cut_back)}]
+        }
+        if {$y0 - $reach <= $py1 && $y0 > $py1 - $reach} {
+          set bottom [expr {max($bottom, $py1 + $cut_back)}]
         }
       }
+      if {$bottom == $y0 && $top == $y1} continue
+      lappend cuts [list $box $x0 $y0 $x1 $y1 $bottom $top]
+    }
+    foreach cut $cuts {
+      lassign $cut box x0 y0 x1 y1 bottom top
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      if {$top > $bottom} {
+        odb::dbSBox_create $swire $m5 $x0 $bottom $x1 $top $shape
+      }
+      foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        set x [expr {([$via xMin] + [$via xMax]) / 2}]
+        set y [expr {([$via yMin] + [$via yMax]) / 2}]
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        if {$y >= $bottom && $y <= $top} continue
+        odb::dbSBox_destroy $via
+        incr removed_vias
+      }
+      incr shortened
     }
   }
 }
-utl::info FLW 987 "edge_guard: $removed M5 strap segments with $removed_vias vias left out over [llength $pins] partition M5 pins"
+utl::info FLW 987 "edge_guard: $shortened M5 strap segments cut back [expr {double($cut_back) / $micron}] um from [llength $pins] partition M5 pins, $removed_vias vias beyond their ends removed"
 
 source $::env(RIC_FLOW_DIR)/supply_patches.tcl

@@ -154,7 +154,11 @@ set central_right [expr {$central_left + $central}]
 # for those nets. The channel above the foot therefore loses its rows. The
 # cross, the 40 um of the middle channel on either side of it and the band's
 # edge above the channel keep half their rows, in groups of eight, and the
-# foot keeps all of its rows for the port registers.
+# foot keeps all of its rows for the port registers. Run aarau_ric_r7 took
+# the cross's half rows out as well; its 461 cells (APB registers at the
+# partitions' corner pins, engine and ric_clkgen cells) moved further from
+# the pins they serve, and the global route's overflow rose from 15,964 to
+# 18,822, so the cross keeps them.
 set foot 20.0
 ::cut_rows $block $central_left $north_y $central_right $band_bottom
 ::cut_rows $block $central_left [expr {$core_bottom + $foot}] $central_right $channel_bottom
@@ -198,10 +202,3 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orient $direction $sites $spacing
   }
 }
-
-# channel cross
-# Every partition's clock and bus pins face the cross, and global routing
-# overflowed most there (M4, run aarau_ric_r7), so it loses the rest of its
-# rows. The clock taps and ric_clkgen's cells that the tree step puts at the
-# centre are legalized beside it.
-::cut_rows $block $central_left $channel_bottom $central_right $north_y

@@ -105,19 +105,39 @@ proc ::mean_arrival {pins} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
-# The register set does not change here, so each clock's list is kept.
+# Each tap's mean arrival: the partitions' pins plus the partition's own
+# insertion, and each register tap's registers as clock_trunks.tcl listed
+# them (the register set does not change here).
 proc ::tap_arrivals {clock insertion} {
-  set partition_pins [get_pins -of_objects [get_nets ${clock}_partitions] -filter "direction == input"]
-  if {![info exists ::ric_leaves($clock)]} {
-    set ::ric_leaves($clock) {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell ref_name] eq "ric_antenna"} continue
-      if {[string match *divider_d* [get_full_name $cell]]} continue
-      lappend ::ric_leaves($clock) $pin
-    }
+  set arrivals [dict create]
+  if {$clock ne "pclk"} {
+    set partition_pins [get_pins -of_objects [get_nets ${clock}_partitions] -filter "direction == input"]
+    dict set arrivals partitions_tap [expr {[::mean_arrival $partition_pins] + $insertion}]
   }
-  return [list [expr {[::mean_arrival $partition_pins] + $insertion}] [::mean_arrival $::ric_leaves($clock)]]
+  if {![info exists ::ric_leaves($clock)]} {
+    set owner [dict create]
+    foreach {tap names} $::ric_register_taps($clock) {
+      set ::ric_leaves($clock,$tap) {}
+      foreach name $names {
+        dict set owner $name $tap
+      }
+    }
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      if {[dict exists $owner $name]} {
+        lappend ::ric_leaves($clock,[dict get $owner $name]) $pin
+        dict unset owner $name
+      }
+    }
+    if {[dict size $owner]} {
+      utl::error FLW 957 "post CTS: [dict size $owner] registers of $clock's taps have no clock pin, such as [lindex [dict keys $owner] 0]"
+    }
+    set ::ric_leaves($clock) 1
+  }
+  foreach {tap names} $::ric_register_taps($clock) {
+    dict set arrivals $tap [::mean_arrival $::ric_leaves($clock,$tap)]
+  }
+  return $arrivals
 }
 
 source $::env(LAYER_PARASITICS_FILE)
@@ -125,10 +145,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set insertion [::partition_insertion]
 set clocks {clk_root clk_d2 clk_d4}
-set sides {clk_root {1 registers_tap} clk_d2 {1 registers_tap} clk_d4 {1 registers_tap}}
-if {[llength $insertion]} {
-  set sides {clk_root {0 partitions_tap 1 registers_tap} clk_d2 {0 partitions_tap 1 registers_tap} clk_d4 {0 partitions_tap 1 registers_tap}}
-} else {
+set sides [dict create]
+foreach clock $clocks {
+  set taps [dict keys $::ric_register_taps($clock)]
+  if {[llength $insertion]} {
+    set taps [linsert $taps 0 partitions_tap]
+  }
+  dict set sides $clock $taps
+}
+if {![llength $insertion]} {
   set insertion {clk_root 0 clk_d2 0 clk_d4 0}
 }
 # clk_root may run up to RIC_ROOT_LEAD ahead of the divided clocks, which
@@ -136,13 +161,20 @@ if {[llength $insertion]} {
 # within the top's share.
 set lead [dict create clk_root $::env(RIC_ROOT_LEAD) clk_d2 0.0 clk_d4 0.0]
 set target 0.0
-foreach clock $clocks {
-  set pair [::tap_arrivals $clock [dict get $insertion $clock]]
-  foreach {side tap} [dict get $sides $clock] {
-    set target [expr {max($target, [lindex $pair $side] + [dict get $lead $clock])}]
+proc ::arrival_text {arrivals} {
+  set text {}
+  dict for {tap arrival} $arrivals {
+    lappend text [format "%s %.1f ps" $tap $arrival]
   }
-  utl::info FLW 954 [format "post CTS: %s partition registers %.1f ps, top registers %.1f ps (insertion %.1f)" \
-    $clock {*}$pair [dict get $insertion $clock]]
+  return [join $text ", "]
+}
+foreach clock $clocks {
+  set arrivals [::tap_arrivals $clock [dict get $insertion $clock]]
+  foreach tap [dict get $sides $clock] {
+    set target [expr {max($target, [dict get $arrivals $tap] + [dict get $lead $clock])}]
+  }
+  utl::info FLW 954 [format "post CTS: %s registers behind %s (partition insertion %.1f)" \
+    $clock [::arrival_text $arrivals] [dict get $insertion $clock]]
 }
 
 # Delay buffers go in front of the earlier tap, one first to learn the delay
@@ -150,10 +182,10 @@ foreach clock $clocks {
 # buffer of the latest.
 set step 15.0
 foreach clock $clocks {
-  foreach {side tap} [dict get $sides $clock] {
+  foreach tap [dict get $sides $clock] {
     set count 0
     for {set round 0} {$round < 12} {incr round} {
-      set arrival [lindex [::tap_arrivals $clock [dict get $insertion $clock]] $side]
+      set arrival [dict get [::tap_arrivals $clock [dict get $insertion $clock]] $tap]
       set gap [expr {$target - [dict get $lead $clock] - $arrival}]
       if {$gap < 0.5 * $step} break
       set batch [expr {$count == 0 ? 1 : max(1, int($gap / $step * 0.8))}]
@@ -166,7 +198,7 @@ foreach clock $clocks {
         incr count
       }
       estimate_parasitics -placement
-      set after [lindex [::tap_arrivals $clock [dict get $insertion $clock]] $side]
+      set after [dict get [::tap_arrivals $clock [dict get $insertion $clock]] $tap]
       if {$after > $arrival} {
         set step [expr {($after - $arrival) / $batch}]
       }
@@ -177,10 +209,43 @@ foreach clock $clocks {
   }
 }
 foreach clock $clocks {
-  lassign [::tap_arrivals $clock [dict get $insertion $clock]] partition register
-  utl::info FLW 956 [format "post CTS: %s balanced, partition registers %.1f ps, top registers %.1f ps, target %.1f" \
-    $clock $partition $register $target]
+  utl::info FLW 956 [format "post CTS: %s balanced, registers behind %s, target %.1f" \
+    $clock [::arrival_text [::tap_arrivals $clock [dict get $insertion $clock]]] $target]
 }
+
+# pclk
+# ric_clkgen's pclk synchronizers sit on a tap beside the mux, about 150 ps
+# ahead of the APB registers at the end of the pclk line (run
+# aarau_ric_r7), and paths run between them, so the earlier tap gets delay
+# buffers in the same way.
+set pclk_arrivals [::tap_arrivals pclk 0.0]
+set pclk_target [tcl::mathfunc::max {*}[dict values $pclk_arrivals]]
+foreach tap [dict keys $::ric_register_taps(pclk)] {
+  set count 0
+  for {set round 0} {$round < 12} {incr round} {
+    set arrival [dict get [::tap_arrivals pclk 0.0] $tap]
+    set gap [expr {$pclk_target - $arrival}]
+    if {$gap < 0.5 * $step} break
+    set batch [expr {$count == 0 ? 1 : max(1, int($gap / $step * 0.8))}]
+    lassign [[$block findInst pclk_$tap] getLocation] x y
+    for {set index 0} {$index < $batch} {incr index} {
+      set name pclk_${tap}_delay_$count
+      insert_buffer -load_pins [list pclk_$tap/A] -buffer_cell $delay_master \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr count
+    }
+    estimate_parasitics -placement
+    set after [dict get [::tap_arrivals pclk 0.0] $tap]
+    if {$after > $arrival} {
+      set step [expr {($after - $arrival) / $batch}]
+    }
+  }
+  if {$count} {
+    utl::info FLW 958 [format "post CTS: pclk %s behind %d delay buffers" $tap $count]
+  }
+}
+utl::info FLW 959 [format "post CTS: pclk balanced, registers behind %s" [::arrival_text [::tap_arrivals pclk 0.0]]]
 
 # Port budgets follow the tree, so the SDC is read again before repair.
 set ::clock_tree_built 1
@@ -192,8 +257,11 @@ write_db $::env(RESULTS_DIR)/4_cts_balanced.odb
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end
 # ric_clkgen's logic moved to the centre leaves long wires to its pins.
+# Hold is left to hold_fast.tcl, since with both corners loaded the
+# divided clocks carry the slow latency up to their dividers at the fast
+# corner too.
 repair_design
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_tns
