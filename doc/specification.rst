@@ -708,7 +708,12 @@ divider's own edge and has the rest of the cycle.
 At the centre each clock has two taps. One drives that clock's pins of the
 four partitions, which all face the centre and lie within about 20 µm of it,
 so a single buffer stands in for the H-tree. The other is the root of the
-top's own register tree for that clock, which the tree builder makes. The
+top's own register tree for that clock, which the tree builder makes.
+clk_d2 has a third tap for its registers in the middle channel and the foot
+(about 340 of them), because the tree builder centres a tree on its sinks.
+On one tap with the 10,500 band registers, those leaves hung on a buffer at
+the band's edge, and the routed net to them clocked them about 250 ps late
+at FF. The
 SRAM clock pins are taken off before the tree builder runs, because it would
 put them on a macro tree of their own, and each then gets a leaf buffer of
 its own, driven from the parent of the nearest register leaf. The clock
@@ -723,8 +728,9 @@ target is the latest arrival, and clk_root's is 30 ps earlier
 keeps clk_root inside its own insertion limit, since the divided clocks
 carry the divider flop and the mux on top of the trunk. pclk runs on a
 buffered line of its own to a tap at the APB registers at the foot of the
-central channel, and its two synchronizers in ``ric_clkgen`` have a tap
-beside the mux.
+central channel, and its synchronizers in ``ric_clkgen`` have a tap beside
+the mux. Both pclk taps get a tree from the tree builder, and the earlier
+one gets delay buffers in the same way, since paths run between them.
 
 Budget
 ~~~~~~
