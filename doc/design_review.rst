@@ -204,7 +204,9 @@ on the current design.
        stand.
      - Bench, coverage and mutants on the new RTL; the flat clock report
        (insertion, skew, crossing offsets) on the routed top at SS and FF.
-     - open until the flat clock report passes on a routed top
+     - open: on run aarau_ric_r8 (flat, SS and FF) insertion and the
+       crossing offsets pass (worst 72.2 ps); skew over both levels misses
+       on clk_d2 (140.1 ps) and pclk (245.8 ps)
    * - R15
      - The divider flops load the same next state as the counter on the same
        clock, so synthesis merges each pair, and the merged flop would put

@@ -50,3 +50,7 @@ aarau_ric,aarau_ric_r7,cts,SS FF,-55.8,-192.3,10.0,,,
 aarau_ric,aarau_ric_r7,global route,,,,,18822,,
 aarau_ric,aarau_ric_r7,detailed route after eight passes,,,,,,1,
 aarau_ric,aarau_ric_r7,signoff (aarau_ric_signoff3; route without ECO),SS FF,-279.4,-11620.0,-152.3,,1,13860.0
+aarau_ric,aarau_ric_r8,cts,SS FF,-58.9,-160.0,7.7,,,
+aarau_ric,aarau_ric_r8,global route,,,,,12229,,
+aarau_ric,aarau_ric_r8,detailed route after eight passes,,,,,,1,
+aarau_ric,aarau_ric_r8,signoff (aarau_ric_signoff4; final steps without repair rounds),SS FF,-315.8,-8462.0,-67.2,,1,13783.0

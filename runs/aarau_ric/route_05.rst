@@ -65,3 +65,72 @@ The global route still overflows, with its bottleneck on M4 at gcell
 (243, 133), just west of the cross, as in r6 (13,043) and r7. The detailed
 route was started from it all the same, so that the clock fixes could be
 judged after routing in this session.
+
+Detailed route
+--------------
+
+The router's passes fell 30,461, 4,102, 3,328, 218, 6, 2, 2, 1 (r7: 33,073
+after pass 0). The one left is r7's M4 spacing marker between
+``u_engine.u_matrix0.rdata[0]`` and u_matrix1's SRAM at (231.78, 234.72) µm.
+The database then went through the final steps of ``make aarau_ric-eco``
+with no repair round (``AR_ECO_ROUNDS=``). A first pass of those steps left
+234,844 supply pins off their nets after the refresh's DEF round trip, which
+the grid check found, so ``refresh_abstract.tcl`` now ties them again, and
+the steps were repeated into the variant ``eco2`` by the same scripts.
+
+Sign-off
+--------
+
+``signoff run signoff/aarau_ric.toml -D variant=eco2 -j 12``
+(aarau_ric_signoff4, 30 minutes). SRAM paths rest on typical-only views, so
+their timing is an estimate.
+
+============= ======= ======================== ========================
+check         verdict r8                       r7 (aarau_ric_signoff3)
+============= ======= ======================== ========================
+lvs, drc      clean   no short, no marker      the same
+grid, macros  pass    .                        macros failed on the
+                                               route's own database
+ir            pass    1.16% VDD, 1.73% VSS     3.95% VDD, 5.43% VSS
+routing       open    1 marker                 1 marker
+setup, SS     open    -315.8 ps, 48 endpoints  -279.4 ps, 112
+hold, FF      open    -38.1 ps, 274 endpoints  -152.3 ps, 622
+hold shift    open    -67.2 ps at SS           -152.3 ps at FF
+slew, SS      open    1,316 pins               1,492 pins
+clocks        open    port skew clk_root       44.5 ps; clock slew
+                      44.1 ps (40.7); clock    129.3 ps, 11 pins
+                      slew 175.7 ps, 15 pins
+rtl           open    211 registers            211 registers
+power         pass    128.6 mW (estimate)      130.0 mW
+============= ======= ======================== ========================
+
+All other checks pass, mutants included. The run's verdict was FAIL only
+because the pending rows for LVS and DRC were still listed, and they are
+now gone. The scan shift simulation passes all 16 chains on r8's netlist.
+
+The flat clock report (own script) on this run:
+
+=========================== ======== ========= =========
+figure at SS                limit    r7        r8
+=========================== ======== ========= =========
+clk_root insertion          595 ps   572.3     571.3
+clk_d2 insertion            714 ps   827.5     709.0
+clk_d4 insertion            714 ps   624.8     617.8
+clk_d2 skew, both levels    100 ps   263.6     140.1
+pclk skew, both levels      100 ps   162.9     245.8
+worst crossing offset       80 ps    51.1 (SS) 72.2 (FF)
+=========================== ======== ========= =========
+
+clk_d2's channel registers now arrive at 607.5 to 709.0 ps, still later
+than the partitions' 568.9 to 594.9 ps, since their tree was balanced on
+placement parasitics and the routed net lengths in the channels came out
+longer. pclk's balance made its spread worse, not better: the latest pclk
+register sits at 485.2 ps, behind a branch that the balance did not see.
+Neither was looked into further in this run.
+
+Not run
+-------
+
+No ECO repair round ran on r8 (the design round's route needs about 30 GB
+and cannot share the machine with a sign-off run), so the route's own
+setup, slew and hold misses stand.
