@@ -20,7 +20,7 @@ module ric_rls_recip (
 
   state_t state;
   logic [39:0] alpha_r;
-  logic [5:0] lead;
+  (* fsm_encoding = "none" *) logic [5:0] lead;
   logic [23:0] mant;
   logic [24:0] recip_r;
   logic [24:0] trial;
@@ -35,7 +35,10 @@ module ric_rls_recip (
   // seed table, 2**23 / (1 + (i + 0.5)/32) rounded
   logic [22:0] seed_value;
 
+  // The last entry is assigned ahead of the case, to keep yosys from making
+  // the table a ROM that takes the mant register into its read port.
   always_comb begin
+    seed_value = 23'd4227330;
     case (mant[22:18])
       5'd0: seed_value = 23'd8259552;
       5'd1: seed_value = 23'd8012999;
@@ -68,7 +71,6 @@ module ric_rls_recip (
       5'd28: seed_value = 23'd4436950;
       5'd29: seed_value = 23'd4364804;
       5'd30: seed_value = 23'd4294967;
-      default: seed_value = 23'd4227330;
     endcase
   end
 

@@ -91,7 +91,7 @@ module ric_waveform (
   // end well inside those 40 cycles.
   logic [31:0] divide_value;
   logic [12:0] divide_rest;
-  logic [12:0] divide_length;
+  logic [9:0]  divide_cp_len;
   logic [5:0]  divide_steps;
   logic        divide_ready;
   logic        divide_inside;
@@ -101,7 +101,7 @@ module ric_waveform (
 
   assign divide_target = {1'b0, count_next} + 33'd8;
   assign divide_shifted = {divide_rest, divide_value[31]};
-  assign divide_trial = divide_shifted - {1'b0, divide_length};
+  assign divide_trial = divide_shifted - (14'(SYMBOL) + {4'd0, divide_cp_len});
 
   always_ff @(posedge clk) begin
     if (sync_seen) begin
@@ -112,7 +112,7 @@ module ric_waveform (
       divide_inside <= divide_target >= {17'd0, coarse_delay};
       divide_value <= divide_target[31:0] - {16'd0, coarse_delay};
       divide_rest <= '0;
-      divide_length <= 13'(SYMBOL) + {3'd0, cp_len};
+      divide_cp_len <= cp_len;
       divide_steps <= 6'd32;
     end else if (divide_steps != 6'd0) begin
       divide_value <= {divide_value[30:0], 1'b0};

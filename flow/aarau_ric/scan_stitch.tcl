@@ -376,3 +376,15 @@ set branches [::bin_loads $block $scan_en_net 60.0 32 [$db findMaster BUFx12_ASA
 set trunks [::bin_loads $block $scan_en_net 150.0 16 [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_trunk]
 set roots [::bin_loads $block $scan_en_net 1000.0 64 [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
 utl::info FLW 938 "scan stitch: scan_en tree of $leaves leaf, $branches branch, $trunks trunk and $roots root buffers"
+
+# scan_mode fan-out
+# scan_mode is held at 0 by case analysis in func and at 1 in shift, so the
+# flow's repair leaves its net alone as well. It feeds the clock muxes by the
+# clock generator and the pclk muxes by the APB registers, over 200 um apart,
+# and unbuffered its net reached 1.54 ns of slew at SS at the pclk muxes
+# (run aarau_ric_r8). Each 12 um group of its loads gets a buffer, and one
+# root buffer drives those.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set mode_leaves [::bin_loads $block $scan_mode_net 12.0 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_mode_leaf]
+set mode_roots [::bin_loads $block $scan_mode_net 1000.0 16 [$db findMaster BUFx12_ASAP7_75t_L] scan_mode_root]
+utl::info FLW 939 "scan stitch: scan_mode tree of $mode_leaves leaf and $mode_roots root buffers"
