@@ -72,7 +72,13 @@ switch -- $repair {
     source $::env(RIC_FLOW_DIR)/eco_clock.tcl
   }
   design {
+    # scan_mode and scan_en are constants under case analysis, so repair
+    # leaves their nets alone. Lifted for repair_design, their fan-out trees
+    # get mended where placement and the clock muxes' move stretched them.
+    set static_ports [get_ports {scan_mode scan_en}]
+    unset_case_analysis $static_ports
     repair_design -verbose
+    set_case_analysis 0 $static_ports
     repair_timing -setup -verbose
   }
   default {
