@@ -54,3 +54,8 @@ aarau_ric,aarau_ric_r8,cts,SS FF,-58.9,-160.0,7.7,,,
 aarau_ric,aarau_ric_r8,global route,,,,,12229,,
 aarau_ric,aarau_ric_r8,detailed route after eight passes,,,,,,1,
 aarau_ric,aarau_ric_r8,signoff (aarau_ric_signoff4; final steps without repair rounds),SS FF,-315.8,-8462.0,-67.2,,1,13783.0
+aarau_ric,aarau_ric_r9,cts,SS FF,-60.5,-145.3,10.0,,,
+aarau_ric,aarau_ric_r9,global route,,,,,15893,,
+aarau_ric,aarau_ric_r9,detailed route after eight passes,,,,,,1,
+aarau_ric,aarau_ric_r9,ECO design round (own extraction),SS,-714.0,-17415.1,-22.4,,16,
+aarau_ric,aarau_ric_r9,signoff (aarau_ric_signoff5; design round only),SS FF,-714.0,-17380.0,-86.1,,16,13904.0

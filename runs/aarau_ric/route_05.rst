@@ -121,12 +121,36 @@ pclk skew, both levels      100 ps   162.9     245.8
 worst crossing offset       80 ps    51.1 (SS) 72.2 (FF)
 =========================== ======== ========= =========
 
-clk_d2's channel registers now arrive at 607.5 to 709.0 ps, still later
-than the partitions' 568.9 to 594.9 ps, since their tree was balanced on
-placement parasitics and the routed net lengths in the channels came out
-longer. pclk's balance made its spread worse, not better: the latest pclk
-register sits at 485.2 ps, behind a branch that the balance did not see.
-Neither was looked into further in this run.
+clk_d2's top registers arrive at 607.5 to 709.0 ps, later than the
+partitions' 568.9 to 594.9 ps. A later reading of this database per tap
+shows that the channel tap is not the late one (375 registers at 607.5 to
+649.4 ps). The band tap spreads over 100.7 ps by itself (608.3 to
+709.0 ps), and 198 of its registers arrive after 668.9 ps:
+
+=========================== ========= ============ ==========================
+group                       registers arrival (ps) cause
+=========================== ========= ============ ==========================
+east end beside u_matrix1   55        706 to 709   level-6 net routed 261 µm
+                                                   for 90.6 µm (60.4 ps,
+                                                   19.6 at the tree)
+east end, lower             80        688 to 692   level-6 net routed 179 µm
+                                                   for 78.9 µm
+west end, u_recip           61 + 1    669 to 675   level-6 net routed 144 µm
+u_engine.mem_data[43]       1         681.5        placed 49 µm from its leaf
+                                                   buffer, 180.5 ps of slew
+=========================== ========= ============ ==========================
+
+At the tree, on placement parasitics, the same registers arrived at 539.8
+to 620.0 ps: the spread comes from the routed detours of a few level-6
+nets around the engine's SRAM column. pclk's latest registers
+(``u_sync_preset``, 485.2 ps) sit behind the local tap's 13 delay buffers,
+while ``u_sync_rst_p`` (239.4 ps) hangs on a copy of the local tap's driver,
+made before the tree was built, which bypasses them. The balance compares
+each tap's mean, which came out equal (362.7 against 361.1 ps) with a
+274 ps spread inside the local tap. clk_root's port skew is not a tree
+fault: its 14 registers on the tree arrive within 1.2 ps, and the two
+divider flops, clocked about 370 ps ahead as the divided clocks' sources,
+pull the top's mean arrival 44 ps below them.
 
 Not run
 -------

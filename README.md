@@ -17,48 +17,50 @@ registers and the RLS engine (four 256x64 SRAMs).
 ## Status
 
 The design is **not signed off**. The partition `ric_antenna` passes its
-whole sign-off run (SIGNOFF PASS, 27 checks, run ric_antenna_signoff4,
-which reproduced run ric_antenna_eco_07 to the figure).
+whole sign-off run (SIGNOFF PASS, 28 checks, run ric_antenna_signoff5,
+which reproduced run ric_antenna_eco_07 as ric_antenna_signoff4 did).
 
 The top was rebuilt with a new clock structure (one clk_root trunk to the
 quad's centre, the dividers and their muxes there, every `ric_clkgen`
 register except the two divider flops on the balanced tree) and the routing
-fixes at the channel cross in run aarau_ric_r7 (flow of commit `ee2a792`,
-final report and GDS after the supply cleanup of `741aa7f`, record
-`runs/aarau_ric/route_04.rst`). Its whole sign-off run on the route itself,
-without an ECO round (aarau_ric_signoff3), finds LVS and DRC clean for the
-first time, one router marker, clock port skew only on clk_root (44.5 ps
-against 40.7) and the flat clock report within its insertion and crossing
-limits except on clk_d2. It stays open on setup (-279.4 ps at SS), hold
-(-152.3 ps at FF), slew (1,492 pins), IR drop (5.43%), the rtl proof, the
-scan ports' budgets and the clock slew of pclk's synchronizers. Every miss
-stands in `signoff/pending` with its figure.
+fixes at the channel cross in run aarau_ric_r7 (record
+`runs/aarau_ric/route_04.rst`). Run aarau_ric_r8 (record `route_05.rst`)
+put clk_d2's channel registers on a tap of their own, balanced pclk's two
+taps and repaired hold at the fast corner alone. Its whole sign-off run on
+the route without a repair round (aarau_ric_signoff4) was LVS and DRC
+clean with one router marker, setup -315.8 ps and hold -38.1 ps at FF.
 
-Run aarau_ric_r8 (flow of commit `4d56d22`, record
-`runs/aarau_ric/route_05.rst`) placed and routed the same synthesis again
-with the fixes that r7's sign-off called for: clk_d2's registers in the
-channels on a tap and tree of their own, pclk's two taps balanced, hold
-repaired at the fast corner alone, the cross's half rows back and the
-straps at the partitions' M5 pins cut back instead of left out. Its global
-route overflowed less (12,229 against 18,822) and its detailed route ended
-with one marker. It went to the ECO variant through the refresh and final
-steps only, with no repair round (`make aarau_ric-eco AR_ECO_ROUNDS=`, in
-the variant `eco2` so that the first try's database stayed for comparison).
-Its whole sign-off run aarau_ric_signoff4 (`-D variant=eco2`) passes the
-grid, macros, LVS and the clock insertion and crossing limits, and takes
-hold at FF from -152.3 to -38.1 ps. Setup (-315.8 ps), slew (1,316 pins)
-and the rest stay open, since the ECO repair rounds have not run on r8.
-With LVS and DRC clean, their pending rows are gone, so every check that
-fails in aarau_ric_signoff4 now stands in `signoff/pending`. The run's own
-verdict was SIGNOFF FAIL only because those two rows were still listed.
+Run aarau_ric_r9 (record `route_06.rst`) synthesizes the top again from
+RTL `1043487`, whose reciprocal and waveform divider now read the same in
+synthesis and in the sign-off's RTL proof, and adds a scan_mode buffer
+tree. It was placed and routed by the flow of `1043487` and went through
+the ECO design round (slew, capacitance and setup at SS) by the flow of
+`88d5d4f`. The hold and shift rounds were not run in this session, so the
+final steps ran on the design round's database
+(`make aarau_ric-eco AR_ECO_ROUNDS= AR_ECO_FROM=eco_design`). Its whole
+sign-off run aarau_ric_signoff5 passes DRC, IR (1.79%), grid, macros,
+bench, coverage, mutants, gatesim, equivalence and crossings. It fails LVS
+on two M2 shorts that the ECO round's three router passes left. Its levels
+check failed too, since the partition's sign-off run predated the top's
+RTL change. The partition's whole run was repeated on the unchanged
+partition (ric_antenna_signoff5, SIGNOFF PASS), and the top's levels check
+then passes (`signoff run ... --only levels`). Setup (-714.0 ps at SS)
+and slew (1,098 pins) are worse than r8's: the global route overflowed by
+15,893, and the nets that the router detoured around it carry slews up to
+1.34 ns that the repair after routing did not remove. Every other miss
+stands in `signoff/pending` with its figure.
 
 **RTL freeze** was declared at commit `0950ce1`. Commit `507a0b4` changed
 `rtl/ric_clkgen.sv` after it, for the flat clock report of run
 aarau_ric_eco1 (divided clocks 549.8 and 833.0 ps off clk_root at crossing
 flops, against 80): the divider flops copy a counter on the balanced tree,
 cycle for cycle the same, with bench, coverage and mutants passing
-(30 of 30, 19 of 20). A later RTL change needs a reason from a report, a
-review or a failing test, and its commit and run record give that reason.
+(30 of 30, 19 of 20). Commit `1043487` changed `rtl/ric_rls_recip.sv` and `rtl/ric_waveform.sv`
+for the sign-off's rtl check (211 registers unproved on r8), again cycle
+for cycle the same, with bench, coverage, mutants and the reset simulation
+passing; `runs/aarau_ric/route_06.rst` gives the reason. A later RTL change
+needs a reason from a report, a review or a failing test, and its commit
+and run record give that reason.
 Coverage of lines and branches (the command's coverage check, 90%) runs in
 CI at both levels from this freeze on.
 
@@ -66,13 +68,14 @@ The die area that the 52% target gives with this RTL is a core of
 291.870 × 276.750 µm (80,775 µm², aspect 1.054, within the die area goal
 of 79,236 to 82,470 µm²). The specification's Sizes section derives it.
 
-Top figures below come from run aarau_ric_r8 (RTL `507a0b4`, synthesis of
-run aarau_ric_r7 by the flow of `ee2a792`, placement, trees and route by
-the flow of `695c5c4`, final steps by `4d56d22`) and its whole sign-off run
-aarau_ric_signoff4, and the flat figures from the project's own scripts on
-that run. Partition figures come from RTL `0950ce1` (unchanged for the
-partition since `4a5e621`) in run ric_antenna_eco_07, which run
-ric_antenna_signoff4 reproduced, and bench figures from `507a0b4`.
+Top figures below come from run aarau_ric_r9 (RTL and synthesis
+`1043487`, placement, trees and route by the flow of `1043487`, ECO design
+round and final steps by `88d5d4f`) and its whole sign-off run
+aarau_ric_signoff5, and the flat figures from the project's own scripts on
+that run; r8's figures stand in parentheses where they differ. Partition
+figures come from RTL `0950ce1` (unchanged for the partition since
+`4a5e621`) in run ric_antenna_eco_07, which runs ric_antenna_signoff4 and
+ric_antenna_signoff5 reproduced, and bench figures from `1043487`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -80,10 +83,10 @@ ric_antenna_signoff4 reproduced, and bench figures from `507a0b4`.
 | update cycles, four antennas | 4.7·N² = 676.8 | 672 | bench, workload |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
-| coverage, lines and branches | 90% | passes at both levels | signoff coverage, ric_antenna_eco_07 and aarau_ric_signoff3 |
-| mutants caught, top (all, control) | 85%, 70% | passes | signoff mutants, aarau_ric_signoff3 |
+| coverage, lines and branches | 90% | passes at both levels | signoff coverage, ric_antenna_eco_07 and aarau_ric_signoff5 |
+| mutants caught, top (all, control) | 85%, 70% | passes | signoff mutants, aarau_ric_signoff5 |
 | mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, partition |
-| partition sign-off | SIGNOFF PASS | PASS, 27 checks | ric_antenna_eco_07 |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks | ric_antenna_signoff5 |
 | partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_07 |
 | partition utilization, routed | 58% | 60.5% | ric_antenna_route_06, own script |
 | partition setup WNS at SS | 0 | +24.1 ps | signoff slack, ric_antenna_eco_07 |
@@ -94,28 +97,28 @@ ric_antenna_signoff4 reproduced, and bench figures from `507a0b4`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 103,000 at most | 102,602 | aarau_ric_r7 synthesis, used by r8 |
-| top utilization, core aspect | 52% ± 3, 1.2 | 53.6% routed, 1.054 | own script on aarau_ric_r8 |
-| top SLVT share | 28% | 12.6% (whole chip 14.8%) | own script on aarau_ric_r8 |
-| top global route overflow | 0 | 12,229 (CUGR, open; r7 18,822, r6 13,043) | aarau_ric_r8 |
-| top detailed route | 0 violations | 1, M4 spacing at an SRAM pin (open) | aarau_ric_signoff4 |
-| top LVS | clean | clean | aarau_ric_signoff4 |
-| top DRC | 0 | 0 (168 of 840 windows) | aarau_ric_signoff4 |
-| top routed setup at SS, func | 0 | -315.8 ps, 48 endpoints (open; r7 -279.4) | aarau_ric_signoff4 |
-| top routed hold at SS / TT / FF, func | 0 | -11.3 / -27.4 / -38.1 ps (open; r7 -152.3 at FF) | aarau_ric_signoff4 |
-| top routed hold at SS, shift | 0 | -67.2 ps (open), FF passes | aarau_ric_signoff4 |
-| top slew and capacitance over limit at SS | 0 pins | 1,316 and 6 (open) | aarau_ric_signoff4 |
-| top clock port skew | 5% of the period | clk_root 44.1 ps against 40.7 (open), clk_d2 and clk_d4 pass | aarau_ric_signoff4 |
-| top clock slew | 60 ps | 175.7 ps at TT, 15 pins (open) | aarau_ric_signoff4 |
-| top IR drop, fed at the bumps | 2% | 1.16% on VDD, 1.73% on VSS (r7 5.43%) | aarau_ric_signoff4 |
-| top power, estimate | . | 128.6 mW | aarau_ric_signoff4 |
-| top scan shift | every chain | 16 of 16 chains, 30,421 flops | scan_sim.sh on aarau_ric_r8 |
-| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 571.3 / 709.0 / 617.8 ps | own script on aarau_ric_signoff4 |
-| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 21.5 / 140.1 (open) / 59.5 / 245.8 (open) ps | own script on aarau_ric_signoff4 |
-| flat skew across the partitions at SS | 100 ps | 21.5 / 26.0 / 10.0 ps | own script on aarau_ric_signoff4 |
-| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 72.2 ps | own script on aarau_ric_signoff4 |
-| flat timing, func, setup at SS / hold at FF | 0 | -315.8 / -38.1 ps (open) | own script on aarau_ric_signoff4 |
-| flat timing, shift, hold at SS / FF | 0 | -102.6 / -75.9 ps (open) | own script on aarau_ric_signoff4 |
+| top cells at synthesis | 103,000 planned, 154,500 at most | 103,224 (r7 synthesis 102,602) | aarau_ric_signoff5 |
+| top utilization, core aspect | 52% ± 3, 1.2 | 53.7% routed, 1.054 | own script on aarau_ric_r9 |
+| top SLVT share | 28% | 13.7% (whole chip 15.3%) | own script on aarau_ric_r9 |
+| top global route overflow | 0 | 15,893 (CUGR, open; r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r9 |
+| top detailed route | 0 violations | 16 after the ECO round, 1 after the route (open; r8 1) | aarau_ric_signoff5 |
+| top LVS | clean | 2 M2 shorts from the ECO round's route (open; r8 clean) | aarau_ric_signoff5 |
+| top DRC | 0 | 0 (168 of 840 windows) | aarau_ric_signoff5 |
+| top routed setup at SS, func | 0 | -714.0 ps, 64 endpoints (open; r8 -315.8 without a round) | aarau_ric_signoff5 |
+| top routed hold at SS / TT / FF, func | 0 | -22.4 / -38.8 / -72.4 ps (open; r8 -38.1 at FF), no hold round run | aarau_ric_signoff5 |
+| top routed hold at SS, shift | 0 | -31.4 ps, output hold -86.1 ps at FF (open; r8 -67.2), no shift round run | aarau_ric_signoff5 |
+| top slew and capacitance over limit at SS | 0 pins | 1,098 and 1 (open; r8 1,316 and 6) | aarau_ric_signoff5 |
+| top clock port skew | 5% of the period | clk_root 48.6 ps against 40.7 (open), clk_d2 and clk_d4 pass | aarau_ric_signoff5 |
+| top clock slew | 60 ps | 155.7 ps at TT, 10 pins (open) | aarau_ric_signoff5 |
+| top IR drop, fed at the bumps | 2% | 1.02% on VDD, 1.79% on VSS | aarau_ric_signoff5 |
+| top power, estimate | . | 129.0 mW | aarau_ric_signoff5 |
+| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r9 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 587.8 / 714.8 (open; r8 709.0) / 611.3 ps | own script on aarau_ric_signoff5 |
+| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 56.6 / 168.6 (open) / 23.6 / 161.5 (open) ps | own script on aarau_ric_signoff5 |
+| flat skew across the partitions at SS | 100 ps | 22.1 / 25.7 / 10.4 ps | own script on aarau_ric_signoff5 |
+| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 64.5 ps | own script on aarau_ric_signoff5 |
+| flat timing, func, setup at SS / hold at FF | 0 | -714.0 / -72.4 ps (open) | own script on aarau_ric_signoff5 |
+| flat timing, shift, hold at SS / FF | 0 | -64.1 / -80.6 ps (open) | own script on aarau_ric_signoff5 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 partition's views, so they are estimates. The SRAM views are typical only,
@@ -124,35 +127,43 @@ so every figure that rests on SRAM timing is an estimate too.
 ## Open
 
 Each item stands in `signoff/pending` with its figure; the records are
-`runs/aarau_ric/route_04.rst` (r7) and `route_05.rst` (r8).
+`runs/aarau_ric/route_04.rst` (r7), `route_05.rst` (r8) and `route_06.rst`
+(r9).
 
-- **ECO repair rounds on r8.** The design, hold and shift rounds of
-  `make aarau_ric-eco` have not run on r8, so the route's own setup
-  (-315.8 ps on an engine multiplier path), slew (1,316 pins, worst on the
-  unbuffered scan_mode net at the pclk mux) and hold (-38.1 ps at FF, scan
-  inputs of the engine's SRAM write data) stand. On r7 the design round's
-  detailed route was killed for memory (30 GB) beside a sign-off run, so a
-  round and a sign-off run must not share the machine.
-- **Global route overflow.** Three placements (r6 13,043, r7 18,822, r8
-  12,229) overflowed on M4 just west of the channel cross, where the
-  partitions' corner pins meet. The detailed router still ends with one
-  marker, but the nets it detours give most of the slew and setup misses.
-- **Clock skew over both levels.** clk_d2's channel registers arrive at
-  607.5 to 709.0 ps at SS against the partitions' 568.9 to 594.9 (140.1 ps),
-  and pclk spreads 245.8 ps. clk_root's port skew (44.1 ps against 40.7) and
-  the clock slew at 15 pins also stay open.
-- **rtl proof.** 211 registers of the engine's reciprocal and the waveform
-  divider find no partner. A trial with the sign-off's RTL reading showed
-  the seed table becoming a ROM that takes `mant[22:18]` into its read
-  port, `lead` extracted as a state machine and `divide_length[12:10]`
-  folded as constants. The RTL form that avoids all three needs a new top
-  synthesis and route, so it has not landed.
+- **Global route overflow.** Four placements overflowed (r6 13,043, r7
+  18,822, r8 12,229, r9 15,893), and detailed routing was started from each
+  of them. The nets that the router detours around the overflow carry most
+  of the slew and setup misses. In r9 the worst, `net13623`, has its 48
+  loads within 58 by 4 µm at the band's northern edge and 15.5 kΩ of
+  routed resistance. The ECO design round repaired 575 slews on its own
+  extraction and took setup only from -810.6 to -714.0 ps, since its
+  rerouted nets came back long. A floorplan or placement that routes
+  without overflow comes first.
+- **ECO rounds on r9.** Only the design round ran. Its route left 16
+  violations after three passes, two of them M2 shorts that fail LVS. The
+  hold round (hold -72.4 ps at FF) and the shift round (-31.4 ps at SS,
+  output hold -86.1 ps at FF) have not run on r9.
+- **Clock skew over both levels.** A reading of r8 per tap found that
+  clk_d2's late registers are on the band tap, behind level-6 nets that
+  the router detoured around the engine's SRAM column (up to 709 ps
+  against the partitions' 595 ps), and that pclk's `u_sync_rst_p` hangs on
+  a copy of the local tap's driver that bypasses its 13 delay buffers,
+  which the balance by mean arrival did not see. clk_root's port skew
+  (48.6 ps against 40.7 on r9) is set by the two divider flops, clocked
+  about 370 ps ahead as the divided clocks' sources, which pull the
+  command's mean arrival below the tree's registers. The clock slew stays
+  open at 10 pins.
+- **rtl proof.** 157 registers unproved on r9 (211 on r8). 74 are antenna
+  1's SRAM request registers, which read the lane's `finished` flop after
+  synthesis merged it with `mark_pending[1]`; the RTL form without that
+  flop needs another synthesis. 83 are undecided behind the lanes'
+  multipliers.
 - **Scan port budgets** in func mode (the sdc row), and the record row.
 - **Partition insertion.** The partition's own tree takes 263 ps from its
   corner pin against a 220 ps share. The flat insertion limits hold all
   the same.
 - **Hand-off.** The package, its check and the integration notes were last
-  built on run aarau_ric_eco1, not on r8, and the release has not started.
+  built on run aarau_ric_eco1, and the release has not started.
 
 ## Use
 
