@@ -94,31 +94,31 @@ port                     edge  layer  position, µm
 ``sync_in``              north M5     232.18 to 232.20
 ``clk_root``             north M5     232.27 to 232.30
 ``dfe_data`` (128 bits)  west  M4, M6 70.18 to 81.77
-``dfe_valid``            west  M6     79.30 to 79.33
+``dfe_valid``            west  M4     77.33 to 77.35
 ``fh_data`` (128 bits)   east  M4, M6 70.18 to 81.77
-``fh_valid``             east  M4     78.86 to 78.89
+``fh_valid``             east  M4     78.48 to 78.50
 ``apb_paddr`` (12 bits)  south M5     139.92 to 151.85
 ``agg_tdata`` (64 bits)  south M7     139.97 to 151.39
 ``apb_penable``          south M5     140.11 to 140.14
 ``scan_en``              south M5     140.21 to 140.23
-``scan_in`` (16 bits)    south M5, M7 140.30 to 149.22
-``scan_out`` (16 bits)   south M7     140.35 to 151.14
-``agg_tlast``            south M7     144.32 to 144.35
+``scan_in`` (16 bits)    south M5, M7 140.30 to 150.37
+``scan_out`` (16 bits)   south M7     140.74 to 151.01
+``agg_tvalid``           south M7     142.53 to 142.56
+``agg_tready``           south M7     144.06 to 144.10
 ``apb_pwrite``           south M5     144.53 to 144.55
+``scan_mode``            south M7     144.58 to 144.61
 ``apb_pwdata`` (32 bits) south M5     144.62 to 147.62
 ``apb_pslverr``          south M5     147.70 to 147.72
 ``apb_psel``             south M5     147.79 to 147.82
 ``apb_pready``           south M5     147.89 to 147.91
 ``apb_prdata`` (32 bits) south M5     147.98 to 150.98
-``agg_tready``           south M7     148.54 to 148.58
-``agg_tvalid``           south M7     148.67 to 148.70
-``scan_mode``            south M7     150.34 to 150.37
+``agg_tlast``            south M7     150.21 to 150.24
 ======================== ===== ====== ================
 
 Positions run along the edge from the block's origin (x on the north and south
-edges, y on the west and east ones), from the abstract of run aarau_ric_eco1,
-sign-off run aarau_ric_signoff2. The keep-out spans x = 251.87 to 291.87 µm
-and y = 237.02 to 277.02 µm.
+edges, y on the west and east ones), from the abstract of run aarau_ric_r9,
+sign-off run aarau_ric_signoff5. The keep-out spans x = 251.87 to 291.87 µm
+and y = 237.29 to 277.29 µm.
 
 .. end of generated pin map
 
@@ -139,27 +139,27 @@ writes the table again from the new package.
 
 .. generated clock latency, make handoff-doc
 
-============ ===================== ========= ======= ======= =============== ==============
-clock        entry                 registers mean SS mean FF flat range SS   flat range FF
-============ ===================== ========= ======= ======= =============== ==============
-``clk_d2``   clk_root pin, divider top       560.3   431.2   617.5 to 883.0  390.7 to 625.1
-``clk_d4``   clk_root pin, divider top       651.0   505.2   625.6 to 1001.7 377.3 to 729.4
-``clk_root`` pin, north            top       150.1   90.2    66.6 to 674.9   33.3 to 449.6
-``pclk``     pin, north            top       310.8   209.2   239.1 to 356.2  136.8 to 246.1
-``scan_clk`` pin, north            top       500.9   337.5   -               -
-``clk_d2``   partition pin         partition 233.6   160.9   -               -
-``clk_d4``   partition pin         partition 246.3   159.8   -               -
-``clk_root`` partition pin         partition 235.9   161.0   -               -
-``scan_clk`` partition pin         partition 235.5   160.8   -               -
-============ ===================== ========= ======= ======= =============== ==============
+============ ===================== ========= ======= ======= ============== ==============
+clock        entry                 registers mean SS mean FF flat range SS  flat range FF
+============ ===================== ========= ======= ======= ============== ==============
+``clk_d2``   clk_root pin, divider top       546.0   446.2   546.2 to 714.8 366.8 to 526.5
+``clk_d4``   clk_root pin, divider top       521.7   392.5   587.7 to 611.3 373.2 to 393.9
+``clk_root`` pin, north            top       457.9   289.1   179.2 to 587.8 127.6 to 376.9
+``pclk``     pin, north            top       256.9   181.7   181.5 to 343.0 129.2 to 223.3
+``scan_clk`` pin, north            top       546.6   389.8   -              -
+``clk_d2``   partition pin         partition 233.6   160.9   -              -
+``clk_d4``   partition pin         partition 246.3   159.8   -              -
+``clk_root`` partition pin         partition 235.9   161.0   -              -
+``scan_clk`` partition pin         partition 235.5   160.8   -              -
+============ ===================== ========= ======= ======= ============== ==============
 
 Arrivals in ps at the register clock pins, counted from the block's clock pin,
 which for the divided clocks is clk_root's, through the divider and the clock
 mux. The mean is taken over one level's own registers, as the port budgets of
-its constraints count from it, for the top from run aarau_ric_eco1, sign-off
-run aarau_ric_signoff2 and for the partition alone from sign-off run
-ric_antenna_signoff4. The flat range covers the top's registers and all four
-partitions together, from the clock report of run aarau_ric_eco1.
+its constraints count from it, for the top from run aarau_ric_r9, sign-off run
+aarau_ric_signoff5 and for the partition alone from sign-off run
+ric_antenna_signoff5. The flat range covers the top's registers and all four
+partitions together, from the clock report of run aarau_ric_r9.
 
 .. end of generated clock latency
 
@@ -324,29 +324,29 @@ Power and IR drop
 ================================= ========= =====================
 figure                            aarau_ric ric_antenna, one copy
 ================================= ========= =====================
-total, mW                         129.54    10.89
-internal, mW                      35.93     7.21
-switching, mW                     8.29      3.57
-leakage, mW                       1.74      0.11
-clock network, mW                 8.13      2.92
-registers, mW                     9.38      3.67
-logic, mW                         7.06      4.30
+total, mW                         128.98    10.89
+internal, mW                      35.44     7.21
+switching, mW                     8.21      3.57
+leakage, mW                       1.76      0.11
+clock network, mW                 7.39      2.92
+registers, mW                     9.37      3.67
+logic, mW                         7.25      4.30
 macros (SRAMs and partitions), mW 104.97    0.00
 workload length, ns               171099.14 171099.14
-energy over the workload, nJ      22163.57  1863.90
+energy over the workload, nJ      22068.26  1863.90
 ================================= ========= =====================
 
 ==== =============== ============== ============= ========
 rail level           worst drop, mV worst drop, % limit, %
 ==== =============== ============== ============= ========
-VDD  ``aarau_ric``   7.78           1.11          2
-VSS  ``aarau_ric``   12.90          1.85          2
+VDD  ``aarau_ric``   7.17           1.02          2
+VSS  ``aarau_ric``   12.50          1.79          2
 VDD  ``ric_antenna`` 3.30           0.47          1
 VSS  ``ric_antenna`` 4.46           0.64          1
 ==== =============== ============== ============= ========
 
-Power at TT over the workload run, run aarau_ric_eco1, sign-off run
-aarau_ric_signoff2 and sign-off run ric_antenna_signoff4. The top's figure
+Power at TT over the workload run, run aarau_ric_r9, sign-off run
+aarau_ric_signoff5 and sign-off run ric_antenna_signoff5. The top's figure
 holds the four partitions (macro power). The SRAM share rests on typical-only
 models and is an estimate.
 
@@ -368,8 +368,8 @@ block has no capture mode of its own.
 ===== ======== ============== ====== ======= ====================
 chain clock    through        length inverts shift at 100 MHz, µs
 ===== ======== ============== ====== ======= ====================
-0     clk_root top            14     no      0.14
-1     clk_d2   top            10891  yes     108.91
+0     clk_root top            16     no      0.16
+1     clk_d2   top            10835  yes     108.35
 2     clk_d4   top            276    no      2.76
 3     pclk     top            118    no      1.18
 4     clk_root u_ant0 chain 0 1405   yes     14.05
@@ -386,18 +386,18 @@ chain clock    through        length inverts shift at 100 MHz, µs
 15    clk_d4   u_ant3 chain 2 446    no      4.46
 ===== ======== ============== ====== ======= ====================
 
-A full load takes the longest chain, 10,891 cycles or 108.91 µs. The lengths
+A full load takes the longest chain, 10,835 cycles or 108.35 µs. The lengths
 are the stitch's, each confirmed by the scan shift simulation of run
-aarau_ric_eco1.
+aarau_ric_r9.
 
 .. end of generated scan chains
 
 Open items
 ----------
 
-The partition passes sign-off (sign-off run ric_antenna_signoff4). The top
+The partition passes sign-off (sign-off run ric_antenna_signoff5). The top
 does not, and the misses below stand in the sign-off's pending list. The top's
-figures come from run aarau_ric_eco1 and its sign-off run aarau_ric_signoff2,
+figures come from run aarau_ric_r9 and its sign-off run aarau_ric_signoff5,
 and the flat figures from the project's own timing of the same database with
 the partition's netlist and SPEF.
 
@@ -409,45 +409,52 @@ the partition's netlist and SPEF.
      - figure
      - limit
    * - setup, ``func`` at SS
-     - -64.8 ps on 12 endpoints in the engine (TNS -342.6 ps), and -17.4 ps
-       on the output ``scan_out[4]``
+     - -714.0 ps on 64 endpoints in the engine's lane 0 multiplier (TNS
+       -17.38 ns), and -36.0 ps on the output ``scan_out[4]``
      - 0
    * - setup, flat
-     - -344.9 ps at SS on the top's clk_root port paths
+     - -714.0 ps at SS on the same engine path, -84.8 ps on clk_root
      - 0
-   * - hold at FF, ``func`` and ``shift``
-     - -241.0 ps on 316 endpoints, the partitions' ``tx_data`` into the
-       fronthaul registers behind a clk_d4 buffer, and -29.1 ps on the
-       output ``phase_d2`` in ``shift``
+   * - hold, ``func``
+     - -72.4 ps at FF on 370 endpoints (``u_engine.sram_addr[8]`` into an
+       SRAM), -22.4 ps at SS
      - 0
-   * - clock insertion at SS
-     - clk_root 674.9 ps, clk_d2 883.0 ps, clk_d4 1,001.7 ps
+   * - hold, ``shift``
+     - -31.4 ps at SS (``dfe_data`` into the sample registers), -86.1 ps at
+       FF on the output ``apb_pslverr``
+     - 0
+   * - clock insertion at SS, flat
+     - clk_root 587.8 ps, clk_d2 714.8 ps, clk_d4 611.3 ps
      - 595 ps and 714 ps
-   * - divided clocks against clk_root at crossing flops, SS
-     - 549.8 ps (clk_d2) and 833.0 ps (clk_d4)
+   * - skew over both levels at SS, flat
+     - clk_d2 168.6 ps, pclk 161.5 ps (clk_root 56.6 ps, clk_d4 23.6 ps)
+     - 100 ps
+   * - divided clocks against clk_root at crossing flops
+     - 64.5 ps at worst
      - 80 ps
    * - port register skew at SS
-     - clk_d2 219.2 ps, clk_d4 238.4 ps
-     - 81.4 ps and 162.8 ps
-   * - slew
-     - 510 pins over the limit at SS, worst 1.211 ns
-     - kit limit
+     - clk_root 48.6 ps
+     - 40.7 ps
+   * - slew and capacitance at SS
+     - 1,098 pins over the slew limit, worst 1.34 ns, and 1 pin over its
+       capacitance limit
+     - kit limits
    * - clock slew at TT
-     - 97.2 ps, 31 pins over
+     - 155.7 ps, 10 pins over
      - 60 ps
-   * - routing, DRC and LVS
-     - 79 router violations (55 M6 shorts at the partitions' east and west
-       edges by the channel cross), 2 DRC markers (M5.AUX.3) and 5 LVS shorts
+   * - routing and LVS
+     - 16 router violations, two of them M2 shorts that LVS reports; DRC
+       is clean
      - 0
    * - partition scan port budgets in ``func``
-     - 0.25 to 0.34 ns off the mean clock arrival, because those chains count
-       from the partitions' own clock pins
+     - 0.20 to 0.29 ns off the mean clock arrival, because those chains
+       count from the partitions' own clock pins
      - sign-off's port rule
    * - registers proved against the RTL
-     - 255 of 11,232 not proved, all in the engine's reciprocal, while
-       equivalence of the final netlist with synthesis and gate simulation
-       pass
+     - 157 of 11,230 not proved, in the engine's SRAM request registers of
+       antenna 1 and behind the lanes' multipliers, while equivalence of
+       the final netlist with synthesis and gate simulation pass
      - all
 
-The hold misses and the clock figures come from the clock structure that is
-now being reworked, so they will change with the next database.
+The setup, slew and routing misses come from a global route that still
+overflows, so they will change with the next placement.

@@ -162,8 +162,12 @@ Each item stands in `signoff/pending` with its figure; the records are
 - **Partition insertion.** The partition's own tree takes 263 ps from its
   corner pin against a 220 ps share. The flat insertion limits hold all
   the same.
-- **Hand-off.** The package, its check and the integration notes were last
-  built on run aarau_ric_eco1, and the release has not started.
+- **Hand-off and release.** The package was rebuilt from r9 and
+  ric_antenna_eco_07 (`make handoff`, sign-off runs aarau_ric_signoff5 and
+  ric_antenna_signoff5). Its check passes, and fails as it should on the
+  broken copy (`make handoff-check handoff-check-selftest`). The
+  integration notes' tables and open items come from the same package.
+  `make signoff` has not run in one go, and the release has not started.
 
 ## Use
 
