@@ -35,8 +35,8 @@ RTL `1043487`, whose reciprocal and waveform divider now read the same in
 synthesis and in the sign-off's RTL proof, and adds a scan_mode buffer
 tree. It was placed and routed by the flow of `1043487` and went through
 the ECO design round (slew, capacitance and setup at SS) by the flow of
-`88d5d4f`. The hold and shift rounds were not run in this session, so the
-final steps ran on the design round's database
+`88d5d4f`. The hold and shift rounds were not run on r9, so the final
+steps ran on the design round's database
 (`make aarau_ric-eco AR_ECO_ROUNDS= AR_ECO_FROM=eco_design`). Its whole
 sign-off run aarau_ric_signoff5 passes DRC, IR (1.79%), grid, macros,
 bench, coverage, mutants, gatesim, equivalence and crossings. It fails LVS
@@ -47,16 +47,18 @@ partition (ric_antenna_signoff5, SIGNOFF PASS), and the top's levels check
 then passes (`signoff run ... --only levels`). Setup (-714.0 ps at SS)
 and slew (1,098 pins) are worse than r8's: the global route overflowed by
 15,893, and the nets that the router detoured around it carry slews up to
-1.34 ns that the repair after routing did not remove. Every other miss
-stands in `signoff/pending` with its figure.
+1.34 ns that the repair after routing did not remove. With the LVS row
+added to `signoff/pending` and the partition's run repeated, every check
+that fails in aarau_ric_signoff5 stands there with its figure.
 
 **RTL freeze** was declared at commit `0950ce1`. Commit `507a0b4` changed
 `rtl/ric_clkgen.sv` after it, for the flat clock report of run
 aarau_ric_eco1 (divided clocks 549.8 and 833.0 ps off clk_root at crossing
 flops, against 80): the divider flops copy a counter on the balanced tree,
 cycle for cycle the same, with bench, coverage and mutants passing
-(30 of 30, 19 of 20). Commit `1043487` changed `rtl/ric_rls_recip.sv` and `rtl/ric_waveform.sv`
-for the sign-off's rtl check (211 registers unproved on r8), again cycle
+(30 of 30, 19 of 20). Commit `1043487` changed `rtl/ric_rls_recip.sv`
+and `rtl/ric_waveform.sv` for the sign-off's rtl check (211 registers
+unproved on r8), again cycle
 for cycle the same, with bench, coverage, mutants and the reset simulation
 passing; `runs/aarau_ric/route_06.rst` gives the reason. A later RTL change
 needs a reason from a report, a review or a failing test, and its commit
@@ -64,9 +66,10 @@ and run record give that reason.
 Coverage of lines and branches (the command's coverage check, 90%) runs in
 CI at both levels from this freeze on.
 
-The die area that the 52% target gives with this RTL is a core of
-291.870 × 276.750 µm (80,775 µm², aspect 1.054, within the die area goal
-of 79,236 to 82,470 µm²). The specification's Sizes section derives it.
+The die area that the 52% target gives with the RTL of `1043487` is a
+core of 291.870 × 277.290 µm (80,933 µm², aspect 1.053, within the die
+area goal of 79,236 to 82,470 µm²; r8's synthesis gave 276.750 µm). The
+specification's Sizes section derives it.
 
 Top figures below come from run aarau_ric_r9 (RTL and synthesis
 `1043487`, placement, trees and route by the flow of `1043487`, ECO design
@@ -98,7 +101,7 @@ ric_antenna_signoff5 reproduced, and bench figures from `1043487`.
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
 | top cells at synthesis | 103,000 planned, 154,500 at most | 103,224 (r7 synthesis 102,602) | aarau_ric_signoff5 |
-| top utilization, core aspect | 52% ± 3, 1.2 | 53.7% routed, 1.054 | own script on aarau_ric_r9 |
+| top utilization, core aspect | 52% ± 3, 1.2 | 53.7% routed, 1.053 | own script on aarau_ric_r9 |
 | top SLVT share | 28% | 13.7% (whole chip 15.3%) | own script on aarau_ric_r9 |
 | top global route overflow | 0 | 15,893 (CUGR, open; r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r9 |
 | top detailed route | 0 violations | 16 after the ECO round, 1 after the route (open; r8 1) | aarau_ric_signoff5 |
