@@ -963,20 +963,21 @@ module ric_rls_lane
   assign write_stage = update_valid[9] && update_tag[9].high && update_tag[9].kind != OP_GAIN;
   assign read_stage = update_valid[0] && update_tag[0].high && update_tag[0].kind != OP_GAIN;
 
+  // Antenna 1 is served last, so its final write ends the lane's round. A flop of its own would
+  // copy mark_pending[1], and synthesis would merge the pair.
+  assign finished = mark_pending[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_pending <= '0;
-      finished <= 1'b0;
       stat_skipped <= '0;
       stat_reinit <= '0;
     end else begin
       mark_pending <= '0;
-      finished <= 1'b0;
       stat_skipped <= '0;
       stat_reinit <= '0;
       if (write_stage && update_tag[9].final_op) begin
         mark_pending[update_tag[9].antenna] <= 1'b1;
-        finished <= update_tag[9].antenna;
       end
       if (update_state == UPDATE_CLEAR) begin
         stat_skipped[update_antenna] <= skip[update_antenna];
