@@ -622,11 +622,25 @@ A top at the sign-off ceiling of 51,000 cells and the synthesized average of
 0.125 µm² a cell (A = 6,360 µm²) would keep the aspect limit and sit at
 39.2%. The floorplan check reports any shortfall.
 
+The band did not route at that core. Four placements (runs aarau_ric_r6 to
+aarau_ric_r9) overflowed in global routing after the tree, by 12,229 to
+18,822, with the overflow spread over the band's M3 and M4, and the nets that
+the router took around it missed setup and slew. The core therefore takes the
+upper end of the die area goal, less half a percent, rounded down to a row:
+0.995 × 82,470 / 291.87 gives a height of 281.07 µm (82,036 µm², aspect
+1.038). With the synthesis of RTL ``f06dbbe`` (A = 13,478.6 µm²) the free area
+is 27,270 µm² and the top sits at 49.4% after synthesis, within 52 ± 3%. The
+3.78 µm go to the band. On the placed design, judged by the same global route,
+this took the overflow from 7,097 to 2,386 (run aarau_ric_r10's trials,
+*Core at the goal's upper end*).
+
 The extra height goes first to the middle channel, which grows to 11.88 µm
 (12 µm at most, rounded so that the northern partitions start on a row). The
-rest goes to the band, which is 125.28 µm high. The SRAMs stand at its north
-edge, so a 41.28 µm strip under them joins the pin channels to the central
-channel.
+rest goes to the band, which is 129.33 µm high at the goal's upper end. The
+SRAMs stand at its north edge, so a 45.33 µm strip under them joins the pin
+channels to the central channel. A trial with the middle channel at 8.1 µm,
+which gave the band 3.78 µm more, overflowed by 8,066 on the placed design,
+since the channel cross then held its corner pins' cells in less room.
 
 The band contains, from west to east, the eight 256x128 in four facing pairs
 (133.76 µm), two 256x64 stacked in one column (16.72 µm) and the keep-out

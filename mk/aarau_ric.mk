@@ -44,8 +44,11 @@ $(AR_RESULTS)/1_synth.odb: $(AR_RTL) constraints/aarau_ric/func.sdc flow/aarau_r
 	$(AR_EARLY_ORFS) synth
 
 # core from the synthesized cell area
-$(AR_WORK)/core.mk: $(AR_RESULTS)/1_synth.odb flow/aarau_ric/core.tcl
+AR_MIDDLE_CHANNEL_MAX ?= 12.0
+
+$(AR_WORK)/core.mk: $(AR_RESULTS)/1_synth.odb flow/aarau_ric/core.tcl signoff/aarau_ric.limits.toml
 	cd $(AR_WORK) && RIC_ODB=$(abspath $(AR_RESULTS))/1_synth.odb RIC_CORE_MK=$(abspath $@) \
+	  RIC_LIMITS=$(CURDIR)/signoff/aarau_ric.limits.toml RIC_MIDDLE_CHANNEL_MAX=$(AR_MIDDLE_CHANNEL_MAX) \
 	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/core.tcl
 
 # floorplan through detailed placement
@@ -104,8 +107,10 @@ AR_ECO_ROUNDS ?= design hold shift
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,
 # 70, 64, 64, 59, 59 (13 minutes for the first, 4 to 7 for each later one),
-# the last being the route's old shorts, so a round stops after pass 3.
-AR_ECO_ROUTE_PASSES ?= 3
+# the last being the route's old shorts. On run aarau_ric_r9 the design
+# round's three passes left 16 violations, two of them M2 shorts that failed
+# LVS, so a round stops after pass 5.
+AR_ECO_ROUTE_PASSES ?= 5
 AR_ECO_TRIES ?= 3
 AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
 # The hand-off and the sign-off take the last ECO round's database

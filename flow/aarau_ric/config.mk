@@ -89,7 +89,9 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_TCL = $(RIC_FLOW)/pins_off_straps.tcl
 export POST_GLOBAL_PLACE_TCL = $(RIC_FLOW)/scan_stitch.tcl
 export RIC_PORT_BUFFER = BUFx2_ASAP7_75t_L
-# The rows taken out of the channels leave a least feasible density of 0.70.
+# The rows taken out of the channels leave a least feasible density of 0.69
+# (0.70 on the 52% core). A trial at 0.68 spread more cells into the middle
+# channel and overflowed more in global routing (3,892 against 2,386).
 export PLACE_DENSITY = 0.74
 export TNS_END_PERCENT = 100
 

@@ -64,21 +64,41 @@ set by_stack [expr {2 * $partition_height + 6.0 + $wide_height + $row}]
 set by_aspect [expr {$width / $max_aspect}]
 set height [expr {max($by_area, $by_stack, $by_aspect)}]
 set height [expr {ceil($height / $row - 1e-6) * $row}]
+
+# band at the goal's upper end
+# The band overflowed in global routing at the 52% outline in four
+# placements (runs aarau_ric_r6 to r9), so the core takes the upper end of the
+# specification's die area goal, less half a percent, as room for routing.
+set limits [open $::env(RIC_LIMITS)]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure = "die_area_um2"\s*\nmin = [0-9.]+\s*\nmax = ([0-9.]+)} $limits_text -> goal_max]} {
+  error "no die_area_um2 goal in $::env(RIC_LIMITS)"
+}
+set by_goal [expr {floor(0.995 * $goal_max / $width / $row) * $row}]
+set limit_by_goal 0
+if {$by_goal > $height} {
+  set height $by_goal
+  set limit_by_goal 1
+}
 if {$height > $max_aspect * $width} {
   error [format "top cells need a core of %.0f um2, taller than %.1f times the quad's width of %.3f um" \
     [expr {$fixed_area + $needed}] $max_aspect $width]
 }
 set limit "area at 52%"
-if {$by_stack > $by_area && $by_stack >= $by_aspect} {
+if {$limit_by_goal} {
+  set limit "die area goal's upper end"
+} elseif {$by_stack > $by_area && $by_stack >= $by_aspect} {
   set limit "quad under a band of one SRAM height"
 } elseif {$by_aspect > $by_area} {
   set limit "aspect limit"
 }
 
-# middle channel, at most 12 um, then the band
+# middle channel, then the band
 # The northern partitions start on a row boundary, so that no row is left as
 # a sliver between the quad and the band.
-set north_y [expr {floor(min($partition_height + 12.0, $height - $partition_height - $wide_height) / $row + 1e-6) * $row}]
+set middle_max $::env(RIC_MIDDLE_CHANNEL_MAX)
+set north_y [expr {floor(min($partition_height + $middle_max, $height - $partition_height - $wide_height) / $row + 1e-6) * $row}]
 set middle [expr {$north_y - $partition_height}]
 set band [expr {$height - $north_y - $partition_height}]
 
