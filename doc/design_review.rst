@@ -204,10 +204,10 @@ on the current design.
        stand.
      - Bench, coverage and mutants on the new RTL; the flat clock report
        (insertion, skew, crossing offsets) on the routed top at SS and FF.
-     - open: on run aarau_ric_r9 (flat, SS and FF) the crossing offsets
-       pass (worst 64.5 ps), clk_d2's insertion misses by 0.8 ps
-       (714.8 ps), and skew over both levels misses on clk_d2 (168.6 ps)
-       and pclk (161.5 ps); on r8 insertion passed (709.0 ps)
+     - open: on run aarau_ric_r10 (flat, SS and FF) insertion (558.4,
+       631.3 and 600.6 ps at SS) and the crossing offsets (worst 45.7 ps)
+       pass, and skew over both levels passes on clk_root, clk_d2 and
+       clk_d4 (88.0 ps at worst) but misses on pclk (379.8 ps)
    * - R15
      - The divider flops load the same next state as the counter on the same
        clock, so synthesis merges each pair, and the merged flop would put

@@ -74,7 +74,7 @@ to fail.
 Outline and pins
 ----------------
 
-The block is 291.87 × 277.02 µm with a 40 × 40 µm keep-out in its northeast
+The block is 291.87 × 281.07 µm with a 40 × 40 µm keep-out in its northeast
 corner for the PLL. No cell is placed in the keep-out, and only the M8 and
 M9 supply straps cross it. The block routes its signals on M2 to M7 and its
 supply grid on M7 to M9. The clock and control pins are placed about 20 µm
@@ -94,31 +94,31 @@ port                     edge  layer  position, µm
 ``sync_in``              north M5     232.18 to 232.20
 ``clk_root``             north M5     232.27 to 232.30
 ``dfe_data`` (128 bits)  west  M4, M6 70.18 to 81.77
-``dfe_valid``            west  M4     77.33 to 77.35
+``dfe_valid``            west  M6     75.33 to 75.36
 ``fh_data`` (128 bits)   east  M4, M6 70.18 to 81.77
-``fh_valid``             east  M4     78.48 to 78.50
+``fh_valid``             east  M4     78.67 to 78.70
 ``apb_paddr`` (12 bits)  south M5     139.92 to 151.85
 ``agg_tdata`` (64 bits)  south M7     139.97 to 151.39
+``scan_out`` (16 bits)   south M7     140.10 to 151.26
 ``apb_penable``          south M5     140.11 to 140.14
 ``scan_en``              south M5     140.21 to 140.23
-``scan_in`` (16 bits)    south M5, M7 140.30 to 150.37
-``scan_out`` (16 bits)   south M7     140.74 to 151.01
+``scan_in`` (16 bits)    south M5, M7 140.30 to 151.01
+``agg_tlast``            south M7     140.48 to 140.51
 ``agg_tvalid``           south M7     142.53 to 142.56
-``agg_tready``           south M7     144.06 to 144.10
 ``apb_pwrite``           south M5     144.53 to 144.55
-``scan_mode``            south M7     144.58 to 144.61
 ``apb_pwdata`` (32 bits) south M5     144.62 to 147.62
 ``apb_pslverr``          south M5     147.70 to 147.72
 ``apb_psel``             south M5     147.79 to 147.82
 ``apb_pready``           south M5     147.89 to 147.91
 ``apb_prdata`` (32 bits) south M5     147.98 to 150.98
-``agg_tlast``            south M7     150.21 to 150.24
+``agg_tready``           south M7     148.42 to 148.45
+``scan_mode``            south M7     148.67 to 148.70
 ======================== ===== ====== ================
 
 Positions run along the edge from the block's origin (x on the north and south
-edges, y on the west and east ones), from the abstract of run aarau_ric_r9,
-sign-off run aarau_ric_signoff5. The keep-out spans x = 251.87 to 291.87 µm
-and y = 237.29 to 277.29 µm.
+edges, y on the west and east ones), from the abstract of run aarau_ric_r10,
+sign-off run aarau_ric_signoff6. The keep-out spans x = 251.87 to 291.87 µm
+and y = 241.07 to 281.07 µm.
 
 .. end of generated pin map
 
@@ -142,11 +142,11 @@ writes the table again from the new package.
 ============ ===================== ========= ======= ======= ============== ==============
 clock        entry                 registers mean SS mean FF flat range SS  flat range FF
 ============ ===================== ========= ======= ======= ============== ==============
-``clk_d2``   clk_root pin, divider top       546.0   446.2   546.2 to 714.8 366.8 to 526.5
-``clk_d4``   clk_root pin, divider top       521.7   392.5   587.7 to 611.3 373.2 to 393.9
-``clk_root`` pin, north            top       457.9   289.1   179.2 to 587.8 127.6 to 376.9
-``pclk``     pin, north            top       256.9   181.7   181.5 to 343.0 129.2 to 223.3
-``scan_clk`` pin, north            top       546.6   389.8   -              -
+``clk_d2``   clk_root pin, divider top       485.9   395.4   543.3 to 631.3 361.4 to 422.5
+``clk_d4``   clk_root pin, divider top       493.7   388.3   548.7 to 600.6 352.0 to 404.6
+``clk_root`` pin, north            top       438.7   280.4   183.1 to 558.4 132.3 to 378.8
+``pclk``     pin, north            top       328.0   239.9   61.0 to 440.8  36.5 to 282.6
+``scan_clk`` pin, north            top       474.8   328.9   -              -
 ``clk_d2``   partition pin         partition 233.6   160.9   -              -
 ``clk_d4``   partition pin         partition 246.3   159.8   -              -
 ``clk_root`` partition pin         partition 235.9   161.0   -              -
@@ -156,10 +156,10 @@ clock        entry                 registers mean SS mean FF flat range SS  flat
 Arrivals in ps at the register clock pins, counted from the block's clock pin,
 which for the divided clocks is clk_root's, through the divider and the clock
 mux. The mean is taken over one level's own registers, as the port budgets of
-its constraints count from it, for the top from run aarau_ric_r9, sign-off run
-aarau_ric_signoff5 and for the partition alone from sign-off run
-ric_antenna_signoff5. The flat range covers the top's registers and all four
-partitions together, from the clock report of run aarau_ric_r9.
+its constraints count from it, for the top from run aarau_ric_r10, sign-off
+run aarau_ric_signoff6 and for the partition alone from sign-off run
+ric_antenna_signoff6. The flat range covers the top's registers and all four
+partitions together, from the clock report of run aarau_ric_r10.
 
 .. end of generated clock latency
 
@@ -324,29 +324,29 @@ Power and IR drop
 ================================= ========= =====================
 figure                            aarau_ric ric_antenna, one copy
 ================================= ========= =====================
-total, mW                         128.98    10.89
-internal, mW                      35.44     7.21
-switching, mW                     8.21      3.57
-leakage, mW                       1.76      0.11
-clock network, mW                 7.39      2.92
-registers, mW                     9.37      3.67
-logic, mW                         7.25      4.30
+total, mW                         128.22    10.89
+internal, mW                      35.10     7.21
+switching, mW                     7.82      3.57
+leakage, mW                       1.73      0.11
+clock network, mW                 7.07      2.92
+registers, mW                     9.34      3.67
+logic, mW                         6.84      4.30
 macros (SRAMs and partitions), mW 104.97    0.00
 workload length, ns               171099.14 171099.14
-energy over the workload, nJ      22068.26  1863.90
+energy over the workload, nJ      21938.12  1863.90
 ================================= ========= =====================
 
 ==== =============== ============== ============= ========
 rail level           worst drop, mV worst drop, % limit, %
 ==== =============== ============== ============= ========
-VDD  ``aarau_ric``   7.17           1.02          2
-VSS  ``aarau_ric``   12.50          1.79          2
+VDD  ``aarau_ric``   7.88           1.13          2
+VSS  ``aarau_ric``   13.10          1.87          2
 VDD  ``ric_antenna`` 3.30           0.47          1
 VSS  ``ric_antenna`` 4.46           0.64          1
 ==== =============== ============== ============= ========
 
-Power at TT over the workload run, run aarau_ric_r9, sign-off run
-aarau_ric_signoff5 and sign-off run ric_antenna_signoff5. The top's figure
+Power at TT over the workload run, run aarau_ric_r10, sign-off run
+aarau_ric_signoff6 and sign-off run ric_antenna_signoff6. The top's figure
 holds the four partitions (macro power). The SRAM share rests on typical-only
 models and is an estimate.
 
@@ -388,16 +388,16 @@ chain clock    through        length inverts shift at 100 MHz, µs
 
 A full load takes the longest chain, 10,835 cycles or 108.35 µs. The lengths
 are the stitch's, each confirmed by the scan shift simulation of run
-aarau_ric_r9.
+aarau_ric_r10.
 
 .. end of generated scan chains
 
 Open items
 ----------
 
-The partition passes sign-off (sign-off run ric_antenna_signoff5). The top
+The partition passes sign-off (sign-off run ric_antenna_signoff6). The top
 does not, and the misses below stand in the sign-off's pending list. The top's
-figures come from run aarau_ric_r9 and its sign-off run aarau_ric_signoff5,
+figures come from run aarau_ric_r10 and its sign-off run aarau_ric_signoff6,
 and the flat figures from the project's own timing of the same database with
 the partition's netlist and SPEF.
 
@@ -409,52 +409,42 @@ the partition's netlist and SPEF.
      - figure
      - limit
    * - setup, ``func`` at SS
-     - -714.0 ps on 64 endpoints in the engine's lane 0 multiplier (TNS
-       -17.38 ns), and -36.0 ps on the output ``scan_out[4]``
+     - -46.5 ps on 3 endpoints (a reset synchronizer into the divider flop
+       ``u_clkgen.divider_d2``, and two engine lane paths at -4.0 and
+       -2.9 ps), and -21.2 ps on the output ``scan_out[7]``
      - 0
    * - setup, flat
-     - -714.0 ps at SS on the same engine path, -84.8 ps on clk_root
+     - -66.3 ps at SS on clk_root, -4.0 ps on clk_d2
      - 0
    * - hold, ``func``
-     - -72.4 ps at FF on 370 endpoints (``u_engine.sram_addr[8]`` into an
-       SRAM), -22.4 ps at SS
+     - passes at the top at every corner; flat, -6.0 ps at FF inside the
+       partitions on clk_d4
      - 0
    * - hold, ``shift``
-     - -31.4 ps at SS (``dfe_data`` into the sample registers), -86.1 ps at
-       FF on the output ``apb_pslverr``
+     - -103.5 ps at SS (``dfe_data`` into the sample registers), -3.8 ps
+       at FF on the output ``apb_prdata[19]``
      - 0
-   * - clock insertion at SS, flat
-     - clk_root 587.8 ps, clk_d2 714.8 ps, clk_d4 611.3 ps
-     - 595 ps and 714 ps
    * - skew over both levels at SS, flat
-     - clk_d2 168.6 ps, pclk 161.5 ps (clk_root 56.6 ps, clk_d4 23.6 ps)
+     - pclk 379.8 ps (clk_root 27.8 ps, clk_d2 88.0 ps, clk_d4 51.9 ps)
      - 100 ps
-   * - divided clocks against clk_root at crossing flops
-     - 64.5 ps at worst
-     - 80 ps
    * - port register skew at SS
-     - clk_root 48.6 ps
+     - clk_root 44.6 ps
      - 40.7 ps
-   * - slew and capacitance at SS
-     - 1,098 pins over the slew limit, worst 1.34 ns, and 1 pin over its
-       capacitance limit
+   * - slew at SS
+     - 164 pins over the slew limit, worst 0.75 ns
      - kit limits
    * - clock slew at TT
-     - 155.7 ps, 10 pins over
+     - 104.9 ps, 13 pins over
      - 60 ps
-   * - routing and LVS
-     - 16 router violations, two of them M2 shorts that LVS reports; DRC
-       is clean
+   * - routing
+     - 1 router violation, an M4 spacing at an SRAM pin of the engine;
+       DRC and LVS are clean
      - 0
    * - partition scan port budgets in ``func``
-     - 0.20 to 0.29 ns off the mean clock arrival, because those chains
-       count from the partitions' own clock pins
+     - about 0.21 to 0.25 ns off the mean clock arrival, because those
+       chains count from the partitions' own clock pins
      - sign-off's port rule
-   * - registers proved against the RTL
-     - 157 of 11,230 not proved, in the engine's SRAM request registers of
-       antenna 1 and behind the lanes' multipliers, while equivalence of
-       the final netlist with synthesis and gate simulation pass
-     - all
 
-The setup, slew and routing misses come from a global route that still
-overflows, so they will change with the next placement.
+Clock insertion (558.4, 631.3 and 600.6 ps at SS for clk_root, clk_d2 and
+clk_d4) and the divided clocks' offset against clk_root at crossing flops
+(45.7 ps at worst) are within their limits.

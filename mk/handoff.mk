@@ -6,10 +6,10 @@ AR_HANDOFF_VIEWS := $(AR_WORK)/views
 
 # The runs behind the package, for its manifest and the headers of its SDC.
 # A new database comes with its run names on the command line.
-AR_RUN ?= aarau_ric_r9
-AR_SIGNOFF_RUN ?= aarau_ric_signoff5
+AR_RUN ?= aarau_ric_r10
+AR_SIGNOFF_RUN ?= aarau_ric_signoff6
 RA_RUN ?= ric_antenna_eco_07
-RA_SIGNOFF_RUN ?= ric_antenna_signoff5
+RA_SIGNOFF_RUN ?= ric_antenna_signoff6
 
 # Sign-off output of each level (per-corner SPEF, report.json, ir/, power/)
 # and the top's scan shift simulation. The constraints are those that each

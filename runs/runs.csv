@@ -59,3 +59,14 @@ aarau_ric,aarau_ric_r9,global route,,,,,15893,,
 aarau_ric,aarau_ric_r9,detailed route after eight passes,,,,,,1,
 aarau_ric,aarau_ric_r9,ECO design round (own extraction),SS,-714.0,-17415.1,-22.4,,16,
 aarau_ric,aarau_ric_r9,signoff (aarau_ric_signoff5; design round only),SS FF,-714.0,-17380.0,-86.1,,16,13904.0
+aarau_ric,aarau_ric_r10 trial (r9 placement),placement congestion (CUGR),,,,,7097,,
+aarau_ric,aarau_ric_r10 trial (goal's upper end),placement congestion (CUGR),,,,,2386,,
+aarau_ric,aarau_ric_r10 trial (goal's upper end; density 0.68),placement congestion (CUGR),,,,,3892,,
+aarau_ric,aarau_ric_r10 trial (goal's upper end; middle channel 8.1),placement congestion (CUGR),,,,,8066,,
+aarau_ric,aarau_ric_r10,cts,SS FF,-56.4,-129.9,6.5,,,
+aarau_ric,aarau_ric_r10,global route,,,,,6091,,
+aarau_ric,aarau_ric_r10,detailed route after eight passes (flow's extraction),SS,-238.7,-3601.4,5.9,,1,
+aarau_ric,aarau_ric_r10,ECO design round (own extraction),SS,-46.5,-78.2,5.6,,1,
+aarau_ric,aarau_ric_r10,ECO hold round (own extraction),FF,,,0.2,,1,
+aarau_ric,aarau_ric_r10,ECO shift round (own extraction),FF,,,4.2,,1,
+aarau_ric,aarau_ric_r10,signoff (aarau_ric_signoff6; design hold and shift rounds),SS FF,-46.5,-53.4,-103.5,,1,13856.0
