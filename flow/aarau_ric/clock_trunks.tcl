@@ -477,8 +477,28 @@ foreach {clock source} [list clk_root $hub clk_d2 [$block findNet d2_clk] clk_d4
     if {![llength $band] || ![llength $channel]} {
       utl::error FLW 973 "clock trunks: $clock has [llength $band] band and [llength $channel] channel registers, so no split"
     }
-    ::tap $block $buffer_master ${clock}_registers $source $band \
-      [expr {$centre_x + $offset}] [expr {$centre_y + 1.0}]
+
+    # The tree builder moves a tap to the root of its tree, the centre of its
+    # registers' box, which for the band is 135 um north of the mux. A line
+    # buffered like the trunks takes the clock there, since unbuffered that
+    # net ran 211 um (run aarau_ric_r8).
+    set low_x 1e9
+    set low_y 1e9
+    set high_x -1e9
+    set high_y -1e9
+    foreach iterm $band {
+      lassign [[$iterm getInst] getLocation] x y
+      set low_x [expr {min($low_x, [::um $x])}]
+      set low_y [expr {min($low_y, [::um $y])}]
+      set high_x [expr {max($high_x, [::um $x])}]
+      set high_y [expr {max($high_y, [::um $y])}]
+    }
+    set tree_x [expr {($low_x + $high_x) / 2.0}]
+    set tree_y [expr {($low_y + $high_y) / 2.0}]
+    set band_path [list [list $centre_x $centre_y] [list $centre_x $tree_y] [list $tree_x $tree_y]]
+    lassign [::buffer_path $block $buffer_master ${clock}_band_line $source $band_path $spacing -3.2] band_line stops total
+    ::tap $block $buffer_master ${clock}_registers $band_line $band $tree_x $tree_y
+    utl::info FLW 975 [format "clock trunks: %s band line with %d buffers over %.1f um" $clock $stops $total]
     ::tap $block $buffer_master ${clock}_channel $source $channel \
       [expr {$centre_x + $offset}] [expr {$centre_y + 2.0}]
     set ::ric_register_taps($clock) [list registers_tap [::inst_names $band] channel_tap [::inst_names $channel]]
@@ -501,10 +521,15 @@ set apb_root [$block findNet apb_clk]
 if {$apb_root eq "NULL"} {
   utl::error FLW 946 "clock trunks: no net apb_clk"
 }
+# The rst_n synchronizer of pclk is placed at the foot beside the APB
+# registers, so it joins their tap. On the local tap, the tree builder
+# gave it a copy of the tap that bypassed the tap's delay buffers (run
+# aarau_ric_r8).
 set local {}
 set remote {}
 foreach iterm [dict get [::clock_sinks pclk] register] {
-  if {[string match u_clkgen.* [[$iterm getInst] getName]]} {
+  set inst [$iterm getInst]
+  if {[string match u_clkgen.* [$inst getName]] && [lindex [$inst getLocation] 1] >= $band_y} {
     lappend local $iterm
   } else {
     lappend remote $iterm

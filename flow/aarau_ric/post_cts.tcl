@@ -92,50 +92,79 @@ proc ::partition_insertion {} {
   return $found
 }
 
-proc ::mean_arrival {pins} {
-  set total 0.0
-  set count 0
+# registers by tap, from the tree as built
+# Each register and SRAM clock pin is followed up its tree to the tap that
+# drives it. A copy of a tap made by the tree builder stops the flow, since
+# its registers would bypass the tap's delay buffers, as the copy of
+# pclk_local's tap did in run aarau_ric_r8.
+proc ::tree_taps {clock} {
+  set taps [dict create]
+  set owner [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "ric_antenna"} continue
+    set net [$iterm getNet]
+    set path {}
+    set tap ""
+    while {$net ne "NULL"} {
+      if {[dict exists $owner [$net getName]]} {
+        set tap [dict get $owner [$net getName]]
+        break
+      }
+      lappend path [$net getName]
+      set driver [::driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[regexp "^(clone_\[0-9\]+_)?${clock}_(.+_tap)\$" [$inst getName] -> copy tap]} {
+        if {$copy ne ""} {
+          utl::error FLW 976 "post CTS: the tree builder copied ${clock}_$tap as [$inst getName], which would bypass the tap's delay buffers"
+        }
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    foreach name $path {
+      dict set owner $name $tap
+    }
+    if {$tap ne ""} {
+      dict lappend taps $tap $pin
+    }
+  }
+  return $taps
+}
+
+proc ::arrival_range {pins offset} {
+  set arrivals {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      set total [expr {$total + $arrival}]
-      incr count
+      lappend arrivals [expr {$arrival + $offset}]
     }
   }
-  return [expr {$count ? $total / $count : 0.0}]
+  if {![llength $arrivals]} {
+    return {0.0 0.0}
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Each tap's mean arrival: the partitions' pins plus the partition's own
-# insertion, and each register tap's registers as clock_trunks.tcl listed
-# them (the register set does not change here).
+# Each tap's earliest and latest arrival: the partitions' pins plus the
+# partition's own insertion, and each register tap's registers.
 proc ::tap_arrivals {clock insertion} {
   set arrivals [dict create]
   if {$clock ne "pclk"} {
     set partition_pins [get_pins -of_objects [get_nets ${clock}_partitions] -filter "direction == input"]
-    dict set arrivals partitions_tap [expr {[::mean_arrival $partition_pins] + $insertion}]
+    dict set arrivals partitions_tap [::arrival_range $partition_pins $insertion]
   }
   if {![info exists ::ric_leaves($clock)]} {
-    set owner [dict create]
-    foreach {tap names} $::ric_register_taps($clock) {
-      set ::ric_leaves($clock,$tap) {}
-      foreach name $names {
-        dict set owner $name $tap
-      }
-    }
-    foreach pin [all_registers -clock_pins -clock $clock] {
-      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-      if {[dict exists $owner $name]} {
-        lappend ::ric_leaves($clock,[dict get $owner $name]) $pin
-        dict unset owner $name
-      }
-    }
-    if {[dict size $owner]} {
-      utl::error FLW 957 "post CTS: [dict size $owner] registers of $clock's taps have no clock pin, such as [lindex [dict keys $owner] 0]"
-    }
-    set ::ric_leaves($clock) 1
+    set ::ric_leaves($clock) [::tree_taps $clock]
   }
-  foreach {tap names} $::ric_register_taps($clock) {
-    dict set arrivals $tap [::mean_arrival $::ric_leaves($clock,$tap)]
+  foreach tap [lsort [dict keys $::ric_leaves($clock)]] {
+    dict set arrivals $tap [::arrival_range [dict get $::ric_leaves($clock) $tap] 0.0]
   }
   return $arrivals
 }
@@ -147,9 +176,9 @@ set insertion [::partition_insertion]
 set clocks {clk_root clk_d2 clk_d4}
 set sides [dict create]
 foreach clock $clocks {
-  set taps [dict keys $::ric_register_taps($clock)]
-  if {[llength $insertion]} {
-    set taps [linsert $taps 0 partitions_tap]
+  set taps [dict keys [::tap_arrivals $clock 0.0]]
+  if {![llength $insertion]} {
+    set taps [lsearch -all -inline -not $taps partitions_tap]
   }
   dict set sides $clock $taps
 }
@@ -161,31 +190,37 @@ if {![llength $insertion]} {
 # within the top's share.
 set lead [dict create clk_root $::env(RIC_ROOT_LEAD) clk_d2 0.0 clk_d4 0.0]
 set target 0.0
+proc ::middle {range} {
+  return [expr {([lindex $range 0] + [lindex $range 1]) / 2.0}]
+}
 proc ::arrival_text {arrivals} {
   set text {}
-  dict for {tap arrival} $arrivals {
-    lappend text [format "%s %.1f ps" $tap $arrival]
+  dict for {tap range} $arrivals {
+    lappend text [format "%s %.1f to %.1f ps" $tap {*}$range]
   }
   return [join $text ", "]
 }
 foreach clock $clocks {
   set arrivals [::tap_arrivals $clock [dict get $insertion $clock]]
   foreach tap [dict get $sides $clock] {
-    set target [expr {max($target, [dict get $arrivals $tap] + [dict get $lead $clock])}]
+    set target [expr {max($target, [::middle [dict get $arrivals $tap]] + [dict get $lead $clock])}]
   }
   utl::info FLW 954 [format "post CTS: %s registers behind %s (partition insertion %.1f)" \
     $clock [::arrival_text $arrivals] [dict get $insertion $clock]]
 }
 
 # Delay buffers go in front of the earlier tap, one first to learn the delay
-# of a buffer there and then a batch at a time, until it is within half a
-# buffer of the latest.
+# of a buffer there and then a batch at a time, until the middle of its
+# earliest and latest register is within half a buffer of the latest tap's.
+# Aligning the taps' latest registers instead gave the same spread on run
+# aarau_ric_r9's placement, but put the taps 30 to 60 ps later and clk_root's
+# registers at 611 ps at SS, over their limit of 595.
 set step 15.0
 foreach clock $clocks {
   foreach tap [dict get $sides $clock] {
     set count 0
     for {set round 0} {$round < 12} {incr round} {
-      set arrival [dict get [::tap_arrivals $clock [dict get $insertion $clock]] $tap]
+      set arrival [::middle [dict get [::tap_arrivals $clock [dict get $insertion $clock]] $tap]]
       set gap [expr {$target - [dict get $lead $clock] - $arrival}]
       if {$gap < 0.5 * $step} break
       set batch [expr {$count == 0 ? 1 : max(1, int($gap / $step * 0.8))}]
@@ -198,7 +233,7 @@ foreach clock $clocks {
         incr count
       }
       estimate_parasitics -placement
-      set after [dict get [::tap_arrivals $clock [dict get $insertion $clock]] $tap]
+      set after [::middle [dict get [::tap_arrivals $clock [dict get $insertion $clock]] $tap]]
       if {$after > $arrival} {
         set step [expr {($after - $arrival) / $batch}]
       }
@@ -208,9 +243,27 @@ foreach clock $clocks {
     }
   }
 }
+
+# domain spread against the skew limit
+set skew_limit 100.0
+proc ::check_spread {clock arrivals taps limit} {
+  set earliest 1e9
+  set latest -1e9
+  foreach tap $taps {
+    lassign [dict get $arrivals $tap] low high
+    set earliest [expr {min($earliest, $low)}]
+    set latest [expr {max($latest, $high)}]
+  }
+  set spread [expr {$latest - $earliest}]
+  if {$spread > $limit} {
+    utl::warn FLW 977 [format "post CTS: %s registers spread over %.1f ps, above %.0f" $clock $spread $limit]
+  }
+}
 foreach clock $clocks {
+  set arrivals [::tap_arrivals $clock [dict get $insertion $clock]]
   utl::info FLW 956 [format "post CTS: %s balanced, registers behind %s, target %.1f" \
-    $clock [::arrival_text [::tap_arrivals $clock [dict get $insertion $clock]]] $target]
+    $clock [::arrival_text $arrivals] $target]
+  ::check_spread $clock $arrivals [dict get $sides $clock] $skew_limit
 }
 
 # pclk
@@ -219,11 +272,14 @@ foreach clock $clocks {
 # aarau_ric_r7), and paths run between them, so the earlier tap gets delay
 # buffers in the same way.
 set pclk_arrivals [::tap_arrivals pclk 0.0]
-set pclk_target [tcl::mathfunc::max {*}[dict values $pclk_arrivals]]
-foreach tap [dict keys $::ric_register_taps(pclk)] {
+set pclk_target 0.0
+foreach tap [dict keys $pclk_arrivals] {
+  set pclk_target [expr {max($pclk_target, [::middle [dict get $pclk_arrivals $tap]])}]
+}
+foreach tap [dict keys $pclk_arrivals] {
   set count 0
   for {set round 0} {$round < 12} {incr round} {
-    set arrival [dict get [::tap_arrivals pclk 0.0] $tap]
+    set arrival [::middle [dict get [::tap_arrivals pclk 0.0] $tap]]
     set gap [expr {$pclk_target - $arrival}]
     if {$gap < 0.5 * $step} break
     set batch [expr {$count == 0 ? 1 : max(1, int($gap / $step * 0.8))}]
@@ -236,7 +292,7 @@ foreach tap [dict keys $::ric_register_taps(pclk)] {
       incr count
     }
     estimate_parasitics -placement
-    set after [dict get [::tap_arrivals pclk 0.0] $tap]
+    set after [::middle [dict get [::tap_arrivals pclk 0.0] $tap]]
     if {$after > $arrival} {
       set step [expr {($after - $arrival) / $batch}]
     }
@@ -245,7 +301,9 @@ foreach tap [dict keys $::ric_register_taps(pclk)] {
     utl::info FLW 958 [format "post CTS: pclk %s behind %d delay buffers" $tap $count]
   }
 }
-utl::info FLW 959 [format "post CTS: pclk balanced, registers behind %s" [::arrival_text [::tap_arrivals pclk 0.0]]]
+set pclk_arrivals [::tap_arrivals pclk 0.0]
+utl::info FLW 959 [format "post CTS: pclk balanced, registers behind %s" [::arrival_text $pclk_arrivals]]
+::check_spread pclk $pclk_arrivals [dict keys $pclk_arrivals] $skew_limit
 
 # Port budgets follow the tree, so the SDC is read again before repair.
 set ::clock_tree_built 1
@@ -267,3 +325,27 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# clock pins far from their leaf driver
+# A register 49 um from its leaf driver got 180 ps of clock slew once
+# routed (u_engine.mem_data[43], run aarau_ric_r8), so such pins are listed.
+set far_limit 20.0
+set far {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+  set driver [::driver_of [$iterm getNet]]
+  if {$driver eq ""} continue
+  set sink_box [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  set distance [expr {(abs([$sink_box xCenter] - [$driver_box xCenter]) + abs([$sink_box yCenter] - [$driver_box yCenter])) / double($micron)}]
+  if {$distance > $far_limit} {
+    lappend far [list $distance [get_full_name $pin] [[$driver getInst] getName]]
+  }
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $far] 0 19] {
+  utl::info FLW 979 [format "post CTS: %s is %.1f um from its clock driver %s" [lindex $item 1] [lindex $item 0] [lindex $item 2]]
+}
+if {[llength $far]} {
+  utl::warn FLW 978 [format "post CTS: %d clock pins more than %.0f um from their clock driver" [llength $far] $far_limit]
+}
