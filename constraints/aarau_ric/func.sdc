@@ -144,16 +144,15 @@ set chain_clocks {clk_root clk_d2 clk_d4 pclk}
 foreach antenna {0 1 2 3} {
   lappend chain_clocks clk_root clk_d2 clk_d4
 }
-# Once the tree is built, a partition's chains count from that partition's
-# own clock pin and not from the top's registers, because the top's clk_root
-# registers stay on the root, about 500 ps ahead of the partitions'.
+# Every chain's budget counts from its clock's mean arrival, as every other
+# port's does. Until run aarau_ric_r10 a partition's chains counted from that
+# partition's own clock pin, from when the top's clk_root registers stayed on
+# the root about 500 ps ahead of the partitions'; with every register of a
+# domain balanced over both levels, that pin sat 0.21 to 0.25 ns ahead of the
+# mean at SS.
 set chain 0
 foreach clock $chain_clocks {
   set outside [at_mean_arrival $clock]
-  if {$chain >= 4 && [llength $outside] > 2} {
-    set partition u_ant[expr {($chain - 4) / 3}]
-    set outside [list -clock $clock -reference_pin [get_pins $partition/$clock]]
-  }
   set_input_delay {*}$outside -max 290 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max 290 [get_ports "scan_out\[$chain\]"]

@@ -56,6 +56,22 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
+# The nets that the repair makes or changes need parasitics of their own:
+# with none estimated, the resizer reads them from wire load models
+# (EST-0027). On run aarau_ric_r10 the design round so left the divider
+# flop's scan input at -46.5 ps, fed by a BUFx2 at the far end of the reset's
+# 185 um line; with the estimate below, the repair alone (before its route)
+# took that path from -82.4 to +30.7 ps. An estimate from placement with the
+# layers' RC (setrc.tcl) serves the changed
+# nets, and the SPEF read again over it keeps every untouched net at its
+# extracted values (on r10's route, setup before and after the two reads
+# is the same, -238.7 ps worst and -3,601.4 ps total at SS). An estimate
+# from the global routes read the slack closest to the SPEF (-248.2 ps), but
+# the repair then stopped with RSZ-0074 on a net whose guides miss a pin.
+# The placement estimate alone reads -5.2 ps there, far too hopeful, so a
+# round's own figures after its route come from a new extraction.
+estimate_parasitics -placement
+read_spef $spef
 set ::ric_eco_nets {}
 set locked {}
 foreach inst [$block getInsts] {
