@@ -5,26 +5,17 @@ OWN_JOBS ?= 3
 OWN_CHECKS := flat_timing crossing_report clock_report slvt_share utilization
 OWN_TIMING_ARGS := --work $(OWN_WORK) --jobs $(OWN_JOBS)
 
-.PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff release own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# Every step runs even when an earlier one fails, and the run fails at the
-# end if any step did. Each level is built by a make of its own, because the
-# top needs the partition's views as files when its make starts.
+# The whole sign-off, in the order and side by side as scripts/signoff_all.sh
+# describes; every step runs even when an earlier one fails, and the run
+# fails at the end if any step did. 'make release' is the same run with the
+# sign-off command's release bars, under which an open item fails.
 signoff:
-	@failed=""; \
-	step() { name=$$1; shift; echo "== $$name: $$*"; "$$@" || { echo "== $$name: FAIL"; failed="$$failed $$name"; }; }; \
-	step ric_antenna-build $(MAKE) ric_antenna-route ric_antenna-views; \
-	step aarau_ric-build $(MAKE) aarau_ric-eco; \
-	step signoff-ric_antenna $(SIGNOFF) run signoff/ric_antenna.toml --out $(BUILD)/signoff/ric_antenna; \
-	step signoff-aarau_ric $(SIGNOFF) run signoff/aarau_ric.toml --out $(BUILD)/signoff/aarau_ric; \
-	step reset-sim $(MAKE) reset-sim; \
-	step scan-sim $(MAKE) scan-sim; \
-	step own-checks $(MAKE) own-checks; \
-	step clock-budget $(MAKE) clock-budget; \
-	step handoff $(MAKE) handoff; \
-	step handoff-check $(MAKE) handoff-check; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	MAKE='$(MAKE)' BUILD='$(BUILD)' SIGNOFF='$(SIGNOFF)' bash scripts/signoff_all.sh
+
+release:
+	MAKE='$(MAKE)' BUILD='$(BUILD)' SIGNOFF='$(SIGNOFF)' SIGNOFF_ARGS=--release bash scripts/signoff_all.sh
 
 # own checks on what is built, all of them even after a failure
 own-checks:
