@@ -35,6 +35,54 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
+# Second slew pass on the nets that repair_design left over the limit, with
+# repeaters at most max_length um apart, every other net held. Those nets
+# are long wires across the channels, where the router's detours make the
+# extracted wire far heavier than the layer estimate: on run aarau_ric_r10,
+# net11259 (169 um between its pins) read 7.5 kOhm and 60 fF, 1.4 and 2.1
+# times the estimate, and net12673 (96 um) 8.2 kOhm and 53 fF, 2.7 and 3.2
+# times. The resizer's own repeater spacing on the estimate is 151 um
+# (RSZ-0065), so it saw no need to buffer them. On r10's route this pass took
+# the slew misses left after repair_design from 64 nets to 21 pins, and
+# repair_timing after it ended at +0.2 ps (repair alone, before its route).
+proc ::repair_long_nets {max_length} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/6_0_eco_slew_left.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $pin_name]
+      }
+      if {![llength $pin]} {
+        error "ric_eco: no pin or port $pin_name in the slew report"
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  puts "ric_eco long-wire pass on [dict size $nets] nets"
+  if {![dict size $nets]} {
+    return
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $nets [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design -max_wire_length $max_length -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 proc ::report_state {when} {
   puts "ric_eco $when"
   report_worst_slack -max -digits 1
@@ -94,6 +142,7 @@ switch -- $repair {
     set static_ports [get_ports {scan_mode scan_en}]
     unset_case_analysis $static_ports
     repair_design -verbose
+    ::repair_long_nets 50
     set_case_analysis 0 $static_ports
     repair_timing -setup -verbose
   }
