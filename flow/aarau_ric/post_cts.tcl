@@ -62,6 +62,72 @@ foreach clock [lsort -unique [lsearch -all -inline -index 0 -subindices $::ric_s
   }
 }
 
+# far clock pins
+# A register far from the buffer that drives its clock gets a slow edge once
+# routed: u_engine.mem_data[43], 49 um from its leaf driver, read 180 ps of
+# clock slew on run aarau_ric_r8, and u_regs.held_word, 82 to 99 um from a
+# pclk tree buffer, 104.9 ps at TT on run aarau_ric_r10 (limit 60). On each
+# clock net, the register pins farther than far_split um from its driver are
+# grouped by a 30 um grid and each group is hung on a clock buffer of its
+# own at the group's centre, fed from the driver's own input net, so that the
+# group keeps the number of buffers in front of it (hung below the driver
+# instead, on r10's placement, the groups came 23 ps later than before).
+# This runs before the taps are balanced, so that the balance counts it.
+set far_split 40.0
+set far_grid 30.0
+set split_count 0
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+  dict lappend clock_pins [[$iterm getNet] getName] $iterm
+}
+dict for {net_name iterms} $clock_pins {
+  set net [$block findNet $net_name]
+  set driver [::driver_of $net]
+  if {$driver eq ""} continue
+  set driver_box [$driver getBBox]
+  set feed [[$driver getInst] findITerm A]
+  if {$feed eq "NULL" || [$feed getNet] eq "NULL"} continue
+  set feed [$feed getNet]
+  set groups [dict create]
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set distance [expr {(abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])) / double($micron)}]
+    if {$distance <= $far_split} continue
+    set key [expr {int([$box xCenter] / ($far_grid * $micron))}],[expr {int([$box yCenter] / ($far_grid * $micron))}]
+    dict lappend groups $key $iterm
+  }
+  dict for {key group} $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      set box [$iterm getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set x [expr {round($x / [llength $group])}]
+    set y [expr {round($y / [llength $group])}]
+    set leaf_net [odb::dbNet_create $block "${net_name}_far_[incr split_count]"]
+    $leaf_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RIC_CLOCK_BUFFER)] "[$leaf_net getName]_buffer"]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 980 "post CTS: no buffer for [$leaf_net getName]"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    utl::info FLW 981 [format "post CTS: %d clock pins of %s, over %s um from its driver %s, on a buffer of their own at %.1f %.1f fed from %s" \
+      [llength $group] $net_name $far_split [[$driver getInst] getName] [expr {$x / double($micron)}] [expr {$y / double($micron)}] [$feed getName]]
+  }
+}
+utl::info FLW 982 "post CTS: $split_count far clock pin groups on buffers of their own"
+
 # tap balance
 # The partitions' registers sit behind their clock pins by the insertion that
 # the slow view gives. A view from a placed partition has ideal clocks, no
