@@ -80,6 +80,11 @@ foreach {west east} $wide {
 # matrix SRAMs
 # Two stand in a column at the band's east end with their pins towards
 # ric_clkgen, and two face each other in the pocket under the keep-out.
+# The column's lower SRAM stands 0.96 um below the upper one: abutted, the
+# upper one's rd_out[0] pin (48 nm above its bottom edge) left its wire too
+# close to the lower one's M4 obstruction, the one M4 spacing marker of runs
+# aarau_ric_r7 to aarau_ric_r10 (at 231.79, 239.06 um on r10).
+set column_gap 0.96
 set narrow [::macros_of $block fakeram_256x64]
 if {[llength $narrow] != 4} {
   error "expected four fakeram_256x64 instances, found [llength $narrow]"
@@ -87,7 +92,7 @@ if {[llength $narrow] != 4} {
 lassign [::macro_size $block [lindex $narrow 0]] narrow_width narrow_height
 set column_x [::snap $x 0.054]
 place_macro -macro_name [lindex $narrow 0] -location [list $column_x [::snap_down [expr {$core_top - $narrow_height}] 0.048]] -orientation MY
-place_macro -macro_name [lindex $narrow 1] -location [list $column_x [::snap_down [expr {$core_top - 2 * $narrow_height}] 0.048]] -orientation MY
+place_macro -macro_name [lindex $narrow 1] -location [list $column_x [::snap_down [expr {$core_top - 2 * $narrow_height - $column_gap}] 0.048]] -orientation MY
 set keepout_left [expr {$core_right - $keepout}]
 set keepout_bottom [expr {$core_top - $keepout}]
 set pocket_y [::snap_down [expr {$keepout_bottom - $narrow_height}] 0.048]
