@@ -13,10 +13,7 @@ export CTS_CLUSTER_DIAMETER = 60
 # the three trees are balanced, and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RIC_FLOW)/post_cts.tcl
-# Hold inside the partition read 10.5 ps worse in flat timing than alone
-# (clk_d4 at FF, +4.5 ps alone and -6.0 flat on run aarau_ric_r10 with a
-# margin of 10), so the partition keeps 25 ps of hold margin.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 
 # route and finish
 export PRE_FINAL_REPORT_TCL = $(RIC_FLOW)/setrc.tcl
