@@ -102,7 +102,13 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # the routed database can stop with DRT-1231 on a pin whose net the repair
 # did not touch: the pins it names are kept, and the next try routes their
 # nets again as well.
-AR_ECO_ROUNDS ?= design hold shift
+# A round's name is its repair, with a digit where a repair comes twice
+# (design2 is a second design round in a variant of its own). On run
+# aarau_ric_r11 the design round's repair read +1.9 ps on its estimate of the
+# nets it made, but -74.9 ps once routed and extracted (long repeater chains
+# route with detours), with 25 router violations left; a second design round
+# on that extraction took it to -15.0 ps and 1 violation.
+AR_ECO_ROUNDS ?= design design2 hold shift
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,
@@ -123,14 +129,15 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	from=$(AR_ECO_FROM); \
 	for round in $(AR_ECO_ROUNDS); do \
 	  variant=eco_$$round; \
+	  repair=$${round%%[0-9]*}; \
 	  dir=$(AR_WORK)/results/asap7/aarau_ric/$$variant; \
 	  logs=$(AR_WORK)/logs/asap7/aarau_ric/$$variant; \
-	  corner=$$(case $$round in hold|shift) echo fast;; *) echo slow;; esac); \
+	  corner=$$(case $$repair in hold|shift) echo fast;; *) echo slow;; esac); \
 	  mkdir -p $$dir; \
 	  rm -f $$dir/eco_reroute_pins.txt $$dir/6_1_fill.odb $$dir/6_eco.spef; \
 	  for try in $$(seq $(AR_ECO_TRIES)); do \
 	    status=0; \
-	    ( $(call ar_orfs,8) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$round RIC_ECO_CORNER=$$corner \
+	    ( $(call ar_orfs,8) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
 	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \

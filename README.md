@@ -204,7 +204,8 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
 | `make early` | early sign-off of both levels |
 | `make own-checks` | the project's own checks on what is built |
-| `make signoff` | every level to GDS, the sign-off command, the own checks and the hand-off |
+| `make signoff` | every level to GDS, the sign-off command at both levels, the reset and scan simulations, the own checks and the hand-off, independent steps side by side (`scripts/signoff_all.sh`, logs in `build/signoff_all`) |
+| `make release` | the same run with the sign-off command's release bars (`--release`), under which an open item fails |
 | `make handoff` | GDS, netlists, constraints, views, SPEF and crossing report for integration |
 
 `build/` holds every result. The documents are in `doc/` (specification,
