@@ -70,3 +70,11 @@ aarau_ric,aarau_ric_r10,ECO design round (own extraction),SS,-46.5,-78.2,5.6,,1,
 aarau_ric,aarau_ric_r10,ECO hold round (own extraction),FF,,,0.2,,1,
 aarau_ric,aarau_ric_r10,ECO shift round (own extraction),FF,,,4.2,,1,
 aarau_ric,aarau_ric_r10,signoff (aarau_ric_signoff6; design hold and shift rounds),SS FF,-46.5,-53.4,-103.5,,1,13856.0
+aarau_ric,aarau_ric_r11 trial (r10 placement; SRAM column gap),placement congestion (CUGR),,,,,3720,,
+aarau_ric,aarau_ric_r11,global route,,,,,6673,,
+aarau_ric,aarau_ric_r11,detailed route after eight passes (own extraction),SS,-231.9,-2419.2,9.3,,1,
+aarau_ric,aarau_ric_r11,ECO design round (own extraction),SS,-74.9,-312.8,7.2,,25,
+aarau_ric,aarau_ric_r11,ECO second design round (own extraction),SS,-15.0,-53.8,7.9,,1,
+aarau_ric,aarau_ric_r11,ECO hold round (own extraction),FF,264.9,0.0,4.1,,1,
+ric_antenna,ric_antenna_margin25 trial (fresh clone; hold margin 25; not kept),signoff (record fails),SS FF,28.0,0.0,16.9,,0,5999.3
+aarau_ric,aarau_ric_r11,signoff (aarau_ric_signoff7; design design2 hold and shift rounds),SS FF,-15.1,-55.3,-1.9,,1,

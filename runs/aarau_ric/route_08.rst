@@ -75,8 +75,8 @@ round           repair's own estimate    after its route       router
 =============== ======================== ===================== ============
 design          +1.9 ps                  -74.9 ps, TNS -312.8   25
 design2         .                        -15.0 ps, TNS -53.8    1
-hold            .                        see below             .
-shift           .                        see below             .
+hold (FF)       .                        hold +4.1 ps          1
+shift (FF)      .                        shift hold +4.1 ps    1
 =============== ======================== ===================== ============
 
 The design round's long-wire pass buffered 70 nets with 121 repeaters and
@@ -115,3 +115,31 @@ Not yet through a whole run:
   area grew 6.8% and wire length 6.6% (its record check failed), which would
   take the routed partition to about 64.6% against 58 ± 3%. The margin
   stays at 10, and flat hold inside the partitions stays open.
+
+Sign-off
+--------
+
+The whole run aarau_ric_signoff7 on r11 ends SIGNOFF OPEN, the first top run
+whose every failing check stands in the pending list; it passes LVS, DRC
+(174 of 870 windows), IR (1.13% and 1.88%), the rtl check (43
+of its 35,960 compare points rest on random cycles), the sdc check (for the
+first time: the scan chain budgets), macros, bench, coverage, gatesim,
+equivalence, crossings, levels and goals. Open:
+
+====================== ================================ ==================
+check                  r11 (aarau_ric_signoff7)         r10 (signoff6)
+====================== ================================ ==================
+setup, func, SS        -15.1 ps, 6 endpoints            -46.5 ps, 3
+hold, shift, SS        -1.9 ps (sync_in)                -103.5 ps (dfe_data)
+slew, SS               32 pins, worst 658 ps            164 pins, 753 ps
+clk_root port skew     44.7 ps (limit 40.7)             44.6 ps
+clock slew, TT         146.7 ps, 26 pins                104.9 ps, 13 pins
+router                 1 (M4 at u_matrix1's SRAM pin)   1 (the same)
+====================== ================================ ==================
+
+Func hold passes at SS, TT and FF, shift hold at TT and FF. The worst setup
+path runs from lane 1's ``operand_antenna`` through its select fan-out
+into ``u_product.cross_i[16]``. The clock slew sits on ``u_regs.held_word``
+and ``held_data``, 93 to 99 µm from their pclk tree buffer, which the far
+clock pin step would hang on a buffer of their own. The top's scan shift
+simulation passes all 16 chains (30,409 flops).

@@ -31,23 +31,35 @@ and slew.
 
 Run aarau_ric_r10 (record `route_07.rst`) synthesizes the top from RTL
 `f06dbbe` and places it on a core at the die area goal's upper end, which
-took CUGR's overflow on the placed design from 7,097 to 2,386 and after the
-tree from 15,893 (r9) to 6,091. Synthesis ran on RTL `f06dbbe`, and
-placement, tree, route, the three ECO rounds (design, hold, shift) and the
-final steps ran by the flow of `ceee450` (`make aarau_ric-route
-aarau_ric-eco` with their defaults). Its whole sign-off
-run aarau_ric_signoff6 passes LVS, DRC, IR, grid, macros, bench,
-coverage, mutants, gatesim, equivalence, crossings, levels, the die area
-goal and, for the first time, the rtl check (42 of its 35,960 compare
-points rest on 20,000 random cycles rather than a proof). Func hold passes at every
-corner. What remains is small against r9: setup -46.5 ps at SS on 3
-endpoints, shift hold on the `dfe_data` input ports (-103.5 ps at SS),
-164 slew pins, the one router marker at u_matrix1's SRAM pin that r7 to
-r10 share, clk_root's port skew and clock slew, and the scan port budgets.
-The LVS and rtl checks failed in that run only because their pending rows
-still stood. The rows were removed, and a run of those two checks alone
-then passes (`--only lvs,rtl`). Every other check that fails stands in
-`signoff/pending` with its figure.
+took CUGR's overflow after the tree from 15,893 (r9) to 6,091.
+
+Run aarau_ric_r11 (record `route_08.rst`) keeps r10's synthesis and
+placement and builds the trees, the route and the ECO rounds again with the
+flow of `2f48b9d`: the clock script changes that r10 predates, ECO rounds
+that estimate the nets they make instead of reading wire load models, a
+long-wire slew pass, shift hold repair on the DFE and APB ports, and scan
+chain budgets counted from the clocks' mean arrival. Its hold round was
+ended by the machine's memory while a second design round ran as a trial
+beside it; that round's database was copied into the build and the hold
+and shift rounds ran from it (`make aarau_ric-eco AR_ECO_FROM=eco_design2
+AR_ECO_ROUNDS="hold shift"`), so r11's rounds are design, design2, hold and
+shift, now the default, but not from one make. Its whole sign-off run
+aarau_ric_signoff7 ends SIGNOFF OPEN (everything that fails stands in
+`signoff/pending`; 25 checks pass): it passes LVS, DRC, IR, the rtl check, the sdc row (for the
+first time), macros, bench, coverage, gatesim, equivalence, crossings,
+levels and goals; hold passes at every corner in func and in shift but for
+-1.9 ps on `sync_in` at SS in shift. What remains: setup -15.1 ps at SS on
+6 endpoints (r10 -46.5), 32 slew pins (r10 164), the router marker at
+u_matrix1's SRAM pin, clk_root's port skew (44.7 ps against 40.7) and the
+clock slew (146.7 ps at TT on 26 pclk register pins, r10 104.9). Each
+stands in `signoff/pending` with its figure.
+
+Three changes for the next placement came from r11's causes and have not
+been through a whole run: the matrix column's lower SRAM stands 0.96 µm
+below the upper one (the marker's cause), far clock pins get a buffer of
+their own after the tree (the clock slew's cause), and the ECO rounds run
+design twice. The release run builds every stage from one commit with
+them.
 
 **RTL freeze** was declared at commit `0950ce1`. Commit `507a0b4` changed
 `rtl/ric_clkgen.sv` after it, for the flat clock report of run
@@ -75,10 +87,11 @@ percent: 291.870 × 281.070 µm (82,036 µm², aspect 1.038, within the goal of
 79,236 to 82,470 µm²), with the top at 49.4% after synthesis. The
 specification's Sizes section derives it.
 
-Top figures below come from run aarau_ric_r10 (RTL and synthesis
-`f06dbbe`, placement through the final steps by the flow of `ceee450`) and its whole sign-off run
-aarau_ric_signoff6, and the flat figures from the project's own scripts on
-that run; r9's figures stand in parentheses where they differ. Partition
+Top figures below come from run aarau_ric_r11 (synthesis and placement of
+r10, RTL `f06dbbe`; tree, route and ECO rounds by the flow of `2f48b9d`)
+and its whole sign-off run aarau_ric_signoff7 where the run column names
+them, and from run aarau_ric_r10 and aarau_ric_signoff6 where it names
+those; earlier runs' figures stand in parentheses. Partition
 figures come from RTL `0950ce1` (unchanged for the partition since
 `4a5e621`) in run ric_antenna_eco_07, which runs ric_antenna_signoff4 to
 ric_antenna_signoff6 reproduced (signoff6 repeated for the top's RTL
@@ -107,19 +120,19 @@ change), and bench figures from `f06dbbe`.
 | top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff6, core.tcl |
 | top utilization, core aspect | 52% ± 3, 1.2 | 51.4% routed, 1.038 (r9 53.7%, 1.053) | own script on aarau_ric_r10 |
 | top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r10 |
-| top global route overflow | 0 | 6,091 (CUGR, open; r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r10 |
-| top detailed route | 0 violations | 1 after the ECO rounds, the M4 spacing at u_matrix1's SRAM pin (open; r9 16) | aarau_ric_signoff6 |
-| top LVS | clean | clean (r9 2 M2 shorts) | aarau_ric_signoff6 and its --only lvs,rtl run |
-| top DRC | 0 | 0 (174 of 870 windows) | aarau_ric_signoff6 |
-| top routed setup at SS, func | 0 | -46.5 ps, 3 endpoints: u_clkgen.divider_d2 from rst_root's synchronizer, and two engine lane paths at -4.0 and -2.9 ps (open; r9 -714.0), TT and FF pass | aarau_ric_signoff6 |
-| top routed hold at SS / TT / FF, func | 0 | passes at every corner (r9 -22.4 / -38.8 / -72.4 ps) | aarau_ric_signoff6 |
-| top routed hold at SS, shift | 0 | -103.5 ps on the dfe_data input ports, output hold -3.8 ps at FF (open; r9 -31.4 and -86.1) | aarau_ric_signoff6 |
-| top slew and capacitance over limit at SS | 0 pins | 164 and 0 (open; r9 1,098 and 1) | aarau_ric_signoff6 |
-| top clock port skew | 5% of the period | clk_root 44.6 ps against 40.7 (open), clk_d2 and clk_d4 pass | aarau_ric_signoff6 |
-| top clock slew | 60 ps | 104.9 ps at TT, 13 pins (open; r9 155.7) | aarau_ric_signoff6 |
-| top IR drop, fed at the bumps | 2% | 1.13% on VDD, 1.87% on VSS | aarau_ric_signoff6 |
-| top power, estimate | . | 128.2 mW | aarau_ric_signoff6 |
-| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r10 |
+| top global route overflow | 0 | 6,673 (CUGR, open; r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r11 |
+| top detailed route | 0 violations | 1 after the ECO rounds, the M4 spacing at u_matrix1's SRAM pin (open; the same in r7 to r11) | aarau_ric_signoff7 |
+| top LVS | clean | clean | aarau_ric_signoff7 |
+| top DRC | 0 | 0 (174 of 870 windows) | aarau_ric_signoff7 |
+| top routed setup at SS, func | 0 | -15.1 ps, 6 endpoints in lane 1's and lane 0's u_product (open; r10 -46.5), TT and FF pass | aarau_ric_signoff7 |
+| top routed hold at SS / TT / FF, func | 0 | passes at every corner | aarau_ric_signoff7 |
+| top routed hold at SS / TT / FF, shift | 0 | -1.9 ps at SS on sync_in (open; r10 -103.5 ps on the dfe_data ports), TT and FF pass | aarau_ric_signoff7 |
+| top slew and capacitance over limit at SS | 0 pins | 32 and 0 (open; r10 164, r9 1,098) | aarau_ric_signoff7 |
+| top clock port skew | 5% of the period | clk_root 44.7 ps against 40.7 (open), clk_d2 and clk_d4 pass | aarau_ric_signoff7 |
+| top clock slew | 60 ps | 146.7 ps at TT, 26 pins (open; r10 104.9) | aarau_ric_signoff7 |
+| top IR drop, fed at the bumps | 2% | 1.13% on VDD, 1.88% on VSS | aarau_ric_signoff7 |
+| top power, estimate | . | 128.3 mW | aarau_ric_signoff7 |
+| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r11 |
 | flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 558.4 / 631.3 / 600.6 ps (r9 587.8 / 714.8 / 611.3) | own script on aarau_ric_signoff6 |
 | flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 27.8 / 88.0 / 51.9 / 379.8 (open) ps (r9 56.6 / 168.6 / 23.6 / 161.5) | own script on aarau_ric_signoff6 |
 | flat skew across the partitions at SS | 100 ps | 21.7 / 25.7 / 11.5 ps | own script on aarau_ric_signoff6 |
@@ -134,47 +147,40 @@ so every figure that rests on SRAM timing is an estimate too.
 ## Open
 
 Each item stands in `signoff/pending` with its figure; the records are
-`runs/aarau_ric/route_04.rst` (r7) to `route_07.rst` (r10).
+`runs/aarau_ric/route_04.rst` (r7) to `route_08.rst` (r11).
 
-- **Global route overflow.** Four placements at the 52% outline
-  overflowed (r6 13,043, r7 18,822, r8 12,229, r9 15,893). The core at the
-  die area goal's upper end took r10 to 6,091, and its routed nets lost
-  most of r9's detours (setup -238.7 ps before the ECO rounds against
-  -810.6), but the overflow is not zero and detailed routing was started
-  from it. The rest is spread over the band's M3 and M4 and at the channel
-  cross, and the goal leaves no more room.
-- **Setup and slew.** After the design round 3 endpoints miss setup at SS
-  (-46.5 ps worst, a reset synchronizer into the divider flop
-  `u_clkgen.divider_d2`, which is clocked about 370 ps ahead of the tree
-  as a clock source) and 164 pins miss the slew limit, on nets whose
-  buffering repair could not rebuild (RSZ-0075).
-- **Shift hold at the input ports.** The shift round loads only the fast
-  corner, so the `dfe_data` input ports into `u_sample_io.rx_data` still
-  miss hold at SS (-103.5 ps, 91 endpoints) and TT; a shift round at the
-  slow corner is the next step.
-- **Router marker.** The M4 spacing at u_matrix1's SRAM pin
-  (231.79, 239.06 µm) that r7 to r10 left at the same pin.
-- **Clock skew over both levels.** clk_root's port skew (44.6 ps against
-  40.7) is set by the two divider flops, which pull the command's mean
-  arrival below the tree's registers. The clock slew (104.9 ps at TT, 13
-  pins, worst `u_regs.held_word[7]`) sits on pclk registers; a trial on
-  r9's placement found such registers 82 to 94 µm from their leaf driver.
-  pclk's skew over both levels is 379.8 ps at SS; the other three domains
-  now pass (clk_d2 88.0 ps, r9 168.6). r10's tree ran without the clock
-  script changes that a trial on r9's placement found (pclk's `u_sync_rst_p` on a copy of the local tap
-  that bypassed its delay buffers, balance by mean arrival,
-  `clk_d2_mux_out` unbuffered); those changes are in the flow for the next
-  placement and are described in `route_07.rst`.
-- **Scan port budgets** in func mode (the sdc row), and the record row.
+- **Global route overflow.** Every placement so far overflowed (r6 13,043,
+  r7 18,822, r8 12,229, r9 15,893, r10 6,091, r11 6,673 on r10's
+  placement), and detailed routing was started from it. The goal's area
+  leaves no more room, and the two other floorplan trials of r10 were
+  worse.
+- **Setup and slew.** -15.1 ps at SS on 6 engine endpoints and 32 slew
+  pins after two design rounds. The rounds' repair reads its own new nets
+  on a placement estimate, and the routed repeater chains come out heavier
+  (the first round read +1.9 ps before its route and -74.9 ps after).
+- **Router marker.** The M4 spacing at u_matrix1's SRAM pin that r7 to r11
+  left at the same place; the floorplan now parts the two SRAMs by
+  0.96 µm, not yet placed and routed.
+- **Clocks.** clk_root's port skew (44.7 ps against 40.7) is set by the two
+  divider flops, which pull the command's mean arrival below the tree's
+  registers. The clock slew (146.7 ps at TT, 26 pins) sits on pclk
+  registers 93 to 99 µm from their tree buffer; the tree step now hangs such
+  pins on a buffer of their own (a tree trial took the farthest to
+  39.5 µm), not yet routed.
+- **Shift hold on sync_in** (-1.9 ps at SS): the port stays out of the
+  shift repair for its 290 ps functional budget.
+- **Flat timing, crossing and clock reports** on r11: see the own-check
+  rows; until they run on r11, r10's figures stand.
 - **Partition insertion.** The partition's own tree takes 263 ps from its
   corner pin against a 220 ps share. The flat insertion limits hold all
-  the same.
-- **Hand-off and release.** The package was rebuilt from r10 and
-  ric_antenna_eco_07 (`make handoff`, sign-off runs aarau_ric_signoff6 and
-  ric_antenna_signoff6). Its check passes, and fails as it should on the
-  broken copy (`make handoff-check handoff-check-selftest`). The
-  integration notes' tables and open items come from the same package.
-  `make signoff` has not run in one go, and the release has not started.
+  the same. A partition with 25 ps of hold margin (for the flat hold inside
+  it) grew 6.8% in cell area and was not kept.
+- **Hand-off and release.** The package and the integration notes are
+  still those of r10 and ric_antenna_eco_07 (`make handoff`); they were not
+  rebuilt from r11. `make signoff` now runs independent steps side by side
+  (`scripts/signoff_all.sh`), and `make release` is the same run with the
+  release bars; neither has run in one go, and the release has not started.
+  The record row waits for a top that passes.
 
 ## Use
 
@@ -198,7 +204,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
-| `make aarau_ric-eco` | ECO rounds on the routed top (pins off the straps and long clock branches split, slew and setup at SS, hold at FF in func and shift) to GDS, read again with the final partition LEF |
+| `make aarau_ric-eco` | ECO rounds on the routed top (two rounds of slew and setup at SS, then hold at FF in func and in shift; a clock round can be named) to GDS, read again with the final partition LEF |
 | `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
