@@ -143,3 +143,12 @@ into ``u_product.cross_i[16]``. The clock slew sits on ``u_regs.held_word``
 and ``held_data``, 93 to 99 µm from their pclk tree buffer, which the far
 clock pin step would hang on a buffer of their own. The top's scan shift
 simulation passes all 16 chains (30,409 flops).
+
+Own checks on r11 (``make own-checks`` on aarau_ric_signoff7 and
+ric_antenna_signoff6): utilization 51.6% and SLVT 11.0% pass; the clock
+report passes (insertion 561.5 / 627.8 / 610.0 ps at SS, skew over both
+levels 27.5 / 89.3 / 67.1 / 51.9 ps for clk_root / clk_d2 / clk_d4 / pclk,
+crossing offsets within 40.5 ps; r10's pclk skew was 379.8 ps); flat timing
+and the crossing report fail on the setup paths above, on func hold -3.1 ps
+at FF inside the partitions and on shift hold -90.8 ps at SS inside the
+partitions, 113 ps worse flat than alone.

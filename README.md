@@ -118,8 +118,8 @@ change), and bench figures from `f06dbbe`.
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
 | top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff6, core.tcl |
-| top utilization, core aspect | 52% ± 3, 1.2 | 51.4% routed, 1.038 (r9 53.7%, 1.053) | own script on aarau_ric_r10 |
-| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r10 |
+| top utilization, core aspect | 52% ± 3, 1.2 | 51.6% routed, 1.038 (r10 51.4%) | own script on aarau_ric_r11 |
+| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r11 |
 | top global route overflow | 0 | 6,673 (CUGR, open; r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r11 |
 | top detailed route | 0 violations | 1 after the ECO rounds, the M4 spacing at u_matrix1's SRAM pin (open; the same in r7 to r11) | aarau_ric_signoff7 |
 | top LVS | clean | clean | aarau_ric_signoff7 |
@@ -133,12 +133,12 @@ change), and bench figures from `f06dbbe`.
 | top IR drop, fed at the bumps | 2% | 1.13% on VDD, 1.88% on VSS | aarau_ric_signoff7 |
 | top power, estimate | . | 128.3 mW | aarau_ric_signoff7 |
 | top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r11 |
-| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 558.4 / 631.3 / 600.6 ps (r9 587.8 / 714.8 / 611.3) | own script on aarau_ric_signoff6 |
-| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 27.8 / 88.0 / 51.9 / 379.8 (open) ps (r9 56.6 / 168.6 / 23.6 / 161.5) | own script on aarau_ric_signoff6 |
-| flat skew across the partitions at SS | 100 ps | 21.7 / 25.7 / 11.5 ps | own script on aarau_ric_signoff6 |
-| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 45.7 ps | own script on aarau_ric_signoff6 |
-| flat timing, func, setup at SS / hold at FF | 0 | -66.3 / -6.0 ps (open; r9 -714.0 / -72.4) | own script on aarau_ric_signoff6 |
-| flat timing, shift, hold at SS / FF | 0 | -88.1 / -62.4 ps (open; r9 -64.1 / -80.6) | own script on aarau_ric_signoff6 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 561.5 / 627.8 / 610.0 ps (r10 558.4 / 631.3 / 600.6) | own script on aarau_ric_signoff7 |
+| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 27.5 / 89.3 / 67.1 / 51.9 ps (r10 27.8 / 88.0 / 51.9 / 379.8) | own script on aarau_ric_signoff7 |
+| flat skew across the partitions at SS | 100 ps | 21.5 / 25.2 / 10.8 ps | own script on aarau_ric_signoff7 |
+| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 40.5 ps (r10 45.7) | own script on aarau_ric_signoff7 |
+| flat timing, func, setup at SS / hold at FF | 0 | -15.1 / -3.1 ps (open; r10 -66.3 / -6.0) | own script on aarau_ric_signoff7 |
+| flat timing, shift, hold at SS / FF | 0 | -90.8 / -65.2 ps inside the partitions (open; r10 -88.1 / -62.4) | own script on aarau_ric_signoff7 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 partition's views, so they are estimates. The SRAM views are typical only,
@@ -169,8 +169,12 @@ Each item stands in `signoff/pending` with its figure; the records are
   39.5 µm), not yet routed.
 - **Shift hold on sync_in** (-1.9 ps at SS): the port stays out of the
   shift repair for its 290 ps functional budget.
-- **Flat timing, crossing and clock reports** on r11: see the own-check
-  rows; until they run on r11, r10's figures stand.
+- **Flat timing and the crossing report** on r11: func setup -15.1 and
+  -5.9 ps at SS, hold -3.1 ps at FF inside the partitions (7.6 ps worse
+  flat than alone), and shift hold -90.8 ps at SS inside the partitions,
+  113 ps worse flat than alone, where scan_clk reaches a partition's three
+  clock pins over the top's separate taps. The clock report passes on r11
+  (pclk's skew over both levels 51.9 ps, r10 379.8).
 - **Partition insertion.** The partition's own tree takes 263 ps from its
   corner pin against a 220 ps share. The flat insertion limits hold all
   the same. A partition with 25 ps of hold margin (for the flat hold inside
