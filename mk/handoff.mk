@@ -5,11 +5,13 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 AR_HANDOFF_VIEWS := $(AR_WORK)/views
 
 # The runs behind the package, for its manifest and the headers of its SDC.
-# A new database comes with its run names on the command line.
-AR_RUN ?= aarau_ric_r10
-AR_SIGNOFF_RUN ?= aarau_ric_signoff6
-RA_RUN ?= ric_antenna_eco_07
-RA_SIGNOFF_RUN ?= ric_antenna_signoff6
+# The defaults name the runs of release 1.0's 'make release' from a fresh
+# clone; a package built from other databases gives its run names on the
+# command line.
+AR_RUN ?= aarau_ric_r12
+AR_SIGNOFF_RUN ?= aarau_ric_signoff8
+RA_RUN ?= ric_antenna_eco_08
+RA_SIGNOFF_RUN ?= ric_antenna_signoff7
 
 # Sign-off output of each level (per-corner SPEF, report.json, ir/, power/)
 # and the top's scan shift simulation. The constraints are those that each

@@ -18,8 +18,8 @@
 #   3. once the partition's final views exist, the top's route and ECO rounds;
 #   4. the top's sign-off (after the partition's, whose verdict its levels
 #      check reads) beside the top's scan simulation;
-#   5. the own checks beside the hand-off, then the clock budget and the
-#      hand-off's check.
+#   5. the own checks beside the hand-off, then the clock budget, the
+#      hand-off's check and the integration notes' tables from the package.
 # Every step runs even after another has failed; the run fails at the end if
 # any did, and names them. Each step's output goes to BUILD/signoff_all.
 set -uo pipefail
@@ -89,6 +89,7 @@ step handoff "${make_cmd[@]}" handoff
 wait "$own_job"
 step clock-budget "${make_cmd[@]}" clock-budget
 step handoff-check "${make_cmd[@]}" handoff-check
+step handoff-doc "${make_cmd[@]}" handoff-doc
 
 failed=""
 for file in "$logs"/*.status; do
