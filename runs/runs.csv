@@ -78,3 +78,11 @@ aarau_ric,aarau_ric_r11,ECO second design round (own extraction),SS,-15.0,-53.8,
 aarau_ric,aarau_ric_r11,ECO hold round (own extraction),FF,264.9,0.0,4.1,,1,
 ric_antenna,ric_antenna_margin25 trial (fresh clone; hold margin 25; not kept),signoff (record fails),SS FF,28.0,0.0,16.9,,0,5999.3
 aarau_ric,aarau_ric_r11,signoff (aarau_ric_signoff7; design design2 hold and shift rounds),SS FF,-15.1,-55.3,-1.9,,1,
+ric_antenna,ric_antenna_eco_08 (release run of a1b1909),signoff (ric_antenna_signoff7; release bars),SS FF,24.1,0.0,4.5,,0,5616.4
+aarau_ric,aarau_ric_r12 (release run of a1b1909),global route,,,,,9961,,
+aarau_ric,aarau_ric_r12 (release run of a1b1909),detailed route (flow report),SS,-238.2,-5685.9,-49.7,,0,
+aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO design round (own extraction),SS,-162.0,-978.7,-11.5,,0,
+aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO second design round (own extraction),SS,-105.5,-493.7,-23.2,,0,
+aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO hold round (own extraction),FF,159.4,0.0,-2.3,,0,
+aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO shift round (own extraction),FF,2982.9,0.0,6.4,,19,
+aarau_ric,aarau_ric_r12 (release run of a1b1909),signoff (aarau_ric_signoff8; release bars),SS FF,-105.5,-497.0,-31.8,,19,13990

@@ -18,7 +18,7 @@
 #   3. once the partition's final views exist, the top's route and ECO rounds;
 #   4. the top's sign-off (after the partition's, whose verdict its levels
 #      check reads) beside the top's scan simulation;
-#   5. the own checks beside the hand-off, then the clock budget, the
+#   5. the own checks, then the hand-off beside the clock budget, then the
 #      hand-off's check and the integration notes' tables from the package.
 # Every step runs even after another has failed; the run fails at the end if
 # any did, and names them. Each step's output goes to BUILD/signoff_all.
@@ -82,12 +82,14 @@ top_scan_job=$!
 step signoff-aarau_ric "$signoff" run signoff/aarau_ric.toml "${signoff_args[@]}" --out "$build/signoff/aarau_ric"
 wait "$top_scan_job" "$reset_job"
 
-# 5
-step own-checks "${make_cmd[@]}" own-checks &
-own_job=$!
+# 5: the hand-off copies the own checks' crossing and clock reports, so it
+# follows them (in the release run of a1b1909 it ran beside them and failed
+# on the missing crossing report); the clock budget runs beside it
+step own-checks "${make_cmd[@]}" own-checks
+step clock-budget "${make_cmd[@]}" clock-budget &
+budget_job=$!
 step handoff "${make_cmd[@]}" handoff
-wait "$own_job"
-step clock-budget "${make_cmd[@]}" clock-budget
+wait "$budget_job"
 step handoff-check "${make_cmd[@]}" handoff-check
 step handoff-doc "${make_cmd[@]}" handoff-doc
 

@@ -16,50 +16,40 @@ registers and the RLS engine (four 256x64 SRAMs).
 
 ## Status
 
-The design is **not signed off**. The partition `ric_antenna` passes its
-whole sign-off run (SIGNOFF PASS, 28 checks, run ric_antenna_signoff5,
-which reproduced run ric_antenna_eco_07 as ric_antenna_signoff4 did).
+The design is **not signed off**, and release 1.0 is **not tagged**.
+
+The release run, one `make release` on a fresh clone of commit `a1b1909`
+with an empty build folder, no variable set and the thread counts that the
+make rules pin, built both levels, ran the sign-off command with its
+release bars at both, and ran the simulations and the own checks (record
+`runs/aarau_ric/route_09.rst`). Its runs are ric_antenna_eco_08 with its
+sign-off ric_antenna_signoff7, and aarau_ric_r12 with its sign-off
+aarau_ric_signoff8:
+
+- The partition `ric_antenna` passes with the release bars (SIGNOFF PASS,
+  27 checks), with the same figures as ric_antenna_eco_07 and its runs
+  ric_antenna_signoff4 to signoff6.
+- The top fails (SIGNOFF FAIL, 23 checks pass; failed: routing, lvs, slack,
+  clocks, electrical, record). It is worse than run aarau_ric_r11 in setup
+  (-105.5 against -15.1 ps), func hold, slew and LVS (3 shorts from the ECO
+  shift round's route), and better in the router marker that r7 to r11 left
+  at u_matrix1's SRAM pin (gone) and the clock slew (94.1 against
+  146.7 ps).
+- The hand-off step failed: the run started it beside the own checks, whose
+  crossing report it copies. `scripts/signoff_all.sh` now runs it after
+  them; that order has not run yet. The package in a release must come
+  from one run, so none was built by hand from r12.
 
 The top has one clk_root trunk to the quad's centre with the dividers and
 their muxes there, and every `ric_clkgen` register except the two divider
 flops on the balanced tree (run aarau_ric_r7, record
 `runs/aarau_ric/route_04.rst`), clk_d2's channel registers on a tap of
-their own (r8, `route_05.rst`) and RTL forms that the sign-off's rtl proof
-reads as synthesis does (r9, `route_06.rst`). Four placements at the 52%
-outline overflowed in global routing, and their routed nets missed setup
-and slew.
-
-Run aarau_ric_r10 (record `route_07.rst`) synthesizes the top from RTL
-`f06dbbe` and places it on a core at the die area goal's upper end, which
-took CUGR's overflow after the tree from 15,893 (r9) to 6,091.
-
-Run aarau_ric_r11 (record `route_08.rst`) keeps r10's synthesis and
-placement and builds the trees, the route and the ECO rounds again with the
-flow of `2f48b9d`: the clock script changes that r10 predates, ECO rounds
-that estimate the nets they make instead of reading wire load models, a
-long-wire slew pass, shift hold repair on the DFE and APB ports, and scan
-chain budgets counted from the clocks' mean arrival. Its hold round was
-ended by the machine's memory while a second design round ran as a trial
-beside it; that round's database was copied into the build and the hold
-and shift rounds ran from it (`make aarau_ric-eco AR_ECO_FROM=eco_design2
-AR_ECO_ROUNDS="hold shift"`), so r11's rounds are design, design2, hold and
-shift, now the default, but not from one make. Its whole sign-off run
-aarau_ric_signoff7 ends SIGNOFF OPEN (everything that fails stands in
-`signoff/pending`; 25 checks pass): it passes LVS, DRC, IR, the rtl check, the sdc row (for the
-first time), macros, bench, coverage, gatesim, equivalence, crossings,
-levels and goals; hold passes at every corner in func and in shift but for
--1.9 ps on `sync_in` at SS in shift. What remains: setup -15.1 ps at SS on
-6 endpoints (r10 -46.5), 32 slew pins (r10 164), the router marker at
-u_matrix1's SRAM pin, clk_root's port skew (44.7 ps against 40.7) and the
-clock slew (146.7 ps at TT on 26 pclk register pins, r10 104.9). Each
-stands in `signoff/pending` with its figure.
-
-Three changes for the next placement came from r11's causes and have not
-been through a whole run: the matrix column's lower SRAM stands 0.96 µm
-below the upper one (the marker's cause), far clock pins get a buffer of
-their own after the tree (the clock slew's cause), and the ECO rounds run
-design twice. The release run builds every stage from one commit with
-them.
+their own (r8, `route_05.rst`), RTL forms that the sign-off's rtl proof
+reads as synthesis does (r9, `route_06.rst`), a core at the die area goal's
+upper end (r10, `route_07.rst`), ECO rounds that estimate the nets they
+make and a long-wire slew pass (r11, `route_08.rst`), and, first in r12,
+the matrix column's two SRAMs parted by 0.96 µm, far clock pins on a
+buffer of their own and two design rounds (`route_09.rst`).
 
 **RTL freeze** was declared at commit `0950ce1`. Commit `507a0b4` changed
 `rtl/ric_clkgen.sv` after it, for the flat clock report of run
@@ -87,15 +77,14 @@ percent: 291.870 × 281.070 µm (82,036 µm², aspect 1.038, within the goal of
 79,236 to 82,470 µm²), with the top at 49.4% after synthesis. The
 specification's Sizes section derives it.
 
-Top figures below come from run aarau_ric_r11 (synthesis and placement of
-r10, RTL `f06dbbe`; tree, route and ECO rounds by the flow of `2f48b9d`)
-and its whole sign-off run aarau_ric_signoff7 where the run column names
-them, and from run aarau_ric_r10 and aarau_ric_signoff6 where it names
-those; earlier runs' figures stand in parentheses. Partition
-figures come from RTL `0950ce1` (unchanged for the partition since
-`4a5e621`) in run ric_antenna_eco_07, which runs ric_antenna_signoff4 to
-ric_antenna_signoff6 reproduced (signoff6 repeated for the top's RTL
-change), and bench figures from `f06dbbe`.
+Top figures below come from the release run's top, aarau_ric_r12 (RTL
+`f06dbbe`, flow of `a1b1909`), and its sign-off aarau_ric_signoff8 or the
+own checks on it, where the run column names them; run aarau_ric_r11's
+figures (flow of `2f48b9d` on r10's placement, sign-off
+aarau_ric_signoff7) stand in parentheses. Partition figures come from RTL
+`0950ce1` (unchanged for the partition since `4a5e621`) in run
+ric_antenna_eco_07, which ric_antenna_eco_08 and ric_antenna_signoff7 of
+the release run reproduced, and bench figures from `f06dbbe`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -103,10 +92,10 @@ change), and bench figures from `f06dbbe`.
 | update cycles, four antennas | 4.7·N² = 676.8 | 672 | bench, workload |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
-| coverage, lines and branches | 90% | passes at both levels | signoff coverage, ric_antenna_eco_07 and aarau_ric_signoff6 |
-| mutants caught, top (all, control) | 85%, 70% | passes | signoff mutants, aarau_ric_signoff6 |
+| coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff7 and aarau_ric_signoff8 |
+| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff8 |
 | mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, partition |
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks | ric_antenna_signoff6 |
+| partition sign-off | SIGNOFF PASS | PASS with the release bars, 27 checks | ric_antenna_signoff7 |
 | partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_07 |
 | partition utilization, routed | 58% | 60.5% | ric_antenna_route_06, own script |
 | partition setup WNS at SS | 0 | +24.1 ps | signoff slack, ric_antenna_eco_07 |
@@ -117,28 +106,28 @@ change), and bench figures from `f06dbbe`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff6, core.tcl |
+| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff8, core.tcl |
 | top utilization, core aspect | 52% ± 3, 1.2 | 51.6% routed, 1.038 (r10 51.4%) | own script on aarau_ric_r11 |
 | top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r11 |
-| top global route overflow | 0 | 6,673 (CUGR, open; r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r11 |
-| top detailed route | 0 violations | 1 after the ECO rounds, the M4 spacing at u_matrix1's SRAM pin (open; the same in r7 to r11) | aarau_ric_signoff7 |
-| top LVS | clean | clean | aarau_ric_signoff7 |
-| top DRC | 0 | 0 (174 of 870 windows) | aarau_ric_signoff7 |
-| top routed setup at SS, func | 0 | -15.1 ps, 6 endpoints in lane 1's and lane 0's u_product (open; r10 -46.5), TT and FF pass | aarau_ric_signoff7 |
-| top routed hold at SS / TT / FF, func | 0 | passes at every corner | aarau_ric_signoff7 |
-| top routed hold at SS / TT / FF, shift | 0 | -1.9 ps at SS on sync_in (open; r10 -103.5 ps on the dfe_data ports), TT and FF pass | aarau_ric_signoff7 |
-| top slew and capacitance over limit at SS | 0 pins | 32 and 0 (open; r10 164, r9 1,098) | aarau_ric_signoff7 |
-| top clock port skew | 5% of the period | clk_root 44.7 ps against 40.7 (open), clk_d2 and clk_d4 pass | aarau_ric_signoff7 |
-| top clock slew | 60 ps | 146.7 ps at TT, 26 pins (open; r10 104.9) | aarau_ric_signoff7 |
-| top IR drop, fed at the bumps | 2% | 1.13% on VDD, 1.88% on VSS | aarau_ric_signoff7 |
-| top power, estimate | . | 128.3 mW | aarau_ric_signoff7 |
-| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r11 |
+| top global route overflow | 0 | 9,961 (CUGR, open; r11 6,673, r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r12 |
+| top detailed route | 0 violations | 0 after the route and the design and hold rounds; 19 after the shift round's route, 4 of them shorts, at the partitions' edges by the middle channel (open; r11 1 at u_matrix1's SRAM pin, gone in r12) | aarau_ric_signoff8 |
+| top LVS | clean | 3 shorts from the shift round's route (open; r8 to r11 clean) | aarau_ric_signoff8 |
+| top DRC | 0 | 0 (174 of 870 windows) | aarau_ric_signoff8 |
+| top routed setup at SS, func | 0 | -105.5 ps, 14 endpoints, worst in lane 0's u_product (open; r11 -15.1, r10 -46.5) | aarau_ric_signoff8 |
+| top routed hold at SS / TT / FF, func | 0 | passes at SS; -13.5 ps at TT and -22.5 ps at FF on apb_paddr[6] into u_regs.held_word[4] (open; r11 passed) | aarau_ric_signoff8 |
+| top routed hold at SS / TT / FF, shift | 0 | -31.8 ps at SS on dfe_data[67], 43 endpoints, and -8.4 ps at TT; FF passes (open; r11 -1.9 ps at SS on sync_in) | aarau_ric_signoff8 |
+| top slew and capacitance over limit at SS | 0 pins | 92 and 0, worst 0.857 ns at a hold buffer (open; r11 32, r10 164) | aarau_ric_signoff8 |
+| top clock port skew | 5% of the period | clk_root 47.6 ps against 40.7 (open; r11 44.7), clk_d2 and clk_d4 pass | aarau_ric_signoff8 |
+| top clock slew | 60 ps | 94.1 ps at TT, 23 pins (open; r11 146.7, r10 104.9) | aarau_ric_signoff8 |
+| top IR drop, fed at the bumps | 2% | 1.06% on VDD, 1.92% on VSS | aarau_ric_signoff8 |
+| top power, estimate | . | 128.7 mW | aarau_ric_signoff8 |
+| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r12 |
 | flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 561.5 / 627.8 / 610.0 ps (r10 558.4 / 631.3 / 600.6) | own script on aarau_ric_signoff7 |
 | flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 27.5 / 89.3 / 67.1 / 51.9 ps (r10 27.8 / 88.0 / 51.9 / 379.8) | own script on aarau_ric_signoff7 |
 | flat skew across the partitions at SS | 100 ps | 21.5 / 25.2 / 10.8 ps | own script on aarau_ric_signoff7 |
 | divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 40.5 ps (r10 45.7) | own script on aarau_ric_signoff7 |
-| flat timing, func, setup at SS / hold at FF | 0 | -15.1 / -3.1 ps (open; r10 -66.3 / -6.0) | own script on aarau_ric_signoff7 |
-| flat timing, shift, hold at SS / FF | 0 | -90.8 / -65.2 ps inside the partitions (open; r10 -88.1 / -62.4) | own script on aarau_ric_signoff7 |
+| flat timing, func, setup at SS / hold at FF | 0 | -105.5 / -22.5 ps (pclk; -15.2 ps on clk_d4 inside the partitions) (open; r11 -15.1 / -3.1) | own script on aarau_ric_signoff8 |
+| flat timing, shift, hold at SS / FF | 0 | -65.5 / -46.5 ps (open; r11 -90.8 / -65.2 inside the partitions) | own script on aarau_ric_signoff8 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 partition's views, so they are estimates. The SRAM views are typical only,
@@ -147,44 +136,51 @@ so every figure that rests on SRAM timing is an estimate too.
 ## Open
 
 Each item stands in `signoff/pending` with its figure; the records are
-`runs/aarau_ric/route_04.rst` (r7) to `route_08.rst` (r11).
+`runs/aarau_ric/route_04.rst` (r7) to `route_09.rst` (r12, the release
+run).
 
 - **Global route overflow.** Every placement so far overflowed (r6 13,043,
-  r7 18,822, r8 12,229, r9 15,893, r10 6,091, r11 6,673 on r10's
-  placement), and detailed routing was started from it. The goal's area
-  leaves no more room, and the two other floorplan trials of r10 were
-  worse.
-- **Setup and slew.** -15.1 ps at SS on 6 engine endpoints and 32 slew
-  pins after two design rounds. The rounds' repair reads its own new nets
-  on a placement estimate, and the routed repeater chains come out heavier
-  (the first round read +1.9 ps before its route and -74.9 ps after).
-- **Router marker.** The M4 spacing at u_matrix1's SRAM pin that r7 to r11
-  left at the same place; the floorplan now parts the two SRAMs by
-  0.96 µm, not yet placed and routed.
-- **Clocks.** clk_root's port skew (44.7 ps against 40.7) is set by the two
+  r7 18,822, r8 12,229, r9 15,893, r10 6,091, r11 6,673, r12 9,961), and
+  detailed routing was started from it. The goal's area leaves no more
+  room, and the two other floorplan trials of r10 were worse.
+- **Setup and slew.** r12's first design round read -162.0 ps after its
+  route and the second -105.5 ps (r11: -74.9 and -15.0 ps on r10's
+  placement); the sign-off reads -105.5 ps on 14 lane endpoints and 92 slew
+  pins, the worst on hold buffers. The rounds' repair reads its new nets on
+  a placement estimate, and routed repeater chains come out heavier. The
+  new placement of r12 sets the figure as much as the rounds do.
+- **Router shorts and LVS.** The ECO shift round's route stopped after its
+  fifth pass with 19 violations, 4 of them shorts, where the partitions'
+  edges meet the middle channel (x = 139 to 152 µm); LVS reads 3 shorts.
+  The route and the design and hold rounds had ended with none. A last
+  scripted ECO route pass on the shift round's database, or more passes
+  for that round, would be the next step.
+- **Hold.** r12's func hold misses at TT and FF on the APB address into
+  `u_regs.held_word` (-22.5 ps at FF), which r11 passed, and shift hold at
+  SS on the DFE inputs (-31.8 ps), which the shift round repairs at FF only.
+- **Clocks.** clk_root's port skew (47.6 ps against 40.7) is set by the two
   divider flops, which pull the command's mean arrival below the tree's
-  registers. The clock slew (146.7 ps at TT, 26 pins) sits on pclk
-  registers 93 to 99 µm from their tree buffer; the tree step now hangs such
-  pins on a buffer of their own (a tree trial took the farthest to
-  39.5 µm), not yet routed.
-- **Shift hold on sync_in** (-1.9 ps at SS): the port stays out of the
-  shift repair for its 290 ps functional budget.
-- **Flat timing and the crossing report** on r11: func setup -15.1 and
-  -5.9 ps at SS, hold -3.1 ps at FF inside the partitions (7.6 ps worse
-  flat than alone), and shift hold -90.8 ps at SS inside the partitions,
-  113 ps worse flat than alone, where scan_clk reaches a partition's three
-  clock pins over the top's separate taps. The clock report passes on r11
-  (pclk's skew over both levels 51.9 ps, r10 379.8).
+  registers; clocking the four port registers about 10 ps earlier would
+  meet it, and has not been tried. The clock slew fell to 94.1 ps at TT
+  (23 pins, r11 146.7): the far clock pin step took the pclk registers off
+  the list, and lane result registers on clk_d2 leaves remain.
+- **Flat timing and the crossing report** on r12: func setup -105.5 and
+  -33.6 ps at SS; hold -15.2 ps at FF inside the partitions (19.7 ps worse
+  flat than alone); shift hold -65.5 ps at SS inside the partitions, where
+  scan_clk reaches a partition's three clock pins over the top's separate
+  taps while the functional clocks pass the trunk and the dividers. Feeding
+  the divided clocks' scan mux input from the clk_root net at the dividers
+  would remove most of that offset; it is an RTL change and has not been
+  made.
 - **Partition insertion.** The partition's own tree takes 263 ps from its
   corner pin against a 220 ps share. The flat insertion limits hold all
   the same. A partition with 25 ps of hold margin (for the flat hold inside
   it) grew 6.8% in cell area and was not kept.
-- **Hand-off and release.** The package and the integration notes are
-  still those of r10 and ric_antenna_eco_07 (`make handoff`); they were not
-  rebuilt from r11. `make signoff` now runs independent steps side by side
-  (`scripts/signoff_all.sh`), and `make release` is the same run with the
-  release bars; neither has run in one go, and the release has not started.
-  The record row waits for a top that passes.
+- **Hand-off and release.** The release run's hand-off step failed on its
+  own order (fixed in `scripts/signoff_all.sh`, not yet run), so no package
+  comes from it; the package and the integration notes in the repository
+  are still those of r10 and ric_antenna_eco_07. Release 1.0 is not
+  tagged. The record row waits for a top that passes.
 
 ## Use
 
