@@ -113,6 +113,15 @@ clk_root at SS; func hold -22.5 ps on pclk (the top's APB path) and
 inside the partitions -65.5 ps at SS and -46.5 ps at FF (r11 -90.8 and
 -65.2 ps).
 
+The own clock report fails on pclk: skew over both levels 185.0 ps at SS
+and 225.0 ps at FF (r11 51.9 ps), registers from 349.1 to 534.1 ps at SS,
+after the far clock pin step put three pclk groups on buffers of their own.
+Which groups are late has not been read; late pclk registers would explain
+the new APB hold miss into ``u_regs.held_word``. clk_root, clk_d2 and clk_d4
+pass (45.0, 85.3 and 17.9 ps), flat insertion is 583.4, 632.8 and 600.6 ps
+at SS, and the crossing offsets stay within 59.5 ps. Utilization is 51.9%
+and the SLVT share 11.0% (whole chip 14.2%).
+
 The release run's hand-off step failed: it ran beside the own checks and
 found no crossing report to copy. The script now runs it after them; that
 order has not run. Release 1.0 was not tagged.

@@ -107,8 +107,8 @@ the release run reproduced, and bench figures from `f06dbbe`.
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
 | top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff8, core.tcl |
-| top utilization, core aspect | 52% ± 3, 1.2 | 51.6% routed, 1.038 (r10 51.4%) | own script on aarau_ric_r11 |
-| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r11 |
+| top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 (r11 51.6%) | own script on aarau_ric_r12 |
+| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r12 |
 | top global route overflow | 0 | 9,961 (CUGR, open; r11 6,673, r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r12 |
 | top detailed route | 0 violations | 0 after the route and the design and hold rounds; 19 after the shift round's route, 4 of them shorts, at the partitions' edges by the middle channel (open; r11 1 at u_matrix1's SRAM pin, gone in r12) | aarau_ric_signoff8 |
 | top LVS | clean | 3 shorts from the shift round's route (open; r8 to r11 clean) | aarau_ric_signoff8 |
@@ -122,10 +122,10 @@ the release run reproduced, and bench figures from `f06dbbe`.
 | top IR drop, fed at the bumps | 2% | 1.06% on VDD, 1.92% on VSS | aarau_ric_signoff8 |
 | top power, estimate | . | 128.7 mW | aarau_ric_signoff8 |
 | top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r12 |
-| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 561.5 / 627.8 / 610.0 ps (r10 558.4 / 631.3 / 600.6) | own script on aarau_ric_signoff7 |
-| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 27.5 / 89.3 / 67.1 / 51.9 ps (r10 27.8 / 88.0 / 51.9 / 379.8) | own script on aarau_ric_signoff7 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 583.4 / 632.8 / 600.6 ps (r11 561.5 / 627.8 / 610.0) | own script on aarau_ric_signoff8 |
+| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 45.0 / 85.3 / 17.9 / 185.0 ps, pclk open (225.0 at FF; r11 27.5 / 89.3 / 67.1 / 51.9) | own script on aarau_ric_signoff8 |
 | flat skew across the partitions at SS | 100 ps | 21.5 / 25.2 / 10.8 ps | own script on aarau_ric_signoff7 |
-| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 40.5 ps (r10 45.7) | own script on aarau_ric_signoff7 |
+| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 59.5 ps (r11 40.5) | own script on aarau_ric_signoff8 |
 | flat timing, func, setup at SS / hold at FF | 0 | -105.5 / -22.5 ps (pclk; -15.2 ps on clk_d4 inside the partitions) (open; r11 -15.1 / -3.1) | own script on aarau_ric_signoff8 |
 | flat timing, shift, hold at SS / FF | 0 | -65.5 / -46.5 ps (open; r11 -90.8 / -65.2 inside the partitions) | own script on aarau_ric_signoff8 |
 
@@ -163,7 +163,12 @@ run).
   registers; clocking the four port registers about 10 ps earlier would
   meet it, and has not been tried. The clock slew fell to 94.1 ps at TT
   (23 pins, r11 146.7): the far clock pin step took the pclk registers off
-  the list, and lane result registers on clk_d2 leaves remain.
+  the list, and lane result registers on clk_d2 leaves remain. But pclk's
+  skew over both levels rose to 185.0 ps at SS (r11 51.9; the own clock
+  report fails): the pclk registers range from 349.1 to 534.1 ps, and the
+  late ones are the likely cause of the new APB hold miss; the far clock
+  pin step put three pclk groups on buffers of their own after r11, and
+  which of them are late has not been read.
 - **Flat timing and the crossing report** on r12: func setup -105.5 and
   -33.6 ps at SS; hold -15.2 ps at FF inside the partitions (19.7 ps worse
   flat than alone); shift hold -65.5 ps at SS inside the partitions, where
