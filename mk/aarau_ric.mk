@@ -103,7 +103,9 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # did not touch: the pins it names are kept, and the next try routes their
 # nets again as well.
 # A round's name is its repair, with a digit where a repair comes twice
-# (design2 is a second design round in a variant of its own). On run
+# (design2 is a second design round in a variant of its own), and _ss or _ff
+# where it loads another corner than its repair's own (shift_ss is a shift
+# hold round at SS). On run
 # aarau_ric_r11 the design round's repair read +1.9 ps on its estimate of the
 # nets it made, but -74.9 ps once routed and extracted (long repeater chains
 # route with detours), with 25 router violations left; a second design round
@@ -129,10 +131,11 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	from=$(AR_ECO_FROM); \
 	for round in $(AR_ECO_ROUNDS); do \
 	  variant=eco_$$round; \
-	  repair=$${round%%[0-9]*}; \
+	  base=$${round%%_*}; \
+	  repair=$${base%%[0-9]*}; \
 	  dir=$(AR_WORK)/results/asap7/aarau_ric/$$variant; \
 	  logs=$(AR_WORK)/logs/asap7/aarau_ric/$$variant; \
-	  corner=$$(case $$repair in hold|shift) echo fast;; *) echo slow;; esac); \
+	  corner=$$(case $$round in *_ss) echo slow;; *_ff) echo fast;; *) case $$repair in hold|shift) echo fast;; *) echo slow;; esac;; esac); \
 	  mkdir -p $$dir; \
 	  rm -f $$dir/eco_reroute_pins.txt $$dir/6_1_fill.odb $$dir/6_eco.spef; \
 	  for try in $$(seq $(AR_ECO_TRIES)); do \

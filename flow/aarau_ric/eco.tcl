@@ -9,6 +9,8 @@
 #   RIC_ECO_REPAIR = shift    hold at the fast corner, shift SDC, scan_en high
 #   RIC_ECO_REPAIR = design   slew, capacitance and setup at the slow corner
 #   RIC_ECO_REPAIR = clock    pins off the straps and long clock branches split
+#   RIC_ECO_REPAIR = route    no repair; the nets of the previous round's route
+#                             violations are routed again
 set repair $::env(RIC_ECO_REPAIR)
 set corner $::env(RIC_ECO_CORNER)
 set source_dir $::env(RESULTS_DIR)/../$::env(RIC_ECO_FROM)
@@ -18,6 +20,18 @@ foreach library $::env($library_key) {
 }
 read_db $source_dir/6_1_fill.odb
 source $::env(LAYER_PARASITICS_FILE)
+# The first round reads the flow's final SPEF, later ones their own. It is
+# read before the SDC: the SDC's at_mean_arrival picks its reference register
+# from the clock arrivals when it is read, and with no parasitics it picked
+# another register than the sign-off, which reads the SPEF first. On run
+# aarau_ric_r12 the hold round so read -2.3 ps at FF where the sign-off read
+# -22.5 ps, on apb_paddr[6] into u_regs.held_word[4]: the APB ports' delays
+# referred to u_clkgen.u_sync_rst_p.q, 50 ps ahead of u_regs.held_word.
+set spef $source_dir/6_eco.spef
+if {![file exists $spef]} {
+  set spef $source_dir/6_final.spef
+}
+read_spef $spef
 set ::clock_tree_built 1
 if {$repair eq "shift"} {
   read_sdc $::env(RIC_SHIFT_SDC_FILE)
@@ -28,12 +42,6 @@ if {$repair eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-# The first round reads the flow's final SPEF, later ones their own.
-set spef $source_dir/6_eco.spef
-if {![file exists $spef]} {
-  set spef $source_dir/6_final.spef
-}
-read_spef $spef
 
 # Second slew pass on the nets that repair_design left over the limit, with
 # repeaters at most max_length um apart, every other net held. Those nets
@@ -146,10 +154,146 @@ switch -- $repair {
     set_case_analysis 0 $static_ports
     repair_timing -setup -verbose
   }
+  route {
+    # No repair: the nets in the previous round's route violations are torn
+    # up and routed again from their global route on. On run aarau_ric_r12
+    # the shift round's route stopped at 19 violations from pass 4 to 5, four
+    # of them shorts (DFE port nets and hold buffer nets at the partitions'
+    # corners by the central channel), which failed LVS.
+    set report $::env(REPORTS_DIR)/../$::env(RIC_ECO_FROM)/6_0_eco_route_drc.rpt
+    if {![file exists $report]} {
+      error "ric_eco: no route report $report"
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+        # the report escapes the brackets of an internal net's name as the
+        # database does, but not those of a port's net
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "ric_eco: no net $name from $report"
+        }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set ::ric_eco_nets $name $net
+      }
+    }
+    puts "ric_eco nets from the previous route's violations [dict size $::ric_eco_nets]"
+  }
   default {
     error "ric_eco: unknown repair $repair"
   }
 }
+
+# New cells off the rows
+# The resizer puts a new buffer on the straight line between the pins it
+# serves, which may cross a partition, an SRAM or a channel arm whose rows
+# the floorplan cut, and detailed placement then takes it to the nearest
+# rows, which may be far from both pins. Over a partition the top routes on
+# M7 alone, so such a net detours through the channels. On run aarau_ric_r12
+# the DFE inputs run along the middle channel's western arm, which has no
+# rows, and their hold buffers and repeaters (hold18943, hold20663,
+# wire19573) stood on u_ant0's north edge (y 152.6 um), between a driver and
+# a register both in the channel (y 78 to 81 um): the nets climbed over the
+# partition and back, and the buffers' inputs read 755 to 857 ps of slew at
+# SS (limit 320). Each new cell that is inside a block (halo included) or on
+# no row moves to the connected pin, outside every block and on a row, that
+# is nearest to it; in the hold and shift rounds the pins that it drives come
+# first, since a hold buffer belongs next to the register that it delays. A
+# cell whose pins are all off the rows is moved after the cells that it
+# connects to.
+proc ::inside_block {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  foreach box $::ric_row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set ::ric_row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::ric_row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set block_boxes {}
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+set inside {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[::inside_block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $block_boxes]} {
+    lappend inside $inst
+  }
+}
+set moved_out 0
+set moved_from {}
+for {set pass 0} {$pass < 8 && [llength $inside]} {incr pass} {
+  set left {}
+  foreach inst $inside {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driven {}
+    set others {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set output [$iterm isOutputSignal]
+      set pin_boxes {}
+      foreach pin [$net getITerms] {
+        set other [$pin getInst]
+        if {$other eq $inst || [[$other getMaster] isBlock]} continue
+        lappend pin_boxes [$other getBBox]
+      }
+      foreach pin [$net getBTerms] {
+        lappend pin_boxes [$pin getBBox]
+      }
+      foreach place $pin_boxes {
+        set px [expr {([$place xMin] + [$place xMax]) / 2}]
+        set py [expr {([$place yMin] + [$place yMax]) / 2}]
+        if {[::inside_block $px $py $block_boxes]} continue
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$output && $repair in {hold shift}} {
+          lappend driven [list $distance $px $py]
+        } else {
+          lappend others [list $distance $px $py]
+        }
+      }
+    }
+    set choices [expr {[llength $driven] ? $driven : $others}]
+    if {![llength $choices]} {
+      lappend left $inst
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] distance px py
+    lappend moved_from [list $inst {*}[$inst getLocation]]
+    $inst setLocation [expr {$px - [$box getDX] / 2}] [expr {$py - [$box getDY] / 2}]
+    incr moved_out
+  }
+  if {[llength $left] == [llength $inside]} break
+  set inside $left
+}
+puts "ric_eco new cells moved onto rows near their pins $moved_out, left off the rows [llength $inside]"
 
 # new and resized cells are placed, the rest stays where it was
 set changed {}
@@ -163,7 +307,14 @@ foreach inst [$block getInsts] {
 puts "ric_eco new or resized cells [llength $changed]"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-if {[llength $changed]} {
+# Should the moved cells find no legal site near their pins, they go back to
+# where the resizer put them and the placement is tried once more.
+if {[llength $changed] && [catch {detailed_placement} message]} {
+  puts "ric_eco detailed placement failed with the moved cells: $message"
+  foreach item $moved_from {
+    lassign $item inst x y
+    $inst setLocation $x $y
+  }
   detailed_placement
 }
 foreach inst $locked {
