@@ -94,30 +94,30 @@ port                     edge  layer  position, µm
 ``sync_in``              north M5     232.18 to 232.20
 ``clk_root``             north M5     232.27 to 232.30
 ``dfe_data`` (128 bits)  west  M4, M6 70.18 to 81.77
-``dfe_valid``            west  M6     75.33 to 75.36
+``dfe_valid``            west  M6     74.94 to 74.98
 ``fh_data`` (128 bits)   east  M4, M6 70.18 to 81.77
-``fh_valid``             east  M4     78.67 to 78.70
+``fh_valid``             east  M4     78.77 to 78.79
 ``apb_paddr`` (12 bits)  south M5     139.92 to 151.85
 ``agg_tdata`` (64 bits)  south M7     139.97 to 151.39
-``scan_out`` (16 bits)   south M7     140.10 to 151.26
 ``apb_penable``          south M5     140.11 to 140.14
 ``scan_en``              south M5     140.21 to 140.23
-``scan_in`` (16 bits)    south M5, M7 140.30 to 151.01
-``agg_tlast``            south M7     140.48 to 140.51
+``scan_in`` (16 bits)    south M5, M7 140.30 to 150.37
+``scan_out`` (16 bits)   south M7     140.74 to 151.01
 ``agg_tvalid``           south M7     142.53 to 142.56
+``agg_tready``           south M7     144.06 to 144.10
 ``apb_pwrite``           south M5     144.53 to 144.55
+``scan_mode``            south M7     144.58 to 144.61
 ``apb_pwdata`` (32 bits) south M5     144.62 to 147.62
 ``apb_pslverr``          south M5     147.70 to 147.72
 ``apb_psel``             south M5     147.79 to 147.82
 ``apb_pready``           south M5     147.89 to 147.91
 ``apb_prdata`` (32 bits) south M5     147.98 to 150.98
-``agg_tready``           south M7     148.42 to 148.45
-``scan_mode``            south M7     148.67 to 148.70
+``agg_tlast``            south M7     150.21 to 150.24
 ======================== ===== ====== ================
 
 Positions run along the edge from the block's origin (x on the north and south
-edges, y on the west and east ones), from the abstract of run aarau_ric_r10,
-sign-off run aarau_ric_signoff6. The keep-out spans x = 251.87 to 291.87 µm
+edges, y on the west and east ones), from the abstract of run aarau_ric_r13,
+sign-off run aarau_ric_signoff9. The keep-out spans x = 251.87 to 291.87 µm
 and y = 241.07 to 281.07 µm.
 
 .. end of generated pin map
@@ -142,11 +142,11 @@ writes the table again from the new package.
 ============ ===================== ========= ======= ======= ============== ==============
 clock        entry                 registers mean SS mean FF flat range SS  flat range FF
 ============ ===================== ========= ======= ======= ============== ==============
-``clk_d2``   clk_root pin, divider top       485.9   395.4   543.3 to 631.3 361.4 to 422.5
-``clk_d4``   clk_root pin, divider top       493.7   388.3   548.7 to 600.6 352.0 to 404.6
-``clk_root`` pin, north            top       438.7   280.4   183.1 to 558.4 132.3 to 378.8
-``pclk``     pin, north            top       328.0   239.9   61.0 to 440.8  36.5 to 282.6
-``scan_clk`` pin, north            top       474.8   328.9   -              -
+``clk_d2``   clk_root pin, divider top       498.9   409.2   545.3 to 630.9 369.4 to 454.1
+``clk_d4``   clk_root pin, divider top       507.6   386.4   580.8 to 598.6 367.1 to 395.5
+``clk_root`` pin, north            top       454.7   287.7   181.4 to 581.3 129.4 to 380.0
+``pclk``     pin, north            top       368.5   279.5   349.1 to 530.4 202.2 to 423.7
+``scan_clk`` pin, north            top       497.8   353.8   -              -
 ``clk_d2``   partition pin         partition 233.6   160.9   -              -
 ``clk_d4``   partition pin         partition 246.3   159.8   -              -
 ``clk_root`` partition pin         partition 235.9   161.0   -              -
@@ -156,10 +156,10 @@ clock        entry                 registers mean SS mean FF flat range SS  flat
 Arrivals in ps at the register clock pins, counted from the block's clock pin,
 which for the divided clocks is clk_root's, through the divider and the clock
 mux. The mean is taken over one level's own registers, as the port budgets of
-its constraints count from it, for the top from run aarau_ric_r10, sign-off
-run aarau_ric_signoff6 and for the partition alone from sign-off run
-ric_antenna_signoff6. The flat range covers the top's registers and all four
-partitions together, from the clock report of run aarau_ric_r10.
+its constraints count from it, for the top from run aarau_ric_r13, sign-off
+run aarau_ric_signoff9 and for the partition alone from sign-off run
+ric_antenna_signoff7. The flat range covers the top's registers and all four
+partitions together, from the clock report of run aarau_ric_r13.
 
 .. end of generated clock latency
 
@@ -324,29 +324,29 @@ Power and IR drop
 ================================= ========= =====================
 figure                            aarau_ric ric_antenna, one copy
 ================================= ========= =====================
-total, mW                         128.22    10.89
-internal, mW                      35.10     7.21
-switching, mW                     7.82      3.57
+total, mW                         128.71    10.89
+internal, mW                      35.40     7.21
+switching, mW                     8.01      3.57
 leakage, mW                       1.73      0.11
-clock network, mW                 7.07      2.92
-registers, mW                     9.34      3.67
-logic, mW                         6.84      4.30
+clock network, mW                 7.31      2.92
+registers, mW                     9.33      3.67
+logic, mW                         7.11      4.30
 macros (SRAMs and partitions), mW 104.97    0.00
 workload length, ns               171099.14 171099.14
-energy over the workload, nJ      21938.12  1863.90
+energy over the workload, nJ      22021.69  1863.90
 ================================= ========= =====================
 
 ==== =============== ============== ============= ========
 rail level           worst drop, mV worst drop, % limit, %
 ==== =============== ============== ============= ========
-VDD  ``aarau_ric``   7.88           1.13          2
-VSS  ``aarau_ric``   13.10          1.87          2
+VDD  ``aarau_ric``   7.37           1.05          2
+VSS  ``aarau_ric``   13.40          1.92          2
 VDD  ``ric_antenna`` 3.30           0.47          1
 VSS  ``ric_antenna`` 4.46           0.64          1
 ==== =============== ============== ============= ========
 
-Power at TT over the workload run, run aarau_ric_r10, sign-off run
-aarau_ric_signoff6 and sign-off run ric_antenna_signoff6. The top's figure
+Power at TT over the workload run, run aarau_ric_r13, sign-off run
+aarau_ric_signoff9 and sign-off run ric_antenna_signoff7. The top's figure
 holds the four partitions (macro power). The SRAM share rests on typical-only
 models and is an estimate.
 
@@ -388,18 +388,19 @@ chain clock    through        length inverts shift at 100 MHz, µs
 
 A full load takes the longest chain, 10,835 cycles or 108.35 µs. The lengths
 are the stitch's, each confirmed by the scan shift simulation of run
-aarau_ric_r10.
+aarau_ric_r13.
 
 .. end of generated scan chains
 
 Open items
 ----------
 
-The partition passes sign-off (sign-off run ric_antenna_signoff6). The top
-does not, and the misses below stand in the sign-off's pending list. The top's
-figures come from run aarau_ric_r10 and its sign-off run aarau_ric_signoff6,
-and the flat figures from the project's own timing of the same database with
-the partition's netlist and SPEF.
+The partition passes sign-off (sign-off run ric_antenna_signoff7, with the
+release bars). The top does not, and the misses below stand in the
+sign-off's pending list. The top's figures come from run aarau_ric_r13 and
+its sign-off run aarau_ric_signoff9, and the flat figures from the
+project's own timing of the same database with the partition's netlist and
+SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -409,42 +410,36 @@ the partition's netlist and SPEF.
      - figure
      - limit
    * - setup, ``func`` at SS
-     - -46.5 ps on 3 endpoints (a reset synchronizer into the divider flop
-       ``u_clkgen.divider_d2``, and two engine lane paths at -4.0 and
-       -2.9 ps), and -21.2 ps on the output ``scan_out[7]``
+     - -87.5 ps on 10 engine lane endpoints (lane 0's ``u_product``)
      - 0
    * - setup, flat
-     - -66.3 ps at SS on clk_root, -4.0 ps on clk_d2
+     - -87.5 ps at SS on clk_d2, -33.3 ps on clk_root
      - 0
    * - hold, ``func``
-     - passes at the top at every corner; flat, -6.0 ps at FF inside the
-       partitions on clk_d4
+     - passes at the top at every corner; flat, -15.0 ps at FF and
+       -7.9 ps at SS inside the partitions on clk_d4
      - 0
    * - hold, ``shift``
-     - -103.5 ps at SS (``dfe_data`` into the sample registers), -3.8 ps
-       at FF on the output ``apb_prdata[19]``
+     - -1.6 ps at SS on ``dfe_data[114]`` at the top; flat, -63.7 ps at SS
+       and -45.0 ps at FF inside the partitions
      - 0
    * - skew over both levels at SS, flat
-     - pclk 379.8 ps (clk_root 27.8 ps, clk_d2 88.0 ps, clk_d4 51.9 ps)
+     - pclk 181.3 ps (clk_root 44.6 ps, clk_d2 85.6 ps, clk_d4 17.8 ps)
      - 100 ps
    * - port register skew at SS
-     - clk_root 44.6 ps
+     - clk_root 47.5 ps
      - 40.7 ps
    * - slew at SS
-     - 164 pins over the slew limit, worst 0.75 ns
+     - 72 pins over the slew limit, worst 0.739 ns
      - kit limits
    * - clock slew at TT
-     - 104.9 ps, 13 pins over
+     - 95.0 ps, 23 pins over
      - 60 ps
    * - routing
-     - 1 router violation, an M4 spacing at an SRAM pin of the engine;
+     - 1 router violation, an M3 spacing at ``u_ant0``'s north-east corner;
        DRC and LVS are clean
      - 0
-   * - partition scan port budgets in ``func``
-     - about 0.21 to 0.25 ns off the mean clock arrival, because those
-       chains count from the partitions' own clock pins
-     - sign-off's port rule
 
-Clock insertion (558.4, 631.3 and 600.6 ps at SS for clk_root, clk_d2 and
+Clock insertion (581.3, 630.9 and 598.6 ps at SS for clk_root, clk_d2 and
 clk_d4) and the divided clocks' offset against clk_root at crossing flops
-(45.7 ps at worst) are within their limits.
+(59.1 ps at worst) are within their limits.

@@ -89,7 +89,8 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 
 # ECO rounds on the routed top, as the flow variants eco_ROUND, each from the
 # one before: slew, capacitance and setup at SS (design), then hold at FF in
-# func (hold) and in shift (shift). A clock round (west and east pins off the
+# func (hold) and in shift (shift, then shift_ss at SS), and a route round
+# for what their routes left. A clock round (west and east pins off the
 # M6 straps, long clock branches split) can be named in AR_ECO_ROUNDS, but is
 # not run by default, since its split of a clk_d4 branch on run aarau_ric_eco1
 # put the fronthaul registers 273 ps late at FF. Each loads one corner, repairs with every
@@ -109,8 +110,13 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # aarau_ric_r11 the design round's repair read +1.9 ps on its estimate of the
 # nets it made, but -74.9 ps once routed and extracted (long repeater chains
 # route with detours), with 25 router violations left; a second design round
-# on that extraction took it to -15.0 ps and 1 violation.
-AR_ECO_ROUNDS ?= design design2 hold shift
+# on that extraction took it to -15.0 ps and 1 violation. A shift round at
+# FF left run aarau_ric_r12's shift hold at -31.8 ps at SS; on run
+# aarau_ric_r13 a shift round at SS after it took -23.3 to -1.8 ps. The route
+# round tears up and routes again the nets of the previous round's router
+# violations, and is skipped when there are none (r12's shift round had
+# stopped with 19, 4 of them shorts).
+AR_ECO_ROUNDS ?= design design2 hold shift shift_ss route
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,
@@ -136,6 +142,10 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	  dir=$(AR_WORK)/results/asap7/aarau_ric/$$variant; \
 	  logs=$(AR_WORK)/logs/asap7/aarau_ric/$$variant; \
 	  corner=$$(case $$round in *_ss) echo slow;; *_ff) echo fast;; *) case $$repair in hold|shift) echo fast;; *) echo slow;; esac;; esac); \
+	  previous=$(AR_WORK)/reports/asap7/aarau_ric/$$from/6_0_eco_route_drc.rpt; \
+	  if [ $$repair = route ] && [ -f $$previous ] && ! grep -q 'violation type' $$previous; then \
+	    echo "ECO round $$round: not run, the route of $$from has no violation"; continue; \
+	  fi; \
 	  mkdir -p $$dir; \
 	  rm -f $$dir/eco_reroute_pins.txt $$dir/6_1_fill.odb $$dir/6_eco.spef; \
 	  for try in $$(seq $(AR_ECO_TRIES)); do \

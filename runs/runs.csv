@@ -86,3 +86,10 @@ aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO second design round (own ex
 aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO hold round (own extraction),FF,159.4,0.0,-2.3,,0,
 aarau_ric,aarau_ric_r12 (release run of a1b1909),ECO shift round (own extraction),FF,2982.9,0.0,6.4,,19,
 aarau_ric,aarau_ric_r12 (release run of a1b1909),signoff (aarau_ric_signoff8; release bars),SS FF,-105.5,-497.0,-31.8,,19,13990
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO third design round (own extraction),SS,-87.5,-282.3,-21.1,,0,
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO hold round (own extraction),FF,159.2,0.0,6.4,,1,
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO shift round (own extraction),FF,3103.3,0.0,6.4,,1,
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO shift round at SS (own extraction),SS,2711.9,0.0,-1.8,,1,
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO route round (own extraction),SS,-87.5,-284.2,19.7,,1,
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),signoff (aarau_ric_signoff9),SS FF,-87.5,-284.2,-1.6,,1,13987
+aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),signoff (aarau_ric_signoff10; SIGNOFF OPEN),SS FF,-87.5,-284.2,-1.6,,1,13987

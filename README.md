@@ -29,16 +29,38 @@ aarau_ric_signoff8:
 - The partition `ric_antenna` passes with the release bars (SIGNOFF PASS,
   27 checks), with the same figures as ric_antenna_eco_07 and its runs
   ric_antenna_signoff4 to signoff6.
-- The top fails (SIGNOFF FAIL, 23 checks pass; failed: routing, lvs, slack,
-  clocks, electrical, record). It is worse than run aarau_ric_r11 in setup
-  (-105.5 against -15.1 ps), func hold, slew and LVS (3 shorts from the ECO
-  shift round's route), and better in the router marker that r7 to r11 left
-  at u_matrix1's SRAM pin (gone) and the clock slew (94.1 against
-  146.7 ps).
-- The hand-off step failed: the run started it beside the own checks, whose
-  crossing report it copies. `scripts/signoff_all.sh` now runs it after
-  them; that order has not run yet. The package in a release must come
-  from one run, so none was built by hand from r12.
+- The top failed (SIGNOFF FAIL, 23 checks pass): setup -105.5 ps, func
+  and shift hold, slew, clocks, 19 router violations and 3 LVS shorts from
+  the ECO shift round's route.
+- The hand-off step failed on its own order (it ran beside the own checks
+  whose crossing report it copies); `scripts/signoff_all.sh` now runs it
+  after them, an order that has not run in a whole `make signoff`.
+
+Run **aarau_ric_r13** keeps r12's route up to its second design round and
+runs the later ECO rounds again with the flow of `7089b1d` (record
+`runs/aarau_ric/route_10.rst`): the rounds read the SPEF before the SDC,
+so that their port budgets refer to the sign-off's reference registers,
+new cells that the repair leaves in a block or on a cut row go to their
+nearest pin on a row, a shift round at SS follows the one at FF, and a
+route round routes again the nets of the last route's violations. It was
+run by make with variables set (`AR_ECO_FROM`, `AR_ECO_ROUNDS`) on a copy
+of the release run's build, so it is a stepping stone, not a release. Its
+whole sign-off run aarau_ric_signoff9, with the sign-off configuration of
+`7089b1d` and without the release bars, ends SIGNOFF FAIL with 23 checks
+passing, DRC (0) among them. LVS found no short and failed only on its
+pending row, which no longer matched a failure; with that row removed,
+`signoff run --only lvs,routing,slack,clocks,electrical` passes LVS and
+leaves the other four open, each under its pending row: setup -87.5 ps at
+SS on 10 lane endpoints, shift hold -1.6 ps at SS on one DFE input, 72 slew
+pins, clk_root's port skew and the clock slew, and one router violation.
+The record row stays open. Func hold passes at every corner. A second
+whole run with the updated pending list, aarau_ric_signoff10, ends
+**SIGNOFF OPEN** with 24 checks passing and the same figures: every item
+that fails stands in the pending list. The top is not signed off.
+
+The ECO rounds' defaults are now design, design2, hold, shift, shift_ss
+and route (`mk/aarau_ric.mk`). No run has yet taken them from the route in
+one go; with them a release run is estimated at about 6.5 hours.
 
 The top has one clk_root trunk to the quad's centre with the dividers and
 their muxes there, and every `ric_clkgen` register except the two divider
@@ -77,11 +99,11 @@ percent: 291.870 × 281.070 µm (82,036 µm², aspect 1.038, within the goal of
 79,236 to 82,470 µm²), with the top at 49.4% after synthesis. The
 specification's Sizes section derives it.
 
-Top figures below come from the release run's top, aarau_ric_r12 (RTL
-`f06dbbe`, flow of `a1b1909`), and its sign-off aarau_ric_signoff8 or the
-own checks on it, where the run column names them; run aarau_ric_r11's
-figures (flow of `2f48b9d` on r10's placement, sign-off
-aarau_ric_signoff7) stand in parentheses. Partition figures come from RTL
+Top figures below come from run aarau_ric_r13 (RTL `f06dbbe`, the release
+run's route of `a1b1909` with the ECO rounds of `7089b1d`), and its
+sign-off aarau_ric_signoff9 or the own checks on it, where the run column
+names them; the release run's figures (aarau_ric_r12, sign-off
+aarau_ric_signoff8) stand in parentheses. Partition figures come from RTL
 `0950ce1` (unchanged for the partition since `4a5e621`) in run
 ric_antenna_eco_07, which ric_antenna_eco_08 and ric_antenna_signoff7 of
 the release run reproduced, and bench figures from `f06dbbe`.
@@ -92,8 +114,8 @@ the release run reproduced, and bench figures from `f06dbbe`.
 | update cycles, four antennas | 4.7·N² = 676.8 | 672 | bench, workload |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
-| coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff7 and aarau_ric_signoff8 |
-| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff8 |
+| coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff7 and aarau_ric_signoff9 |
+| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff9 |
 | mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, partition |
 | partition sign-off | SIGNOFF PASS | PASS with the release bars, 27 checks | ric_antenna_signoff7 |
 | partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_07 |
@@ -106,28 +128,28 @@ the release run reproduced, and bench figures from `f06dbbe`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff8, core.tcl |
-| top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 (r11 51.6%) | own script on aarau_ric_r12 |
-| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r12 |
-| top global route overflow | 0 | 9,961 (CUGR, open; r11 6,673, r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r12 |
-| top detailed route | 0 violations | 0 after the route and the design and hold rounds; 19 after the shift round's route, 4 of them shorts, at the partitions' edges by the middle channel (open; r11 1 at u_matrix1's SRAM pin, gone in r12) | aarau_ric_signoff8 |
-| top LVS | clean | 3 shorts from the shift round's route (open; r8 to r11 clean) | aarau_ric_signoff8 |
-| top DRC | 0 | 0 (174 of 870 windows) | aarau_ric_signoff8 |
-| top routed setup at SS, func | 0 | -105.5 ps, 14 endpoints, worst in lane 0's u_product (open; r11 -15.1, r10 -46.5) | aarau_ric_signoff8 |
-| top routed hold at SS / TT / FF, func | 0 | passes at SS; -13.5 ps at TT and -22.5 ps at FF on apb_paddr[6] into u_regs.held_word[4] (open; r11 passed) | aarau_ric_signoff8 |
-| top routed hold at SS / TT / FF, shift | 0 | -31.8 ps at SS on dfe_data[67], 43 endpoints, and -8.4 ps at TT; FF passes (open; r11 -1.9 ps at SS on sync_in) | aarau_ric_signoff8 |
-| top slew and capacitance over limit at SS | 0 pins | 92 and 0, worst 0.857 ns at a hold buffer (open; r11 32, r10 164) | aarau_ric_signoff8 |
-| top clock port skew | 5% of the period | clk_root 47.6 ps against 40.7 (open; r11 44.7), clk_d2 and clk_d4 pass | aarau_ric_signoff8 |
-| top clock slew | 60 ps | 94.1 ps at TT, 23 pins (open; r11 146.7, r10 104.9) | aarau_ric_signoff8 |
-| top IR drop, fed at the bumps | 2% | 1.06% on VDD, 1.92% on VSS | aarau_ric_signoff8 |
-| top power, estimate | . | 128.7 mW | aarau_ric_signoff8 |
-| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r12 |
-| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 583.4 / 632.8 / 600.6 ps (r11 561.5 / 627.8 / 610.0) | own script on aarau_ric_signoff8 |
-| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 45.0 / 85.3 / 17.9 / 185.0 ps, pclk open (225.0 at FF; r11 27.5 / 89.3 / 67.1 / 51.9) | own script on aarau_ric_signoff8 |
-| flat skew across the partitions at SS | 100 ps | 21.5 / 25.2 / 10.8 ps | own script on aarau_ric_signoff7 |
-| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 59.5 ps (r11 40.5) | own script on aarau_ric_signoff8 |
-| flat timing, func, setup at SS / hold at FF | 0 | -105.5 / -22.5 ps (pclk; -15.2 ps on clk_d4 inside the partitions) (open; r11 -15.1 / -3.1) | own script on aarau_ric_signoff8 |
-| flat timing, shift, hold at SS / FF | 0 | -65.5 / -46.5 ps (open; r11 -90.8 / -65.2 inside the partitions) | own script on aarau_ric_signoff8 |
+| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff9, core.tcl |
+| top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 (r12 51.9%) | own script on aarau_ric_r13 |
+| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r13 |
+| top global route overflow | 0 | 9,961 (CUGR, open; r11 6,673, r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r12, whose route r13 keeps |
+| top detailed route | 0 violations | 1, an M3 spacing at u_ant0's north-east corner under the edge guard's M7 strip, from the hold round's route (open; r12 19 after its shift round's route, 4 of them shorts) | aarau_ric_signoff9 |
+| top LVS | clean | clean (r12 3 shorts) | aarau_ric_signoff9, and `--only lvs` with its pending row removed |
+| top DRC | 0 | 0 | aarau_ric_signoff9 |
+| top routed setup at SS, func | 0 | -87.5 ps, 10 endpoints, worst in lane 0's u_product, whose nets detour across an SRAM pair (open; r12 -105.5, r11 -15.1) | aarau_ric_signoff9 |
+| top routed hold at SS / TT / FF, func | 0 | passes at every corner (r12 -13.5 ps at TT and -22.5 ps at FF) | aarau_ric_signoff9 |
+| top routed hold at SS / TT / FF, shift | 0 | -1.6 ps at SS on dfe_data[114], 1 endpoint; TT and FF pass (open; r12 -31.8 ps at SS, 43 endpoints) | aarau_ric_signoff9 |
+| top slew and capacitance over limit at SS | 0 pins | 72 and 0, worst 0.739 ns at a repeater that r12's design rounds left on u_ant0's north edge (open; r12 92) | aarau_ric_signoff9 |
+| top clock port skew | 5% of the period | clk_root 47.5 ps against 40.7 (open; r12 47.6), clk_d2 and clk_d4 pass | aarau_ric_signoff9 |
+| top clock slew | 60 ps | 95.0 ps at TT, 23 pins (open; r12 94.1, the same tree) | aarau_ric_signoff9 |
+| top IR drop, fed at the bumps | 2% | 1.05% on VDD, 1.92% on VSS | aarau_ric_signoff9 |
+| top power, estimate | . | 128.7 mW | aarau_ric_signoff9 |
+| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r13 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 581.3 / 630.9 / 598.6 ps (r12 583.4 / 632.8 / 600.6) | own script on aarau_ric_signoff9 |
+| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 44.6 / 85.6 / 17.8 / 181.3 ps, pclk open (221.5 at FF; r12 45.0 / 85.3 / 17.9 / 185.0, r11 pclk 51.9) | own script on aarau_ric_signoff9 |
+| flat skew across the partitions at SS | 100 ps | 21.3 / 25.4 / 11.6 ps | own script on aarau_ric_signoff9 |
+| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 59.1 ps (r12 59.5) | own script on aarau_ric_signoff9 |
+| flat timing, func, setup at SS / hold at FF | 0 | -87.5 / -15.0 ps (clk_d4 inside the partitions; the top's own paths pass) (open; r12 -105.5 / -22.5) | own script on aarau_ric_signoff9 |
+| flat timing, shift, hold at SS / FF | 0 | -63.7 / -45.0 ps inside the partitions (open; r12 -65.5 / -46.5) | own script on aarau_ric_signoff9 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 partition's views, so they are estimates. The SRAM views are typical only,
@@ -136,42 +158,40 @@ so every figure that rests on SRAM timing is an estimate too.
 ## Open
 
 Each item stands in `signoff/pending` with its figure; the records are
-`runs/aarau_ric/route_04.rst` (r7) to `route_09.rst` (r12, the release
-run).
+`runs/aarau_ric/route_04.rst` (r7) to `route_10.rst` (r13).
 
 - **Global route overflow.** Every placement so far overflowed (r6 13,043,
   r7 18,822, r8 12,229, r9 15,893, r10 6,091, r11 6,673, r12 9,961), and
   detailed routing was started from it. The goal's area leaves no more
   room, and the two other floorplan trials of r10 were worse.
-- **Setup and slew.** r12's first design round read -162.0 ps after its
-  route and the second -105.5 ps (r11: -74.9 and -15.0 ps on r10's
-  placement); the sign-off reads -105.5 ps on 14 lane endpoints and 92 slew
-  pins, the worst on hold buffers. The rounds' repair reads its new nets on
-  a placement estimate, and routed repeater chains come out heavier. The
-  new placement of r12 sets the figure as much as the rounds do.
-- **Router shorts and LVS.** The ECO shift round's route stopped after its
-  fifth pass with 19 violations, 4 of them shorts, where the partitions'
-  edges meet the middle channel (x = 139 to 152 µm); LVS reads 3 shorts.
-  The route and the design and hold rounds had ended with none. A last
-  scripted ECO route pass on the shift round's database, or more passes
-  for that round, would be the next step.
-- **Hold.** r12's func hold misses at TT and FF on the APB address into
-  `u_regs.held_word` (-22.5 ps at FF), which r11 passed, and shift hold at
-  SS on the DFE inputs (-31.8 ps), which the shift round repairs at FF only.
-- **Clocks.** clk_root's port skew (47.6 ps against 40.7) is set by the two
+- **Setup.** r13's third design round read +0.8 ps on its estimate and
+  -87.5 ps once routed (r12's rounds -162.0 and -105.5 ps). The worst path,
+  in lane 0's `u_product`, runs four times between two SRAM pin channels
+  across the SRAM pair u_bank5 and u_bank6, and its nets detour: 195.0 µm
+  of wire for 38.1 µm between the pins of one of them. A round with every
+  cell locked cannot move that logic; the placement of the engine lanes
+  around the SRAM band is the cause to work on.
+- **Slew.** 72 pins at SS, the worst on DFE input repeaters that r12's
+  design rounds legalized on u_ant0's north edge. r13 keeps them from r12;
+  rounds run from the route with the flow of `7089b1d` would place them at
+  their pins, which has not run.
+- **Shift hold at SS**: -1.6 ps on one DFE input after the shift round at SS
+  (r12 -31.8 ps on 43).
+- **Router.** One M3 spacing at u_ant0's north-east corner, where a net
+  crosses the partition under the edge guard's M7 strip; the route round
+  routed it the same way.
+- **Clocks.** clk_root's port skew (47.5 ps against 40.7) is set by the two
   divider flops, which pull the command's mean arrival below the tree's
   registers; clocking the four port registers about 10 ps earlier would
-  meet it, and has not been tried. The clock slew fell to 94.1 ps at TT
-  (23 pins, r11 146.7): the far clock pin step took the pclk registers off
-  the list, and lane result registers on clk_d2 leaves remain. But pclk's
-  skew over both levels rose to 185.0 ps at SS (r11 51.9; the own clock
-  report fails): the pclk registers range from 349.1 to 534.1 ps, and the
-  late ones are the likely cause of the new APB hold miss; the far clock
-  pin step put three pclk groups on buffers of their own after r11, and
-  which of them are late has not been read.
-- **Flat timing and the crossing report** on r12: func setup -105.5 and
-  -33.6 ps at SS; hold -15.2 ps at FF inside the partitions (19.7 ps worse
-  flat than alone); shift hold -65.5 ps at SS inside the partitions, where
+  meet it, and has not been tried. The clock slew is 95.0 ps at TT on 23
+  lane result registers of clk_d2 leaves. pclk's skew over both levels is
+  181.3 ps at SS (own clock report; r11 51.9): the far clock pin step hung
+  three pclk groups on buffers fed from one long pclk tree net, whose far
+  end reads 483 ps of slew at SS. A better rule for groups far from their
+  feed has not been written.
+- **Flat timing and the crossing report** on r13: func setup -87.5 and
+  -33.3 ps at SS; hold -15.0 ps at FF inside the partitions (19.5 ps worse
+  flat than alone); shift hold -63.7 ps at SS inside the partitions, where
   scan_clk reaches a partition's three clock pins over the top's separate
   taps while the functional clocks pass the trunk and the dividers. Feeding
   the divided clocks' scan mux input from the clk_root net at the dividers
@@ -181,11 +201,11 @@ run).
   corner pin against a 220 ps share. The flat insertion limits hold all
   the same. A partition with 25 ps of hold margin (for the flat hold inside
   it) grew 6.8% in cell area and was not kept.
-- **Hand-off and release.** The release run's hand-off step failed on its
-  own order (fixed in `scripts/signoff_all.sh`, not yet run), so no package
-  comes from it; the package and the integration notes in the repository
-  are still those of r10 and ric_antenna_eco_07. Release 1.0 is not
-  tagged. The record row waits for a top that passes.
+- **Hand-off and release.** The hand-off package and the integration notes'
+  tables are built from r13 (`make handoff` with its run names on the
+  command line); they come from a stepping stone, not from a release run.
+  Release 1.0 is not tagged: a release needs a top that passes, from one
+  run. The record row waits for that top.
 
 ## Use
 
@@ -209,7 +229,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
-| `make aarau_ric-eco` | ECO rounds on the routed top (two rounds of slew and setup at SS, then hold at FF in func and in shift; a clock round can be named) to GDS, read again with the final partition LEF |
+| `make aarau_ric-eco` | ECO rounds on the routed top (two rounds of slew and setup at SS, hold at FF in func, shift hold at FF and at SS, and a route round for what their routes left; a clock round can be named) to GDS, read again with the final partition LEF |
 | `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
