@@ -115,7 +115,12 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # aarau_ric_r13 a shift round at SS after it took -23.3 to -1.8 ps. The route
 # round tears up and routes again the nets of the previous round's router
 # violations, and is skipped when there are none (r12's shift round had
-# stopped with 19, 4 of them shorts).
+# stopped with 19, 4 of them shorts). A place round moves the cells of the
+# failing setup paths towards their pins before a design repair: on r13's
+# route the worst path ran four times across an SRAM pair, and a place round
+# took setup from -87.5 to -1.6 ps after its route (run aarau_ric_r14). A
+# ports round clocks clk_root's port registers one buffer ahead of their tap
+# (eco_port_clock.tcl) and repairs hold at FF.
 AR_ECO_ROUNDS ?= design design2 hold shift shift_ss route
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
@@ -126,6 +131,13 @@ AR_ECO_FROM ?= base
 # LVS, so a round stops after pass 5.
 AR_ECO_ROUTE_PASSES ?= 5
 AR_ECO_TRIES ?= 3
+# The place round moves the combinational cells of the setup paths with
+# slack below this (ns) towards their pins (eco.tcl).
+AR_ECO_PLACE_SLACK ?= 0.015
+# Threads of an ECO round (its detailed route).
+AR_ECO_THREADS ?= 8
+# A trial stops each round after its placement (no route, no database).
+AR_ECO_STOP_AFTER_PLACE ?=
 AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
 # The hand-off and the sign-off take the last ECO round's database
 # (AR_FINAL=$(AR_RESULTS) gives the route's).
@@ -133,7 +145,7 @@ AR_FINAL ?= $(AR_ECO_RESULTS)
 
 aarau_ric-eco: $(AR_ECO_RESULTS)/6_final.gds
 
-$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl flow/aarau_ric/refresh_abstract.tcl flow/aarau_ric/eco.tcl flow/aarau_ric/eco_clock.tcl flow/aarau_ric/pins_off_straps.tcl flow/aarau_ric/shift_ports.tcl
+$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl flow/aarau_ric/refresh_abstract.tcl flow/aarau_ric/eco.tcl flow/aarau_ric/spef_without.awk flow/aarau_ric/eco_port_clock.tcl flow/aarau_ric/eco_clock.tcl flow/aarau_ric/pins_off_straps.tcl flow/aarau_ric/shift_ports.tcl
 	from=$(AR_ECO_FROM); \
 	for round in $(AR_ECO_ROUNDS); do \
 	  variant=eco_$$round; \
@@ -141,7 +153,7 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	  repair=$${base%%[0-9]*}; \
 	  dir=$(AR_WORK)/results/asap7/aarau_ric/$$variant; \
 	  logs=$(AR_WORK)/logs/asap7/aarau_ric/$$variant; \
-	  corner=$$(case $$round in *_ss) echo slow;; *_ff) echo fast;; *) case $$repair in hold|shift) echo fast;; *) echo slow;; esac;; esac); \
+	  corner=$$(case $$round in *_ss) echo slow;; *_ff) echo fast;; *) case $$repair in hold|shift|ports) echo fast;; *) echo slow;; esac;; esac); \
 	  previous=$(AR_WORK)/reports/asap7/aarau_ric/$$from/6_0_eco_route_drc.rpt; \
 	  if [ $$repair = route ] && [ -f $$previous ] && ! grep -q 'violation type' $$previous; then \
 	    echo "ECO round $$round: not run, the route of $$from has no violation"; continue; \
@@ -150,8 +162,9 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	  rm -f $$dir/eco_reroute_pins.txt $$dir/6_1_fill.odb $$dir/6_eco.spef; \
 	  for try in $$(seq $(AR_ECO_TRIES)); do \
 	    status=0; \
-	    ( $(call ar_orfs,8) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
-	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
+	    ( $(call ar_orfs,$(AR_ECO_THREADS)) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
+	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) RIC_ECO_PLACE_SLACK=$(AR_ECO_PLACE_SLACK) \
+	      $(if $(AR_ECO_STOP_AFTER_PLACE),RIC_ECO_STOP_AFTER_PLACE=1) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \
 	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$logs/6_0_eco_$$try.log); \

@@ -8,7 +8,12 @@
 #   RIC_ECO_REPAIR = hold     hold at the fast corner, functional SDC
 #   RIC_ECO_REPAIR = shift    hold at the fast corner, shift SDC, scan_en high
 #   RIC_ECO_REPAIR = design   slew, capacitance and setup at the slow corner
+#   RIC_ECO_REPAIR = place    cells of the failing setup paths moved towards
+#                             their pins, then as design
 #   RIC_ECO_REPAIR = clock    pins off the straps and long clock branches split
+#   RIC_ECO_REPAIR = ports    clk_root's port registers one buffer ahead of
+#                             their tap (eco_port_clock.tcl), then hold at the
+#                             fast corner
 #   RIC_ECO_REPAIR = route    no repair; the nets of the previous round's route
 #                             violations are routed again
 set repair $::env(RIC_ECO_REPAIR)
@@ -112,6 +117,206 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
+proc ::inside_block {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  foreach box $::ric_row_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set ::ric_row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend ::ric_row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set block_boxes {}
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+
+# Repair place: the cells of the failing setup paths move towards the pins
+# they connect, before the repair. On run aarau_ric_r13 the worst path, lane
+# 0's u_product.sum_a[2] into m_sum[47] (-87.5 ps at SS), ran four times
+# between the pin channels on both sides of the SRAM pair u_bank5 and
+# u_bank6: placement had put its cells on both sides, and its nets routed
+# over the SRAMs with detours (_057356_ 195.0 um of wire for 38.1 um between
+# its pins). A round with every cell locked cannot undo that. Each
+# combinational cell on a path of the slow corner with slack below
+# RIC_ECO_PLACE_SLACK (ns) goes to the weighted mean of its nets' centres
+# (the other pins of each net; nets on a path weigh 4, the others 1), taken
+# four times over so that the cells of one path pull together. A target in a
+# block, its halo or a cut row goes to the nearest point of a row. Registers,
+# clock cells and fixed cells stay. Only the moved cells are legalized, every
+# other cell locked, and their nets take the placement estimate (the SPEF is
+# read again without them) and are routed again.
+set ::ric_moved {}
+set ::ric_eco_nets {}
+proc ::nearest_on_row {x y boxes} {
+  if {![::inside_block $x $y $boxes]} {
+    return [list $x $y]
+  }
+  set best {}
+  foreach row $::ric_row_boxes {
+    lassign $row x0 y0 x1 y1
+    set cx [expr {min(max($x, $x0), $x1)}]
+    set cy [expr {min(max($y, $y0), $y1)}]
+    if {[::inside_block $cx $cy $boxes]} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $cx $cy]
+    }
+  }
+  if {![llength $best]} {
+    error "ric_eco: no row near $x $y"
+  }
+  return [lrange $best 1 2]
+}
+proc ::movable {inst} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return 0
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc ::centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+if {$repair eq "place"} {
+  set slack_max $::env(RIC_ECO_PLACE_SLACK)
+  set cells {}
+  set path_nets {}
+  set path_count 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $slack_max -sort_by_slack] {
+    incr path_count
+    foreach pin [[$end path] pins] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set path_nets [$net getName] 1
+      }
+      set inst [$iterm getInst]
+      if {[::movable $inst]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  puts "ric_eco place: [dict size $cells] movable cells on $path_count paths with slack below $slack_max ns"
+  set position {}
+  set target {}
+  dict for {name inst} $cells {
+    dict set position $name [::centre [$inst getBBox]]
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    dict for {name inst} $cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set sum_w 0.0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set points {}
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          set other_name [$other_inst getName]
+          if {[dict exists $position $other_name]} {
+            lappend points [dict get $position $other_name]
+          } else {
+            lappend points [::centre [$other getBBox]]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend points [::centre [$bterm getBBox]]
+        }
+        if {![llength $points]} continue
+        set net_x 0.0
+        set net_y 0.0
+        foreach point $points {
+          set net_x [expr {$net_x + [lindex $point 0]}]
+          set net_y [expr {$net_y + [lindex $point 1]}]
+        }
+        set weight [expr {[dict exists $path_nets [$net getName]] ? 4.0 : 1.0}]
+        set sum_x [expr {$sum_x + $weight * $net_x / [llength $points]}]
+        set sum_y [expr {$sum_y + $weight * $net_y / [llength $points]}]
+        set sum_w [expr {$sum_w + $weight}]
+      }
+      if {$sum_w > 0} {
+        dict set target $name [list [expr {$sum_x / $sum_w}] [expr {$sum_y / $sum_w}]]
+      }
+    }
+    dict for {name point} $target {
+      dict set position $name $point
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set moved_length 0.0
+  dict for {name inst} $cells {
+    if {![dict exists $target $name]} continue
+    lassign [::centre [$inst getBBox]] x y
+    lassign [dict get $target $name] tx ty
+    lassign [::nearest_on_row [expr {round($tx)}] [expr {round($ty)}] $block_boxes] tx ty
+    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($units)}]
+    if {$distance < 2.0} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($tx - [$box getDX] / 2.0)}] [expr {round($ty - [$box getDY] / 2.0)}]
+    dict set ::ric_moved $name $inst
+    set moved_length [expr {$moved_length + $distance}]
+  }
+  puts [format "ric_eco place: %d cells moved, %.1f um in all" [dict size $::ric_moved] $moved_length]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::ric_moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set drift 0.0
+  dict for {name inst} $::ric_moved {
+    lassign [::centre [$inst getBBox]] x y
+    lassign [::nearest_on_row {*}[dict get $target $name] $block_boxes] tx ty
+    set drift [expr {max($drift, (abs($tx - $x) + abs($ty - $y)) / double($units))}]
+  }
+  puts [format "ric_eco place: largest distance from target after legalization %.1f um" $drift]
+}
+
+if {$repair eq "ports"} {
+  source $::env(RIC_FLOW_DIR)/eco_port_clock.tcl
+}
+
 # The nets that the repair makes or changes need parasitics of their own:
 # with none estimated, the resizer reads them from wire load models
 # (EST-0027). On run aarau_ric_r10 the design round so left the divider
@@ -127,8 +332,37 @@ global_route -start_incremental -allow_congestion
 # The placement estimate alone reads -5.2 ps there, far too hopeful, so a
 # round's own figures after its route come from a new extraction.
 estimate_parasitics -placement
-read_spef $spef
-set ::ric_eco_nets {}
+# The nets of the cells that the place step moved and the clock nets that
+# the ports step changed keep the placement estimate.
+set estimated {}
+dict for {name inst} $::ric_moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set estimated [$net getName] 1
+    }
+  }
+}
+dict for {name net} $::ric_eco_nets {
+  dict set estimated $name 1
+}
+if {[dict size $estimated]} {
+  set dropped $::env(RESULTS_DIR)/6_0_eco_estimated_nets.txt
+  set stream [open $dropped w]
+  foreach name [dict keys $estimated] {
+    puts $stream [string map {\\ ""} $name]
+  }
+  close $stream
+  set kept $::env(RESULTS_DIR)/6_0_eco_kept.spef
+  exec awk -f $::env(RIC_FLOW_DIR)/spef_without.awk $dropped $spef > $kept
+  read_spef $kept
+  ::report_state "after the moves, on the placement estimate of the moved and changed nets"
+  if {$repair eq "ports"} {
+    ::port_offset "after, estimated" $::ric_port_registers
+  }
+} else {
+  read_spef $spef
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -140,10 +374,14 @@ switch -- $repair {
   hold - shift {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
+  ports {
+    # the clock change itself came before the estimate
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
   clock {
     source $::env(RIC_FLOW_DIR)/eco_clock.tcl
   }
-  design {
+  design - place {
     # scan_mode and scan_en are constants under case analysis, so repair
     # leaves their nets alone. Lifted for repair_design, their fan-out trees
     # get mended where placement and the clock muxes' move stretched them.
@@ -167,7 +405,32 @@ switch -- $repair {
     set stream [open $report]
     set text [read $stream]
     close $stream
+    # A violation against a block (a partition's or an SRAM's obstruction)
+    # also gets a routing obstruction over its marker, 0.1 um wider on each
+    # side, for this route only: on runs aarau_ric_r13 and r14 the route
+    # round routed net19369 past u_ant0's north-east corner the same way
+    # again, with the same M3 spacing marker.
+    set ::ric_route_guards {}
+    set units [$block getDbUnitsPerMicron]
+    set sources ""
     foreach line [split $text "\n"] {
+      if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+            -> x0 y0 x1 y1 layer_name]} {
+        foreach {-> inst_name} [regexp -all -inline {inst:(\S+)} $sources] {
+          set inst [$block findInst $inst_name]
+          if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+          set layer [[[ord::get_db] getTech] findLayer $layer_name]
+          if {$layer eq "NULL"} {
+            error "ric_eco: no layer $layer_name in $report"
+          }
+          lappend ::ric_route_guards [odb::dbObstruction_create $block $layer \
+            [expr {round(($x0 - 0.1) * $units)}] [expr {round(($y0 - 0.1) * $units)}] \
+            [expr {round(($x1 + 0.1) * $units)}] [expr {round(($y1 + 0.1) * $units)}]]
+          puts "ric_eco route guard on $layer_name at ($x0, $y0) - ($x1, $y1) by $inst_name"
+          break
+        }
+        continue
+      }
       if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
       foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
         # the report escapes the brackets of an internal net's name as the
@@ -207,36 +470,6 @@ switch -- $repair {
 # first, since a hold buffer belongs next to the register that it delays. A
 # cell whose pins are all off the rows is moved after the cells that it
 # connects to.
-proc ::inside_block {x y boxes} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  foreach box $::ric_row_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 0
-    }
-  }
-  return 1
-}
-set ::ric_row_boxes {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend ::ric_row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set block_boxes {}
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend block_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  }
-}
 set inside {}
 foreach inst [$block getInsts] {
   if {[dict exists $masters [$inst getName]]} continue
@@ -324,7 +557,7 @@ foreach inst $locked {
 }
 set moved 0
 foreach inst $locked {
-  if {$inst in $changed} continue
+  if {$inst in $changed || [dict exists $::ric_moved [$inst getName]]} continue
   if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
     incr moved
   }
@@ -333,11 +566,18 @@ puts "ric_eco other cells moved $moved"
 if {$moved} {
   error "ric_eco: cells outside the repair moved"
 }
+# A trial can stop here and judge the round at placement, on the estimate
+# of the nets that the repair made or moved.
+if {[info exists ::env(RIC_ECO_STOP_AFTER_PLACE)] && $::env(RIC_ECO_STOP_AFTER_PLACE)} {
+  ::report_state "placed, before the route"
+  write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  exit
+}
 
 # nets to route again: those of new and resized cells, and those of the pins
 # that an earlier try's detailed_route stopped on (DRT-1231)
 set nets $::ric_eco_nets
-foreach inst $changed {
+foreach inst [concat $changed [dict values $::ric_moved]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -382,6 +622,11 @@ set route_report $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt
 detailed_route -output_drc $route_report -droute_end_iter $::env(RIC_ECO_ROUTE_PASSES) -verbose 1
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
+}
+if {[info exists ::ric_route_guards]} {
+  foreach guard $::ric_route_guards {
+    odb::dbObstruction_destroy $guard
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
