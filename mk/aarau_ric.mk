@@ -21,8 +21,10 @@ AR_EARLY_VIEW_FILES := $(call ar_view_files,$(AR_EARLY_VIEWS))
 # to it. DFFHQx4 has no scan twin and must stay out of the netlist.
 AR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Every stage runs on 4 threads, global routing and the ECO rounds on 8 and
-# detailed routing on 10. The second argument names the partition's views,
+# Every stage runs on 4 threads, global routing on 8, and detailed routing
+# and the ECO rounds on 12 (a round's detailed route peaked at 33 GB of the
+# machine's 47 on run aarau_ric_r14, its first pass 8 minutes against 12.6
+# on 8 threads). The second argument names the partition's views,
 # the final ones by default.
 ar_orfs = mkdir -p $(AR_WORK) && cd $(AR_WORK) && timeout $(AR_TIMEOUT) \
   $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(AR_CONFIG) \
@@ -84,7 +86,7 @@ AR_ROUTE_LIMIT := $(if $(AR_ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(AR_R
 $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW_FILES)
 	$(AR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/abstract.tcl RUN_LOG_NAME_STEM=4_4_abstract
 	$(call ar_orfs,8) do-5_1_grt
-	$(call ar_orfs,10) $(AR_ROUTE_LIMIT) do-5_2_route
+	$(call ar_orfs,12) $(AR_ROUTE_LIMIT) do-5_2_route
 	$(AR_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # ECO rounds on the routed top, as the flow variants eco_ROUND, each from the
@@ -120,8 +122,11 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # route the worst path ran four times across an SRAM pair, and a place round
 # took setup from -87.5 to -1.6 ps after its route (run aarau_ric_r14). A
 # ports round clocks clk_root's port registers one buffer ahead of their tap
-# (eco_port_clock.tcl) and repairs hold at FF.
-AR_ECO_ROUNDS ?= design design2 hold shift shift_ss route
+# (eco_port_clock.tcl), moves leaf clock buffers far from their registers
+# to them, and repairs hold at FF, in place of the hold round. A place round
+# is a design round with the moves first, so it stands in for the second
+# design round.
+AR_ECO_ROUNDS ?= design place ports shift shift_ss route
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,
@@ -134,8 +139,11 @@ AR_ECO_TRIES ?= 3
 # The place round moves the combinational cells of the setup paths with
 # slack below this (ns) towards their pins (eco.tcl).
 AR_ECO_PLACE_SLACK ?= 0.015
+# The ports round moves a leaf clock buffer whose registers' centre lies
+# farther than this (um) to that centre (eco_port_clock.tcl).
+AR_ECO_LEAF_DISTANCE ?= 15
 # Threads of an ECO round (its detailed route).
-AR_ECO_THREADS ?= 8
+AR_ECO_THREADS ?= 12
 # A trial stops each round after its placement (no route, no database).
 AR_ECO_STOP_AFTER_PLACE ?=
 AR_ECO_RESULTS := $(AR_WORK)/results/asap7/aarau_ric/eco
@@ -163,7 +171,7 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	  for try in $$(seq $(AR_ECO_TRIES)); do \
 	    status=0; \
 	    ( $(call ar_orfs,$(AR_ECO_THREADS)) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
-	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) RIC_ECO_PLACE_SLACK=$(AR_ECO_PLACE_SLACK) \
+	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) RIC_ECO_PLACE_SLACK=$(AR_ECO_PLACE_SLACK) RIC_ECO_LEAF_DISTANCE=$(AR_ECO_LEAF_DISTANCE) \
 	      $(if $(AR_ECO_STOP_AFTER_PLACE),RIC_ECO_STOP_AFTER_PLACE=1) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \

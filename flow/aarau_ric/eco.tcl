@@ -12,8 +12,9 @@
 #                             their pins, then as design
 #   RIC_ECO_REPAIR = clock    pins off the straps and long clock branches split
 #   RIC_ECO_REPAIR = ports    clk_root's port registers one buffer ahead of
-#                             their tap (eco_port_clock.tcl), then hold at the
-#                             fast corner
+#                             their tap and leaf clock buffers far from their
+#                             registers moved to them (eco_port_clock.tcl),
+#                             then hold at the fast corner
 #   RIC_ECO_REPAIR = route    no repair; the nets of the previous round's route
 #                             violations are routed again
 set repair $::env(RIC_ECO_REPAIR)
@@ -155,10 +156,10 @@ foreach inst [$block getInsts] {
 # u_bank6: placement had put its cells on both sides, and its nets routed
 # over the SRAMs with detours (_057356_ 195.0 um of wire for 38.1 um between
 # its pins). A round with every cell locked cannot undo that. Each
-# combinational cell on a path of the slow corner with slack below
-# RIC_ECO_PLACE_SLACK (ns) goes to the weighted mean of its nets' centres
-# (the other pins of each net; nets on a path weigh 4, the others 1), taken
-# four times over so that the cells of one path pull together. A target in a
+# combinational cell on a register-to-register path of the slow corner with
+# slack below RIC_ECO_PLACE_SLACK (ns) goes to the weighted mean of its nets'
+# centres (the other pins of each net; nets on a path weigh 4, the others
+# 1), taken four times over so that the cells of one path pull together. A target in a
 # block, its halo or a cut row goes to the nearest point of a row. Registers,
 # clock cells and fixed cells stay. Only the moved cells are legalized, every
 # other cell locked, and their nets take the placement estimate (the SPEF is
@@ -204,6 +205,22 @@ proc ::movable {inst} {
   }
   return 1
 }
+# Only the moved cells are legalized, every other placed cell held.
+proc ::legalize_moved {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::ric_moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 proc ::centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
@@ -214,6 +231,12 @@ if {$repair eq "place"} {
   set path_count 0
   foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
       -slack_max $slack_max -sort_by_slack] {
+    # Paths from or to a port stay as they are: their repeater chains and
+    # port buffers were built along the port's route. On run aarau_ric_r14 a
+    # second place round moved the chain from u_clkgen.sync_pin to
+    # scan_out[0], port buffer included (28 um off its port), and took that
+    # path from -5.9 to -58.1 ps after its route.
+    if {[[get_property $end startpoint] is_top_level_port] || [[get_property $end endpoint] is_top_level_port]} continue
     incr path_count
     foreach pin [[$end path] pins] {
       set iterm [$block findITerm [get_full_name $pin]]
@@ -291,19 +314,7 @@ if {$repair eq "place"} {
     set moved_length [expr {$moved_length + $distance}]
   }
   puts [format "ric_eco place: %d cells moved, %.1f um in all" [dict size $::ric_moved] $moved_length]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::ric_moved [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  ::legalize_moved
   set drift 0.0
   dict for {name inst} $::ric_moved {
     lassign [::centre [$inst getBBox]] x y

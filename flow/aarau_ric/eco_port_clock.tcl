@@ -70,8 +70,14 @@ proc ::port_offset {when port_registers} {
 set ::ric_port_registers $port_registers
 ::port_offset "before, extracted" $port_registers
 set moved 0
+set ahead 0
 dict for {name clock} $port_registers {
   set net [$clock getNet]
+  if {$net ne "NULL" && [$net getName] eq [$tap_input getName]} {
+    puts "ric_eco ports: $name is already on the tap's input net"
+    incr ahead
+    continue
+  }
   if {$net eq "NULL" || [$net getName] ne [$tap_output getName]} {
     puts "ric_eco ports: $name is clocked from [expr {$net eq "NULL" ? "no net" : [$net getName]}], not from the tap, left"
     continue
@@ -81,8 +87,60 @@ dict for {name clock} $port_registers {
   puts "ric_eco ports: $name moved to the tap's input net [$tap_input getName]"
   incr moved
 }
-if {!$moved} {
-  error "ric_eco ports: no port register on the tap's output"
+if {!$moved && !$ahead} {
+  error "ric_eco ports: no port register on the tap"
 }
-dict set ::ric_eco_nets [$tap_input getName] $tap_input
-dict set ::ric_eco_nets [$tap_output getName] $tap_output
+if {$moved} {
+  dict set ::ric_eco_nets [$tap_input getName] $tap_input
+  dict set ::ric_eco_nets [$tap_output getName] $tap_output
+}
+
+# Leaf clock buffers far from their registers
+# On run aarau_ric_r13 the 23 clock pins over the clock slew limit (95.0 ps at
+# TT against 60) all hang on one leaf, clkbuf_leaf_177_clk_d2_registers, at
+# (250.2, 229.0) um west of a pocket SRAM, whose 24 registers stand 20 um
+# east of it in the gap between the two pocket SRAMs (x 269 to 272 um): the
+# leaf's net, with all its loads, crossed the SRAM. A leaf buffer of the
+# top's trees whose registers' centre lies more than RIC_ECO_LEAF_DISTANCE
+# um from it moves to the nearest row point to that centre, so that only
+# its input wire, one pin, makes the crossing.
+set units [$block getDbUnitsPerMicron]
+set limit [expr {$::env(RIC_ECO_LEAF_DISTANCE) * $units}]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach sink [[$output getNet] getITerms] {
+    if {$sink eq $output} continue
+    lassign [::centre [$sink getBBox]] px py
+    set sum_x [expr {$sum_x + $px}]
+    set sum_y [expr {$sum_y + $py}]
+    incr count
+  }
+  if {!$count} continue
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  lassign [::centre [$inst getBBox]] x y
+  if {abs($cx - $x) + abs($cy - $y) <= $limit} continue
+  lassign [::nearest_on_row [expr {round($cx)}] [expr {round($cy)}] $block_boxes] tx ty
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($tx - [$box getDX] / 2.0)}] [expr {round($ty - [$box getDY] / 2.0)}]
+  dict set ::ric_moved [$inst getName] $inst
+  lappend leaves $inst
+  puts [format "ric_eco ports: leaf %s moved %.1f um to its %d registers' centre" [$inst getName] \
+    [expr {(abs($tx - $x) + abs($ty - $y)) / $units}] $count]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::ric_eco_nets [$net getName] $net
+    }
+  }
+}
+puts "ric_eco ports: [llength $leaves] leaf buffers moved"
+if {[llength $leaves]} {
+  ::legalize_moved
+}
