@@ -204,11 +204,11 @@ on the current design.
        stand.
      - Bench, coverage and mutants on the new RTL; the flat clock report
        (insertion, skew, crossing offsets) on the routed top at SS and FF.
-     - open: on run aarau_ric_r13 (flat, SS and FF) insertion (581.3,
-       630.9 and 598.6 ps at SS) and the crossing offsets (worst 59.1 ps)
+     - open: on run aarau_ric_r14 (flat, SS and FF) insertion (594.5,
+       624.5 and 599.0 ps at SS) and the crossing offsets (worst 59.3 ps)
        pass, and skew over both levels passes on clk_root, clk_d2 and
-       clk_d4 (85.6 ps at worst) but misses on pclk (181.3 ps at SS,
-       221.5 ps at FF)
+       clk_d4 (79.3 ps at worst) but misses on pclk (180.3 ps at SS,
+       220.6 ps at FF)
    * - R15
      - The divider flops load the same next state as the counter on the same
        clock, so synthesis merges each pair, and the merged flop would put

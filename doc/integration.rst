@@ -116,8 +116,8 @@ port                     edge  layer  position, µm
 ======================== ===== ====== ================
 
 Positions run along the edge from the block's origin (x on the north and south
-edges, y on the west and east ones), from the abstract of run aarau_ric_r13,
-sign-off run aarau_ric_signoff9. The keep-out spans x = 251.87 to 291.87 µm
+edges, y on the west and east ones), from the abstract of run aarau_ric_r14,
+sign-off run aarau_ric_signoff11. The keep-out spans x = 251.87 to 291.87 µm
 and y = 241.07 to 281.07 µm.
 
 .. end of generated pin map
@@ -142,11 +142,11 @@ writes the table again from the new package.
 ============ ===================== ========= ======= ======= ============== ==============
 clock        entry                 registers mean SS mean FF flat range SS  flat range FF
 ============ ===================== ========= ======= ======= ============== ==============
-``clk_d2``   clk_root pin, divider top       498.9   409.2   545.3 to 630.9 369.4 to 454.1
-``clk_d4``   clk_root pin, divider top       507.6   386.4   580.8 to 598.6 367.1 to 395.5
-``clk_root`` pin, north            top       454.7   287.7   181.4 to 581.3 129.4 to 380.0
-``pclk``     pin, north            top       368.5   279.5   349.1 to 530.4 202.2 to 423.7
-``scan_clk`` pin, north            top       497.8   353.8   -              -
+``clk_d2``   clk_root pin, divider top       498.7   409.1   545.2 to 624.5 369.6 to 446.5
+``clk_d4``   clk_root pin, divider top       508.2   386.9   581.6 to 599.0 367.6 to 395.8
+``clk_root`` pin, north            top       458.2   288.8   181.6 to 594.5 129.6 to 380.2
+``pclk``     pin, north            top       368.4   279.4   349.1 to 529.4 202.2 to 422.8
+``scan_clk`` pin, north            top       497.4   353.6   -              -
 ``clk_d2``   partition pin         partition 233.6   160.9   -              -
 ``clk_d4``   partition pin         partition 246.3   159.8   -              -
 ``clk_root`` partition pin         partition 235.9   161.0   -              -
@@ -156,10 +156,10 @@ clock        entry                 registers mean SS mean FF flat range SS  flat
 Arrivals in ps at the register clock pins, counted from the block's clock pin,
 which for the divided clocks is clk_root's, through the divider and the clock
 mux. The mean is taken over one level's own registers, as the port budgets of
-its constraints count from it, for the top from run aarau_ric_r13, sign-off
-run aarau_ric_signoff9 and for the partition alone from sign-off run
+its constraints count from it, for the top from run aarau_ric_r14, sign-off
+run aarau_ric_signoff11 and for the partition alone from sign-off run
 ric_antenna_signoff7. The flat range covers the top's registers and all four
-partitions together, from the clock report of run aarau_ric_r13.
+partitions together, from the clock report of run aarau_ric_r14.
 
 .. end of generated clock latency
 
@@ -324,29 +324,29 @@ Power and IR drop
 ================================= ========= =====================
 figure                            aarau_ric ric_antenna, one copy
 ================================= ========= =====================
-total, mW                         128.71    10.89
+total, mW                         128.70    10.89
 internal, mW                      35.40     7.21
-switching, mW                     8.01      3.57
+switching, mW                     8.00      3.57
 leakage, mW                       1.73      0.11
 clock network, mW                 7.31      2.92
 registers, mW                     9.33      3.67
-logic, mW                         7.11      4.30
+logic, mW                         7.10      4.30
 macros (SRAMs and partitions), mW 104.97    0.00
 workload length, ns               171099.14 171099.14
-energy over the workload, nJ      22021.69  1863.90
+energy over the workload, nJ      22021.24  1863.90
 ================================= ========= =====================
 
 ==== =============== ============== ============= ========
 rail level           worst drop, mV worst drop, % limit, %
 ==== =============== ============== ============= ========
-VDD  ``aarau_ric``   7.37           1.05          2
-VSS  ``aarau_ric``   13.40          1.92          2
+VDD  ``aarau_ric``   7.31           1.04          2
+VSS  ``aarau_ric``   13.40          1.91          2
 VDD  ``ric_antenna`` 3.30           0.47          1
 VSS  ``ric_antenna`` 4.46           0.64          1
 ==== =============== ============== ============= ========
 
-Power at TT over the workload run, run aarau_ric_r13, sign-off run
-aarau_ric_signoff9 and sign-off run ric_antenna_signoff7. The top's figure
+Power at TT over the workload run, run aarau_ric_r14, sign-off run
+aarau_ric_signoff11 and sign-off run ric_antenna_signoff7. The top's figure
 holds the four partitions (macro power). The SRAM share rests on typical-only
 models and is an estimate.
 
@@ -388,7 +388,7 @@ chain clock    through        length inverts shift at 100 MHz, µs
 
 A full load takes the longest chain, 10,835 cycles or 108.35 µs. The lengths
 are the stitch's, each confirmed by the scan shift simulation of run
-aarau_ric_r13.
+aarau_ric_r14.
 
 .. end of generated scan chains
 
@@ -397,10 +397,13 @@ Open items
 
 The partition passes sign-off (sign-off run ric_antenna_signoff7, with the
 release bars). The top does not, and the misses below stand in the
-sign-off's pending list. The top's figures come from run aarau_ric_r13 and
-its sign-off run aarau_ric_signoff9, and the flat figures from the
+sign-off's pending list. The top's figures come from run aarau_ric_r14 and
+its sign-off run aarau_ric_signoff11, and the flat figures from the
 project's own timing of the same database with the partition's netlist and
-SPEF.
+SPEF. At the top alone, setup and hold pass in both modes at SS, TT and FF
+(setup +1.0 ps at SS, hold +6.0 ps at worst), and clk_root's port register
+skew (34.5 ps against 40.7) and the clock slew (51.4 ps at TT against 60)
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -409,37 +412,27 @@ SPEF.
    * - item
      - figure
      - limit
-   * - setup, ``func`` at SS
-     - -87.5 ps on 10 engine lane endpoints (lane 0's ``u_product``)
-     - 0
    * - setup, flat
-     - -87.5 ps at SS on clk_d2, -33.3 ps on clk_root
+     - -16.8 ps at SS on one clk_root endpoint at the top (+1.0 ps alone)
      - 0
-   * - hold, ``func``
-     - passes at the top at every corner; flat, -15.0 ps at FF and
-       -7.9 ps at SS inside the partitions on clk_d4
+   * - hold, ``func``, flat
+     - -15.1 ps at FF and -8.1 ps at SS inside the partitions on clk_d4
      - 0
-   * - hold, ``shift``
-     - -1.6 ps at SS on ``dfe_data[114]`` at the top; flat, -63.7 ps at SS
-       and -45.0 ps at FF inside the partitions
+   * - hold, ``shift``, flat
+     - -64.4 ps at SS and -45.5 ps at FF inside the partitions
      - 0
    * - skew over both levels at SS, flat
-     - pclk 181.3 ps (clk_root 44.6 ps, clk_d2 85.6 ps, clk_d4 17.8 ps)
+     - pclk 180.3 ps (clk_root 57.6 ps, clk_d2 79.3 ps, clk_d4 17.4 ps)
      - 100 ps
-   * - port register skew at SS
-     - clk_root 47.5 ps
-     - 40.7 ps
    * - slew at SS
-     - 72 pins over the slew limit, worst 0.739 ns
+     - 68 pins over the slew limit on the DFE input nets, worst 0.806 ns
      - kit limits
-   * - clock slew at TT
-     - 95.0 ps, 23 pins over
-     - 60 ps
    * - routing
-     - 1 router violation, an M3 spacing at ``u_ant0``'s north-east corner;
-       DRC and LVS are clean
+     - 1 router violation, an M3 spacing against ``u_ant0``'s north-east
+       edge; DRC and LVS are clean
      - 0
 
-Clock insertion (581.3, 630.9 and 598.6 ps at SS for clk_root, clk_d2 and
-clk_d4) and the divided clocks' offset against clk_root at crossing flops
-(59.1 ps at worst) are within their limits.
+Clock insertion (594.5, 624.5 and 599.0 ps at SS for clk_root, clk_d2 and
+clk_d4, clk_root 0.5 ps inside its limit) and the divided clocks' offset
+against clk_root at crossing flops (59.3 ps at worst) are within their
+limits.

@@ -93,3 +93,13 @@ aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO shift round at 
 aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),ECO route round (own extraction),SS,-87.5,-284.2,19.7,,1,
 aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),signoff (aarau_ric_signoff9),SS FF,-87.5,-284.2,-1.6,,1,13987
 aarau_ric,aarau_ric_r13 (r12's route; ECO rounds of 7089b1d),signoff (aarau_ric_signoff10; SIGNOFF OPEN),SS FF,-87.5,-284.2,-1.6,,1,13987
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO place round (own extraction),SS,-1.6,-1.9,19.1,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO ports round (own extraction),FF,169.4,0.0,6.4,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO second place round from the ports round (own extraction; set aside),SS,-58.1,-58.1,19.2,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO second ports round from the ports round (own extraction),FF,156.6,0.0,5.5,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO third design round (own extraction),SS,1.0,0.0,19.3,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO shift round (own extraction),FF,2906.8,0.0,6.4,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO shift round at SS (own extraction),SS,2658.3,0.0,9.2,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO route round (own extraction),SS,1.0,0.0,19.3,,1,
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),signoff (aarau_ric_signoff11),SS FF,1.0,0.0,6.0,,1,13994
+aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),signoff (aarau_ric_signoff12; SIGNOFF OPEN),SS FF,1.0,0.0,6.0,,1,13994

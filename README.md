@@ -36,31 +36,39 @@ aarau_ric_signoff8:
   whose crossing report it copies); `scripts/signoff_all.sh` now runs it
   after them, an order that has not run in a whole `make signoff`.
 
-Run **aarau_ric_r13** keeps r12's route up to its second design round and
-runs the later ECO rounds again with the flow of `7089b1d` (record
-`runs/aarau_ric/route_10.rst`): the rounds read the SPEF before the SDC,
-so that their port budgets refer to the sign-off's reference registers,
-new cells that the repair leaves in a block or on a cut row go to their
-nearest pin on a row, a shift round at SS follows the one at FF, and a
-route round routes again the nets of the last route's violations. It was
-run by make with variables set (`AR_ECO_FROM`, `AR_ECO_ROUNDS`) on a copy
-of the release run's build, so it is a stepping stone, not a release. Its
-whole sign-off run aarau_ric_signoff9, with the sign-off configuration of
-`7089b1d` and without the release bars, ends SIGNOFF FAIL with 23 checks
-passing, DRC (0) among them. LVS found no short and failed only on its
-pending row, which no longer matched a failure; with that row removed,
-`signoff run --only lvs,routing,slack,clocks,electrical` passes LVS and
-leaves the other four open, each under its pending row: setup -87.5 ps at
-SS on 10 lane endpoints, shift hold -1.6 ps at SS on one DFE input, 72 slew
-pins, clk_root's port skew and the clock slew, and one router violation.
-The record row stays open. Func hold passes at every corner. A second
-whole run with the updated pending list, aarau_ric_signoff10, ends
-**SIGNOFF OPEN** with 24 checks passing and the same figures: every item
-that fails stands in the pending list. The top is not signed off.
+Run aarau_ric_r13 kept r12's route up to its second design round and ran
+the later ECO rounds again with the flow of `7089b1d` (record
+`runs/aarau_ric/route_10.rst`); its whole sign-off run aarau_ric_signoff10
+ended SIGNOFF OPEN with setup -87.5 ps, shift hold -1.6 ps, 72 slew pins,
+clk_root's port skew, the clock slew and one router marker open.
 
-The ECO rounds' defaults are now design, design2, hold, shift, shift_ss
-and route (`mk/aarau_ric.mk`). No run has yet taken them from the route in
-one go; with them a release run is estimated at about 6.5 hours.
+Run **aarau_ric_r14** keeps r13's route and runs ECO rounds that move
+cells, with the flow of `b307c68` and `0a14511` (record
+`runs/aarau_ric/route_11.rst`): a place round moves the combinational cells
+of the failing setup paths towards their pins before the design repair, a
+ports round clocks clk_root's port registers from their tap's input and
+moves leaf clock buffers far from their registers to them, then a third
+design round, shift hold rounds at FF and SS and a route round. It was run
+by make with variables set (`AR_ECO_FROM`, `AR_ECO_ROUNDS`) on a copy of
+r13's build, so it is a stepping stone, not a release. Its whole sign-off
+run aarau_ric_signoff11, with the sign-off configuration of `0a14511` and
+without the release bars, has 24 checks passing and fails only where the
+pending list still named r13's slack and clocks rows, which r14 no longer
+needs: **setup and hold pass in both modes at SS, TT and FF** (setup +1.0
+ps at SS, hold +6.0 ps at worst), and **the clocks check passes** (clk_root's
+port skew 34.5 ps against 40.7, clock slew 51.4 ps at TT against 60). LVS
+is clean, DRC 0, IR 1.04% on VDD and 1.91% on VSS. Open: 68 slew pins at SS
+on the DFE input repeaters, one router marker (an M3 spacing against u_ant0
+on net19369) and the record row. A second whole run with the slack and
+clocks rows removed from the pending list, aarau_ric_signoff12, ends
+**SIGNOFF OPEN** with 26 checks passing: every item that fails stands in
+the pending list.
+The top is not signed off.
+
+The ECO rounds' defaults are now design, place, ports, shift, shift_ss and
+route, on 12 threads (`mk/aarau_ric.mk`); the top's detailed route also
+runs on 12. No run has yet taken them from the route in one go; with them a
+release run is estimated at about 5 hours.
 
 The top has one clk_root trunk to the quad's centre with the dividers and
 their muxes there, and every `ric_clkgen` register except the two divider
@@ -69,9 +77,10 @@ flops on the balanced tree (run aarau_ric_r7, record
 their own (r8, `route_05.rst`), RTL forms that the sign-off's rtl proof
 reads as synthesis does (r9, `route_06.rst`), a core at the die area goal's
 upper end (r10, `route_07.rst`), ECO rounds that estimate the nets they
-make and a long-wire slew pass (r11, `route_08.rst`), and, first in r12,
-the matrix column's two SRAMs parted by 0.96 µm, far clock pins on a
-buffer of their own and two design rounds (`route_09.rst`).
+make and a long-wire slew pass (r11, `route_08.rst`), first in r12 the
+matrix column's two SRAMs parted by 0.96 µm, far clock pins on a buffer of
+their own and two design rounds (`route_09.rst`), and in r14 the place and
+ports rounds (`route_11.rst`).
 
 **RTL freeze** was declared at commit `0950ce1`. Commit `507a0b4` changed
 `rtl/ric_clkgen.sv` after it, for the flat clock report of run
@@ -99,14 +108,14 @@ percent: 291.870 × 281.070 µm (82,036 µm², aspect 1.038, within the goal of
 79,236 to 82,470 µm²), with the top at 49.4% after synthesis. The
 specification's Sizes section derives it.
 
-Top figures below come from run aarau_ric_r13 (RTL `f06dbbe`, the release
-run's route of `a1b1909` with the ECO rounds of `7089b1d`), and its
-sign-off aarau_ric_signoff9 or the own checks on it, where the run column
-names them; the release run's figures (aarau_ric_r12, sign-off
-aarau_ric_signoff8) stand in parentheses. Partition figures come from RTL
-`0950ce1` (unchanged for the partition since `4a5e621`) in run
-ric_antenna_eco_07, which ric_antenna_eco_08 and ric_antenna_signoff7 of
-the release run reproduced, and bench figures from `f06dbbe`.
+Top figures below come from run aarau_ric_r14 (RTL `f06dbbe`, the
+release run's route of `a1b1909` with the ECO rounds of `7089b1d`, then of
+`b307c68` and `0a14511`), and its sign-off aarau_ric_signoff11 or the own
+checks on it, where the run column names them; r13's figures (sign-off
+aarau_ric_signoff9 and signoff10) stand in parentheses. Partition figures
+come from RTL `0950ce1` (unchanged for the partition since `4a5e621`) in
+run ric_antenna_eco_07, which ric_antenna_eco_08 and ric_antenna_signoff7
+of the release run reproduced, and bench figures from `f06dbbe`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -114,8 +123,8 @@ the release run reproduced, and bench figures from `f06dbbe`.
 | update cycles, four antennas | 4.7·N² = 676.8 | 672 | bench, workload |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
-| coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff7 and aarau_ric_signoff9 |
-| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff9 |
+| coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff7 and aarau_ric_signoff11 |
+| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff11 |
 | mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, partition |
 | partition sign-off | SIGNOFF PASS | PASS with the release bars, 27 checks | ric_antenna_signoff7 |
 | partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_07 |
@@ -128,28 +137,28 @@ the release run reproduced, and bench figures from `f06dbbe`.
 | partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | signoff, ric_antenna_eco_07 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_route_06, own script |
 | partition scan shift | every chain | 3 of 3 chains pass | scan-sim on ric_antenna_eco_07 |
-| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff9, core.tcl |
-| top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 (r12 51.9%) | own script on aarau_ric_r13 |
-| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r13 |
-| top global route overflow | 0 | 9,961 (CUGR, open; r11 6,673, r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r12, whose route r13 keeps |
-| top detailed route | 0 violations | 1, an M3 spacing at u_ant0's north-east corner under the edge guard's M7 strip, from the hold round's route (open; r12 19 after its shift round's route, 4 of them shorts) | aarau_ric_signoff9 |
-| top LVS | clean | clean (r12 3 shorts) | aarau_ric_signoff9, and `--only lvs` with its pending row removed |
-| top DRC | 0 | 0 | aarau_ric_signoff9 |
-| top routed setup at SS, func | 0 | -87.5 ps, 10 endpoints, worst in lane 0's u_product, whose nets detour across an SRAM pair (open; r12 -105.5, r11 -15.1) | aarau_ric_signoff9 |
-| top routed hold at SS / TT / FF, func | 0 | passes at every corner (r12 -13.5 ps at TT and -22.5 ps at FF) | aarau_ric_signoff9 |
-| top routed hold at SS / TT / FF, shift | 0 | -1.6 ps at SS on dfe_data[114], 1 endpoint; TT and FF pass (open; r12 -31.8 ps at SS, 43 endpoints) | aarau_ric_signoff9 |
-| top slew and capacitance over limit at SS | 0 pins | 72 and 0, worst 0.739 ns at a repeater that r12's design rounds left on u_ant0's north edge (open; r12 92) | aarau_ric_signoff9 |
-| top clock port skew | 5% of the period | clk_root 47.5 ps against 40.7 (open; r12 47.6), clk_d2 and clk_d4 pass | aarau_ric_signoff9 |
-| top clock slew | 60 ps | 95.0 ps at TT, 23 pins (open; r12 94.1, the same tree) | aarau_ric_signoff9 |
-| top IR drop, fed at the bumps | 2% | 1.05% on VDD, 1.92% on VSS | aarau_ric_signoff9 |
-| top power, estimate | . | 128.7 mW | aarau_ric_signoff9 |
-| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r13 |
-| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 581.3 / 630.9 / 598.6 ps (r12 583.4 / 632.8 / 600.6) | own script on aarau_ric_signoff9 |
-| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 44.6 / 85.6 / 17.8 / 181.3 ps, pclk open (221.5 at FF; r12 45.0 / 85.3 / 17.9 / 185.0, r11 pclk 51.9) | own script on aarau_ric_signoff9 |
-| flat skew across the partitions at SS | 100 ps | 21.3 / 25.4 / 11.6 ps | own script on aarau_ric_signoff9 |
-| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 59.1 ps (r12 59.5) | own script on aarau_ric_signoff9 |
-| flat timing, func, setup at SS / hold at FF | 0 | -87.5 / -15.0 ps (clk_d4 inside the partitions; the top's own paths pass) (open; r12 -105.5 / -22.5) | own script on aarau_ric_signoff9 |
-| flat timing, shift, hold at SS / FF | 0 | -63.7 / -45.0 ps inside the partitions (open; r12 -65.5 / -46.5) | own script on aarau_ric_signoff9 |
+| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 (r9 103,224) | aarau_ric_signoff11, core.tcl |
+| top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 (r13 51.9%) | own script on aarau_ric_r14 |
+| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r14 |
+| top global route overflow | 0 | 9,961 (CUGR, open; r11 6,673, r10 6,091, r9 15,893, r8 12,229, r7 18,822, r6 13,043) | aarau_ric_r12, whose route r13 and r14 keep |
+| top detailed route | 0 violations | 1, an M3 spacing against u_ant0's north-east edge on net19369 (open; r13 the same net 0.4 µm further west, r12 19 after its shift round's route) | aarau_ric_signoff11 |
+| top LVS | clean | clean (r12 3 shorts) | aarau_ric_signoff11 |
+| top DRC | 0 | 0 | aarau_ric_signoff11 |
+| top routed setup at SS, func | 0 | +1.0 ps (r13 -87.5 ps on 10 endpoints in lane 0's u_product, whose nets detoured across an SRAM pair; r12 -105.5) | aarau_ric_signoff11 |
+| top routed hold at SS / TT / FF, func | 0 | +19.3 / +15.8 / +6.4 ps (r13 passed; r12 -13.5 ps at TT and -22.5 ps at FF) | aarau_ric_signoff11 |
+| top routed hold at SS / TT / FF, shift | 0 | +7.7 / +12.3 / +6.0 ps (r13 -1.6 ps at SS, r12 -31.8 ps) | aarau_ric_signoff11 |
+| top slew and capacitance over limit at SS | 0 pins | 68 and 0, worst 0.806 ns at a DFE input repeater on u_ant0's north edge (open; r13 72, r12 92) | aarau_ric_signoff11 |
+| top clock port skew | 5% of the period | passes: clk_root 34.5 ps against 40.7 (r13 47.5), clk_d2 13.5 and clk_d4 3.4 ps | aarau_ric_signoff11 |
+| top clock slew | 60 ps | passes: 51.4 ps at TT (r13 95.0 ps on 23 pins of one leaf) | aarau_ric_signoff11 |
+| top IR drop, fed at the bumps | 2% | 1.04% on VDD, 1.91% on VSS | aarau_ric_signoff11 |
+| top power, estimate | . | 128.7 mW | aarau_ric_signoff11 |
+| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan_sim.sh on aarau_ric_r14 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 594.5 / 624.5 / 599.0 ps (r13 581.3 / 630.9 / 598.6) | own script on aarau_ric_signoff11 |
+| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 57.6 / 79.3 / 17.4 / 180.3 ps, pclk open (220.6 at FF; r13 44.6 / 85.6 / 17.8 / 181.3, r11 pclk 51.9) | own script on aarau_ric_signoff11 |
+| flat skew across the partitions at SS | 100 ps | 21.3 / 25.2 / 11.6 ps | own script on aarau_ric_signoff11 |
+| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 59.3 ps (r13 59.1) | own script on aarau_ric_signoff11 |
+| flat timing, func, setup at SS / hold at FF | 0 | -16.8 ps (clk_root at the top, +1.0 alone) / -15.1 ps (clk_d4 inside the partitions; the top's own paths pass) (open; r13 -87.5 / -15.0) | own script on aarau_ric_signoff11 |
+| flat timing, shift, hold at SS / FF | 0 | -64.4 / -45.5 ps inside the partitions (open; r13 -63.7 / -45.0) | own script on aarau_ric_signoff11 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 partition's views, so they are estimates. The SRAM views are typical only,
@@ -158,54 +167,58 @@ so every figure that rests on SRAM timing is an estimate too.
 ## Open
 
 Each item stands in `signoff/pending` with its figure; the records are
-`runs/aarau_ric/route_04.rst` (r7) to `route_10.rst` (r13).
+`runs/aarau_ric/route_04.rst` (r7) to `route_11.rst` (r14).
 
 - **Global route overflow.** Every placement so far overflowed (r6 13,043,
   r7 18,822, r8 12,229, r9 15,893, r10 6,091, r11 6,673, r12 9,961), and
   detailed routing was started from it. The goal's area leaves no more
-  room, and the two other floorplan trials of r10 were worse.
-- **Setup.** r13's third design round read +0.8 ps on its estimate and
-  -87.5 ps once routed (r12's rounds -162.0 and -105.5 ps). The worst path,
-  in lane 0's `u_product`, runs four times between two SRAM pin channels
-  across the SRAM pair u_bank5 and u_bank6, and its nets detour: 195.0 µm
-  of wire for 38.1 µm between the pins of one of them. A round with every
-  cell locked cannot move that logic; the placement of the engine lanes
-  around the SRAM band is the cause to work on.
-- **Slew.** 72 pins at SS, the worst on DFE input repeaters that r12's
-  design rounds legalized on u_ant0's north edge. r13 keeps them from r12;
-  rounds run from the route with the flow of `7089b1d` would place them at
-  their pins, which has not run.
-- **Shift hold at SS**: -1.6 ps on one DFE input after the shift round at SS
-  (r12 -31.8 ps on 43).
-- **Router.** One M3 spacing at u_ant0's north-east corner, where a net
-  crosses the partition under the edge guard's M7 strip; the route round
-  routed it the same way.
-- **Clocks.** clk_root's port skew (47.5 ps against 40.7) is set by the two
-  divider flops, which pull the command's mean arrival below the tree's
-  registers; clocking the four port registers about 10 ps earlier would
-  meet it, and has not been tried. The clock slew is 95.0 ps at TT on 23
-  lane result registers of clk_d2 leaves. pclk's skew over both levels is
-  181.3 ps at SS (own clock report; r11 51.9): the far clock pin step hung
-  three pclk groups on buffers fed from one long pclk tree net, whose far
-  end reads 483 ps of slew at SS. A better rule for groups far from their
-  feed has not been written.
-- **Flat timing and the crossing report** on r13: func setup -87.5 and
-  -33.3 ps at SS; hold -15.0 ps at FF inside the partitions (19.5 ps worse
-  flat than alone); shift hold -63.7 ps at SS inside the partitions, where
-  scan_clk reaches a partition's three clock pins over the top's separate
-  taps while the functional clocks pass the trunk and the dividers. Feeding
-  the divided clocks' scan mux input from the clk_root net at the dividers
-  would remove most of that offset; it is an RTL change and has not been
-  made.
+  room, and the two other floorplan trials of r10 were worse. r13 and r14
+  keep r12's route.
+- **Slew.** 68 pins at SS, on the DFE input nets. They run from the middle
+  channel's western arm, whose rows the floorplan cut, to
+  `u_sample_io.rx_data`, which placement put near the channel cross rather
+  than at the arm's western end, so the design rounds' repeaters stand at
+  the arm's ends and on u_ant0's north edge, and each design round buffers
+  the same nets again. The cause is the placement of those registers; a
+  placement rule for them has not been written.
+- **Router.** One M3 spacing against u_ant0 on net19369, which runs from
+  the middle channel down the partition's north-east edge to a hold buffer
+  north of it. The route round's obstruction over the marker moved the
+  wire 0.4 µm east, with the same spacing.
+- **The new ECO defaults** (design, place, ports, shift, shift_ss, route)
+  have not run from a route in one go. r14 ran place, ports, a second
+  ports round, a third design round, shift, shift_ss and route; a second
+  place round there took a port path from -5.9 to -58.1 ps and was set
+  aside, and the place round now leaves port paths alone, which has not
+  run.
+- **Clocks, own report.** pclk's skew over both levels is 180.3 ps at SS
+  (220.6 at FF; r11 51.9): the far clock pin step of r12's tree hung three
+  pclk groups on buffers fed from one long pclk tree net, whose far
+  registers arrive about 150 ps after the rest. A better rule for groups
+  far from their feed has not been written. clk_root's latest register
+  stands 0.5 ps inside its flat insertion limit (594.5 ps at SS against
+  595): the ports round added five clock pins to the net of the tap's last
+  delay buffer, so the registers left behind the tap arrive later.
+- **Flat timing and the crossing report** on r14: func setup -16.8 ps at
+  SS on one clk_root endpoint at the top (+1.0 ps alone); hold -15.1 ps at
+  FF inside the partitions (19.6 ps worse flat than alone); shift hold
+  -64.4 ps at SS inside the partitions, where scan_clk reaches a
+  partition's three clock pins over the top's separate taps while the
+  functional clocks pass the trunk and the dividers. Feeding the divided
+  clocks' scan mux input from the clk_root net at the dividers would remove
+  most of that offset; it is an RTL change and has not been made. The
+  crossing report passes every pair level by level and fails on the same
+  flat pairs.
 - **Partition insertion.** The partition's own tree takes 263 ps from its
   corner pin against a 220 ps share. The flat insertion limits hold all
   the same. A partition with 25 ps of hold margin (for the flat hold inside
   it) grew 6.8% in cell area and was not kept.
 - **Hand-off and release.** The hand-off package and the integration notes'
-  tables are built from r13 (`make handoff` with its run names on the
+  tables are built from r14 (`make handoff` with its run names on the
   command line); they come from a stepping stone, not from a release run.
-  Release 1.0 is not tagged: a release needs a top that passes, from one
-  run. The record row waits for that top.
+  Release 1.0 is not tagged: it needs one `make release` from a fresh
+  clone, which has not run with the flow of this commit. The record row
+  waits for a top that passes.
 
 ## Use
 
@@ -229,7 +242,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
-| `make aarau_ric-eco` | ECO rounds on the routed top (two rounds of slew and setup at SS, hold at FF in func, shift hold at FF and at SS, and a route round for what their routes left; a clock round can be named) to GDS, read again with the final partition LEF |
+| `make aarau_ric-eco` | ECO rounds on the routed top (slew and setup at SS, a place round that moves the cells of failing setup paths before the same repair, a ports round for clk_root's port registers and far clock leaves with hold at FF, shift hold at FF and at SS, and a route round for what their routes left; a clock round can be named) to GDS, read again with the final partition LEF |
 | `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
