@@ -151,7 +151,11 @@ over both levels, 180.3 ps at SS and 220.6 ps at FF, from r12's tree.
 clk_root's latest register stands 0.5 ps inside its insertion limit: the
 ports round added five clock pins to the net of the tap's last delay
 buffer, so the registers left behind the tap arrive later. Flat timing
-fails: func setup -16.8 ps on clk_root at SS at the top (+1.0 ps alone),
+fails: func setup -16.8 ps on clk_root at SS at the top (+1.0 ps alone;
+``u_clkgen.sync_pin`` to ``scan_out[0]``, whose output budget the flat
+session refers to a register at the flat mean arrival, 547.0 ps, where the
+top alone refers it to ``u_clkgen.phase_d2`` at 571.5 ps; read with
+``report_checks`` in a flat session of its own),
 func hold -15.1 ps at FF and -8.1 ps at SS on clk_d4 inside the partitions
 (19.6 and 30.5 ps worse than alone), shift hold -45.5 ps at FF and -64.4 ps
 at SS inside the partitions. The crossing report fails only flat, on

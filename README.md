@@ -200,7 +200,11 @@ Each item stands in `signoff/pending` with its figure; the records are
   595): the ports round added five clock pins to the net of the tap's last
   delay buffer, so the registers left behind the tap arrive later.
 - **Flat timing and the crossing report** on r14: func setup -16.8 ps at
-  SS on one clk_root endpoint at the top (+1.0 ps alone); hold -15.1 ps at
+  SS on one clk_root endpoint at the top (+1.0 ps alone): the path from
+  `u_clkgen.sync_pin` to `scan_out[0]`, whose output budget the flat
+  session refers to a register at the flat mean arrival (547.0 ps), 24.5
+  ps ahead of the reference at the top alone (`u_clkgen.phase_d2`, 571.5
+  ps); hold -15.1 ps at
   FF inside the partitions (19.6 ps worse flat than alone); shift hold
   -64.4 ps at SS inside the partitions, where scan_clk reaches a
   partition's three clock pins over the top's separate taps while the
