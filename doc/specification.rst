@@ -785,6 +785,11 @@ own tree's skew. The crossing figure is split the same way, between the
 matching of the trunks and the matching of the three trees inside a
 partition.
 
+The partition therefore times hold across the ratios with the top's share
+of the crossing figure added to the 8 ps of hold uncertainty (38 ps in
+all, in both directions), so that its crossing paths keep their hold
+whichever of its clock pins the top delivers first within that share.
+
 Because the root is delayed to match the dividers, the divided clocks arrive
 within 80 ps of the root at every crossing flop, and so their insertion
 cannot exceed 595 + 80 = 675 ps. The 714 ps limit is therefore met whenever

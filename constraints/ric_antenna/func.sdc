@@ -12,6 +12,17 @@ set_clock_uncertainty -setup 24.414 [get_clocks clk_root]
 set_clock_uncertainty -setup 48.828 [get_clocks clk_d2]
 set_clock_uncertainty -setup 97.656 [get_clocks clk_d4]
 set_clock_uncertainty -hold 8 [get_clocks {clk_root clk_d2 clk_d4}]
+# Hold across the ratios also takes the top's share of the crossing budget
+# (specification, clock budget: 30 ps of the 80 ps between a divided clock
+# and clk_root at a crossing flop), the offset that the top may leave
+# between this partition's three clock pins, either way round. On run
+# aarau_ric_r14 flat timing put clk_d4 at the crossing flops 19.6 ps (FF)
+# and 30.5 ps (SS) later against clk_root than the partition alone, and
+# hold from clk_root to clk_d4 inside the partitions failed by 15.1 ps at FF
+# with 8 ps of uncertainty.
+foreach {from to} {clk_root {clk_d2 clk_d4} {clk_d2 clk_d4} clk_root clk_d2 clk_d4 clk_d4 clk_d2} {
+  set_clock_uncertainty -hold 38 -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -104,6 +104,8 @@ export LAYER_PARASITICS_FILE = $(RIC_FLOW)/setrc.tcl
 # SLVT clock buffers, to keep the insertion down
 export RIC_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export RIC_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# the buffer that the ECO rounds put beside a driver with no stronger size
+export RIC_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 export RIC_TRUNK_SPACING = 90
 # clk_root leads the divided clocks by the top's share of the crossing offset
 export RIC_ROOT_LEAD ?= 30

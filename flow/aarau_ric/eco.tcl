@@ -7,7 +7,10 @@
 # again and writes 6_1_fill.odb and its SPEF in its own variant.
 #   RIC_ECO_REPAIR = hold     hold at the fast corner, functional SDC
 #   RIC_ECO_REPAIR = shift    hold at the fast corner, shift SDC, scan_en high
-#   RIC_ECO_REPAIR = design   slew, capacitance and setup at the slow corner
+#   RIC_ECO_REPAIR = design   slew at its cause on the SPEF (detoured repeater
+#                             chains out, drivers of the nets over the limit
+#                             strengthened), then slew, capacitance and setup
+#                             at the slow corner
 #   RIC_ECO_REPAIR = place    cells of the failing setup paths moved towards
 #                             their pins, then as design
 #   RIC_ECO_REPAIR = clock    pins off the straps and long clock branches split
@@ -114,6 +117,273 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 
+# Slew at its cause, on the extracted wires
+# repair_design sees a slew miss on the SPEF but judges its own fix on the
+# placement estimate of the nets that it touches, which knows nothing of the
+# router's detours. On run aarau_ric_r14 the third design round found 66
+# misses and mended them with one buffer, and after its route 68 pins were
+# over the limit again, on 41 nets whose routes ran 2 to 4 times their
+# bounding box (net20693, 109 um between its pins, 330 um of wire on M2 to
+# M5, 11.5 kOhm and 51 fF). Before the repair, the design and place rounds
+# therefore
+# - take out repeater chains that stand off the straight path between their
+#   ends: a chain of single-fanout buffers between a driver and one sink,
+#   whose buffers lie more than 1.5 times that distance plus 20 um apart in
+#   all, loses its buffers, and the driver drives the sink over one net
+#   (the DFE inputs ran from the middle channel's western end up to the
+#   band on u_ant0's north edge and back down to u_sample_io.rx_data at the
+#   channel cross, each design round's repeaters legalized in the band); a
+#   port's own input buffer stays;
+# - give the driver of each net over the limit on the SPEF, and of each net
+#   whose chain came out, the strongest cell of its kind and threshold
+#   voltage, or a BUFx12f beside it where it has none stronger. Resized,
+#   the drivers of r14's misses left 27 pins of 68 over the limit on the same
+#   wires, all on detoured repeater chains and on gates with no stronger
+#   size.
+# The new single nets take the placement estimate and are routed again;
+# resized drivers keep their extracted wires. This comes before the
+# incremental global route opens: with it open, removing the buffers
+# stopped on the merged nets (GRT-0703).
+proc ::box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc ::slew_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [regexp {^BUFx[0-9]+f?_ASAP7_75t_} $master]
+}
+proc ::single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc ::point {iterm} {
+  return [::box_centre [[$iterm getInst] getBBox]]
+}
+proc ::dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ::strongest {master_name} {
+  if {![regexp {^(.*?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master_name -> base drive f vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp {^(.*?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $name -> cell_base cell_drive cell_f cell_vt]} continue
+    if {$cell_base ne $base || $cell_vt ne $vt} continue
+    # scan flops are kept out of the repair by DONT_USE_CELLS, but one scan
+    # flop for another keeps the chain as it is
+    if {![string match SDF* $base] && [::dont_use $name]} continue
+    if {$cell_drive > $best_drive} {
+      set best_drive $cell_drive
+      set best $name
+    }
+  }
+  return [expr {$best ne "" && $best_drive > $drive ? $best : ""}]
+}
+proc ::slew_at_cause {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set report $::env(REPORTS_DIR)/6_0_eco_slew_cause.rpt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $pin_name]
+      }
+      if {![llength $pin]} {
+        error "ric_eco: no pin or port $pin_name in the slew report"
+      }
+      foreach net [get_nets -quiet -of_objects $pin] {
+        set db_net [sta::sta_to_db_net $net]
+        # clock nets are the trees' and the ports round's
+        if {[$db_net getSigType] eq "CLOCK"} continue
+        dict set nets [$db_net getName] $db_net
+      }
+    }
+  }
+  puts "ric_eco slew at its cause: [dict size $nets] signal nets over the limit on the SPEF"
+  set driver_names {}
+  dict for {name net} $nets {
+    set driver [::net_driver $net]
+    if {$driver ne ""} {
+      dict set driver_names [[$driver getInst] getName] 1
+    }
+  }
+  # detoured repeater chains
+  set seen {}
+  set removed {}
+  set drivers {}
+  dict for {name net} $nets {
+    set driver [::net_driver $net]
+    if {$driver eq "" || ![::slew_buffer [$driver getInst]] || [dict exists $seen [[$driver getInst] getName]]} continue
+    # back to the first buffer whose input has another driver, or a port's buffer
+    set first [$driver getInst]
+    while 1 {
+      set input [[$first findITerm A] getNet]
+      if {$input eq "NULL" || [::single_load $input] eq ""} break
+      set before [::net_driver $input]
+      if {$before eq "" || ![::slew_buffer [$before getInst]]} break
+      set before_input [[[$before getInst] findITerm A] getNet]
+      if {$before_input ne "NULL" && [llength [$before_input getBTerms]]} break
+      set first [$before getInst]
+    }
+    set head [::net_driver [[$first findITerm A] getNet]]
+    if {$head eq ""} continue
+    # forward to the first sink that is not such a buffer
+    set chain [list $first]
+    set last $first
+    set sink ""
+    while 1 {
+      set output [[$last findITerm Y] getNet]
+      set load [::single_load $output]
+      if {$load eq ""} break
+      if {[::slew_buffer [$load getInst]] && [[$load getMTerm] getName] eq "A"} {
+        set last [$load getInst]
+        lappend chain $last
+        continue
+      }
+      set sink $load
+      break
+    }
+    foreach inst $chain {
+      dict set seen [$inst getName] 1
+    }
+    if {$sink eq ""} continue
+    set points [list [::point $head]]
+    foreach inst $chain {
+      lappend points [::box_centre [$inst getBBox]]
+    }
+    lappend points [::point $sink]
+    set walk 0.0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set walk [expr {$walk + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    lassign [lindex $points 0] x0 y0
+    lassign [lindex $points end] x1 y1
+    set direct [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walk <= 1.5 * $direct + 20.0 * $units} continue
+    puts [format "ric_eco slew: chain of %d buffers from %s to %s takes %.1f um for %.1f um" \
+      [llength $chain] [[$head getInst] getName] [[$sink getInst] getName] \
+      [expr {$walk / $units}] [expr {$direct / $units}]]
+    foreach inst $chain {
+      lappend removed [$inst getName]
+    }
+    dict set drivers [[$head getInst] getName] $sink
+    dict set driver_names [[$head getInst] getName] 1
+  }
+  # the chains' wires go with them
+  foreach name $removed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "ric_eco slew: [llength $removed] buffers of detoured chains removed, [dict size $drivers] chains"
+  dict for {name sink} $drivers {
+    set net [$sink getNet]
+    dict set ::ric_eco_nets [$net getName] $net
+  }
+  # drivers (their names were taken before the chains came out)
+  set resized 0
+  set inserted 0
+  set kept 0
+  foreach name [dict keys $driver_names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      incr kept
+      continue
+    }
+    set stronger [::strongest [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      replace_cell [get_cells [$inst getName]] $stronger
+      incr resized
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || [$output getSigType] in {CLOCK POWER GROUND}} {
+      incr kept
+      continue
+    }
+    set sta_net [get_nets -quiet [$output getName]]
+    if {![llength $sta_net]} {
+      error "ric_eco: no net [$output getName] for a slew buffer"
+    }
+    set original [$output getName]
+    lassign [::box_centre [$inst getBBox]] x y
+    insert_buffer -net $sta_net -buffer_cell $::env(RIC_SLEW_BUFFER) \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name ric_slew_buffer_[incr inserted]
+    # the new buffer is the one load left on the driver's output (the
+    # command adds a number to the name that it is given)
+    set near_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set near_net [$iterm getNet]
+      }
+    }
+    set load [::single_load $near_net]
+    if {$load eq "" || ![string match ric_slew_buffer_* [[$load getInst] getName]]} {
+      error "ric_eco: no slew buffer on [$near_net getName] after insert_buffer"
+    }
+    set far_net [[[$load getInst] findITerm Y] getNet]
+    dict set ::ric_eco_nets [$near_net getName] $near_net
+    dict set ::ric_eco_nets [$far_net getName] $far_net
+    # the one that is new has no SPEF to leave out
+    foreach net [list $near_net $far_net] {
+      if {[$net getName] ne $original} {
+        dict set ::ric_new_nets [$net getName] 1
+      }
+    }
+  }
+  puts "ric_eco slew: $resized drivers resized, $inserted buffers beside drivers with no stronger size, $kept kept"
+}
+set ::ric_eco_nets {}
+set ::ric_new_nets {}
+if {$repair in {design place}} {
+  ::slew_at_cause
+}
+
 # repair, with every placed cell locked
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -165,7 +435,9 @@ foreach inst [$block getInsts] {
 # other cell locked, and their nets take the placement estimate (the SPEF is
 # read again without them) and are routed again.
 set ::ric_moved {}
-set ::ric_eco_nets {}
+if {![info exists ::ric_eco_nets]} {
+  set ::ric_eco_nets {}
+}
 proc ::nearest_on_row {x y boxes} {
   if {![::inside_block $x $y $boxes]} {
     return [list $x $y]
@@ -328,6 +600,7 @@ if {$repair eq "ports"} {
   source $::env(RIC_FLOW_DIR)/eco_port_clock.tcl
 }
 
+
 # The nets that the repair makes or changes need parasitics of their own:
 # with none estimated, the resizer reads them from wire load models
 # (EST-0027). On run aarau_ric_r10 the design round so left the divider
@@ -355,7 +628,9 @@ dict for {name inst} $::ric_moved {
   }
 }
 dict for {name net} $::ric_eco_nets {
-  dict set estimated $name 1
+  if {![dict exists $::ric_new_nets $name]} {
+    dict set estimated $name 1
+  }
 }
 if {[dict size $estimated]} {
   set dropped $::env(RESULTS_DIR)/6_0_eco_estimated_nets.txt

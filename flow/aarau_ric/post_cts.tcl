@@ -73,9 +73,56 @@ foreach clock [lsort -unique [lsearch -all -inline -index 0 -subindices $::ric_s
 # group keeps the number of buffers in front of it (hung below the driver
 # instead, on r10's placement, the groups came 23 ps later than before).
 # This runs before the taps are balanced, so that the balance counts it.
+# A group that also lies farther than far_split um from the feed net's own
+# driver is fed over a buffer of its own beside that driver, on the driver's
+# input net, so that the long wire to the group hangs on no other branch and
+# the group still has the same number of buffers in front of it. On run
+# aarau_ric_r14 two pclk groups of the u_regs held registers (10 pins, about
+# 90 um north of the pclk tree at the channel cross) hung on the feed net
+# clknet_1_1_0_pclk_registers with its eight other leaves: routed, that net
+# ran 399 um, its far inputs read 470 ps of slew at SS, and those registers
+# were clocked about 150 ps after the rest of pclk (skew 180.3 ps at SS).
 set far_split 40.0
 set far_grid 30.0
 set split_count 0
+set ::ric_far_feeds [dict create]
+# The net that feeds a far group at x y (database units): the feed net
+# itself, or the output of a buffer beside the feed's driver, made once for
+# each feed net, when the group is farther than far_split from that driver.
+proc ::far_feed {feed feed_driver x y far_split} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  if {$feed_driver eq ""} {
+    return $feed
+  }
+  set feed_inst [$feed_driver getInst]
+  set input [$feed_inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return $feed
+  }
+  set box [$feed_driver getBBox]
+  set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($micron)}]
+  if {$distance <= $far_split} {
+    return $feed
+  }
+  set name [$feed getName]
+  if {![dict exists $::ric_far_feeds $name]} {
+    set net [odb::dbNet_create $block "${name}_far_feed"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$feed_inst getMaster] "${name}_far_feed_buffer"]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 983 "post CTS: no buffer for ${name}_far_feed"
+    }
+    $buffer setLocation {*}[$feed_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    dict set ::ric_far_feeds $name $net
+    utl::info FLW 984 [format "post CTS: far groups of %s fed over %s beside %s, %.1f um from the first group" \
+      $name [$buffer getName] [$feed_inst getName] $distance]
+  }
+  return [dict get $::ric_far_feeds $name]
+}
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -90,6 +137,7 @@ dict for {net_name iterms} $clock_pins {
   set feed [[$driver getInst] findITerm A]
   if {$feed eq "NULL" || [$feed getNet] eq "NULL"} continue
   set feed [$feed getNet]
+  set feed_driver [::driver_of $feed]
   set groups [dict create]
   foreach iterm $iterms {
     set box [$iterm getBBox]
@@ -116,7 +164,7 @@ dict for {net_name iterms} $clock_pins {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect [::far_feed $feed $feed_driver $x $y $far_split]
     [$buffer findITerm Y] connect $leaf_net
     foreach iterm $group {
       $iterm disconnect
