@@ -12,3 +12,4 @@ uplink streams with an RLS-adapted FIR per antenna.
    interface
    integration
    design_review
+   release_notes

@@ -116,8 +116,8 @@ port                     edge  layer  position, µm
 ======================== ===== ====== ================
 
 Positions run along the edge from the block's origin (x on the north and south
-edges, y on the west and east ones), from the abstract of run aarau_ric_r14,
-sign-off run aarau_ric_signoff11. The keep-out spans x = 251.87 to 291.87 µm
+edges, y on the west and east ones), from the abstract of run aarau_ric_r15,
+sign-off run aarau_ric_signoff13. The keep-out spans x = 251.87 to 291.87 µm
 and y = 241.07 to 281.07 µm.
 
 .. end of generated pin map
@@ -142,11 +142,11 @@ writes the table again from the new package.
 ============ ===================== ========= ======= ======= ============== ==============
 clock        entry                 registers mean SS mean FF flat range SS  flat range FF
 ============ ===================== ========= ======= ======= ============== ==============
-``clk_d2``   clk_root pin, divider top       498.7   409.1   545.2 to 624.5 369.6 to 446.5
-``clk_d4``   clk_root pin, divider top       508.2   386.9   581.6 to 599.0 367.6 to 395.8
-``clk_root`` pin, north            top       458.2   288.8   181.6 to 594.5 129.6 to 380.2
-``pclk``     pin, north            top       368.4   279.4   349.1 to 529.4 202.2 to 422.8
-``scan_clk`` pin, north            top       497.4   353.6   -              -
+``clk_d2``   clk_root pin, divider top       501.4   412.2   550.0 to 627.1 374.7 to 448.8
+``clk_d4``   clk_root pin, divider top       513.6   392.4   588.0 to 605.8 373.1 to 401.5
+``clk_root`` pin, north            top       464.3   294.5   187.7 to 601.8 134.9 to 385.5
+``pclk``     pin, north            top       373.0   283.3   349.7 to 541.4 202.4 to 433.4
+``scan_clk`` pin, north            top       498.1   354.0   -              -
 ``clk_d2``   partition pin         partition 233.6   160.9   -              -
 ``clk_d4``   partition pin         partition 246.3   159.8   -              -
 ``clk_root`` partition pin         partition 235.9   161.0   -              -
@@ -156,10 +156,10 @@ clock        entry                 registers mean SS mean FF flat range SS  flat
 Arrivals in ps at the register clock pins, counted from the block's clock pin,
 which for the divided clocks is clk_root's, through the divider and the clock
 mux. The mean is taken over one level's own registers, as the port budgets of
-its constraints count from it, for the top from run aarau_ric_r14, sign-off
-run aarau_ric_signoff11 and for the partition alone from sign-off run
-ric_antenna_signoff7. The flat range covers the top's registers and all four
-partitions together, from the clock report of run aarau_ric_r14.
+its constraints count from it, for the top from run aarau_ric_r15, sign-off
+run aarau_ric_signoff13 and for the partition alone from sign-off run
+ric_antenna_signoff8. The flat range covers the top's registers and all four
+partitions together, from the clock report of run aarau_ric_r15.
 
 .. end of generated clock latency
 
@@ -324,29 +324,29 @@ Power and IR drop
 ================================= ========= =====================
 figure                            aarau_ric ric_antenna, one copy
 ================================= ========= =====================
-total, mW                         128.70    10.89
-internal, mW                      35.40     7.21
-switching, mW                     8.00      3.57
+total, mW                         128.67    10.89
+internal, mW                      35.39     7.21
+switching, mW                     7.97      3.57
 leakage, mW                       1.73      0.11
-clock network, mW                 7.31      2.92
-registers, mW                     9.33      3.67
-logic, mW                         7.10      4.30
+clock network, mW                 7.29      2.92
+registers, mW                     9.32      3.67
+logic, mW                         7.08      4.30
 macros (SRAMs and partitions), mW 104.97    0.00
 workload length, ns               171099.14 171099.14
-energy over the workload, nJ      22021.24  1863.90
+energy over the workload, nJ      22014.71  1863.90
 ================================= ========= =====================
 
 ==== =============== ============== ============= ========
 rail level           worst drop, mV worst drop, % limit, %
 ==== =============== ============== ============= ========
-VDD  ``aarau_ric``   7.31           1.04          2
-VSS  ``aarau_ric``   13.40          1.91          2
+VDD  ``aarau_ric``   7.58           1.08          2
+VSS  ``aarau_ric``   12.90          1.84          2
 VDD  ``ric_antenna`` 3.30           0.47          1
 VSS  ``ric_antenna`` 4.46           0.64          1
 ==== =============== ============== ============= ========
 
-Power at TT over the workload run, run aarau_ric_r14, sign-off run
-aarau_ric_signoff11 and sign-off run ric_antenna_signoff7. The top's figure
+Power at TT over the workload run, run aarau_ric_r15, sign-off run
+aarau_ric_signoff13 and sign-off run ric_antenna_signoff8. The top's figure
 holds the four partitions (macro power). The SRAM share rests on typical-only
 models and is an estimate.
 
@@ -388,22 +388,23 @@ chain clock    through        length inverts shift at 100 MHz, µs
 
 A full load takes the longest chain, 10,835 cycles or 108.35 µs. The lengths
 are the stitch's, each confirmed by the scan shift simulation of run
-aarau_ric_r14.
+aarau_ric_r15.
 
 .. end of generated scan chains
 
 Open items
 ----------
 
-The partition passes sign-off (sign-off run ric_antenna_signoff7, with the
-release bars). The top does not, and the misses below stand in the
-sign-off's pending list. The top's figures come from run aarau_ric_r14 and
-its sign-off run aarau_ric_signoff11, and the flat figures from the
-project's own timing of the same database with the partition's netlist and
-SPEF. At the top alone, setup and hold pass in both modes at SS, TT and FF
-(setup +1.0 ps at SS, hold +6.0 ps at worst), and clk_root's port register
-skew (34.5 ps against 40.7) and the clock slew (51.4 ps at TT against 60)
-pass.
+The partition passes sign-off with the release bars (sign-off run
+ric_antenna_signoff8 of the release run). The top does not. Its figures
+come from the release run's aarau_ric_r15 and its sign-off run
+aarau_ric_signoff13, and the flat figures from the project's own timing of
+the same database with the partition's netlist and SPEF. At the top alone,
+hold passes in the functional mode at SS, TT and FF (+6.4 ps at worst), the
+routing is clean (DRC 0, LVS clean, no router violation), and clk_root's
+port register skew (33.2 ps against 40.7) and the clock slew (41.2 ps at TT
+against 60) pass. The *Aarau-RIC release 1.0 notes* give each item's
+reason and what would close it.
 
 .. list-table::
    :header-rows: 1
@@ -412,27 +413,34 @@ pass.
    * - item
      - figure
      - limit
+   * - setup at SS
+     - -93.7 ps on 9 endpoints inside the top's RLS engine (lane 0's
+       complex multiply)
+     - 0
+   * - hold, ``shift``, at SS
+     - -4.3 ps on two ``dfe_data`` inputs
+     - 0
+   * - slew at SS
+     - 82 pins over the slew limit, on the DFE input nets and long nets,
+       worst 0.735 ns
+     - kit limits
    * - setup, flat
-     - -16.8 ps at SS on one clk_root endpoint at the top (+1.0 ps alone)
+     - -16.1 ps at SS on one clk_root endpoint at the top, besides the
+       top's own miss
      - 0
    * - hold, ``func``, flat
-     - -15.1 ps at FF and -8.1 ps at SS inside the partitions on clk_d4
+     - -15.5 ps at FF and -8.9 ps at SS inside the partitions on clk_d4
      - 0
    * - hold, ``shift``, flat
-     - -64.4 ps at SS and -45.5 ps at FF inside the partitions
+     - -67.2 ps at SS and -48.1 ps at FF inside the partitions
      - 0
+   * - clk_root insertion at SS, flat
+     - 601.8 ps
+     - 595 ps
    * - skew over both levels at SS, flat
-     - pclk 180.3 ps (clk_root 57.6 ps, clk_d2 79.3 ps, clk_d4 17.4 ps)
+     - pclk 191.7 ps (clk_root 58.9 ps, clk_d2 77.1 ps, clk_d4 17.8 ps)
      - 100 ps
-   * - slew at SS
-     - 68 pins over the slew limit on the DFE input nets, worst 0.806 ns
-     - kit limits
-   * - routing
-     - 1 router violation, an M3 spacing against ``u_ant0``'s north-east
-       edge; DRC and LVS are clean
-     - 0
 
-Clock insertion (594.5, 624.5 and 599.0 ps at SS for clk_root, clk_d2 and
-clk_d4, clk_root 0.5 ps inside its limit) and the divided clocks' offset
-against clk_root at crossing flops (59.3 ps at worst) are within their
-limits.
+The divided clocks' insertion (627.1 and 605.8 ps at SS for clk_d2 and
+clk_d4) and their offset against clk_root at crossing flops (60.1 ps at
+worst) are within their limits.

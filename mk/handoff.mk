@@ -6,12 +6,13 @@ AR_HANDOFF_VIEWS := $(AR_WORK)/views
 
 # The runs behind the package, for its manifest and the headers of its SDC.
 # The defaults name the runs of release 1.0's 'make release' from a fresh
-# clone; a package built from other databases gives its run names on the
-# command line.
-AR_RUN ?= aarau_ric_r12
-AR_SIGNOFF_RUN ?= aarau_ric_signoff8
-RA_RUN ?= ric_antenna_eco_08
-RA_SIGNOFF_RUN ?= ric_antenna_signoff7
+# clone of commit 7adfa9b (whose own defaults still named the runs of the
+# earlier release run of a1b1909); a package built from other databases
+# gives its run names on the command line.
+AR_RUN ?= aarau_ric_r15
+AR_SIGNOFF_RUN ?= aarau_ric_signoff13
+RA_RUN ?= ric_antenna_eco_09
+RA_SIGNOFF_RUN ?= ric_antenna_signoff8
 
 # Sign-off output of each level (per-corner SPEF, report.json, ir/, power/)
 # and the top's scan shift simulation. The constraints are those that each

@@ -103,3 +103,12 @@ aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO shi
 aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),ECO route round (own extraction),SS,1.0,0.0,19.3,,1,
 aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),signoff (aarau_ric_signoff11),SS FF,1.0,0.0,6.0,,1,13994
 aarau_ric,aarau_ric_r14 (r13's route; ECO rounds of b307c68 and 0a14511),signoff (aarau_ric_signoff12; SIGNOFF OPEN),SS FF,1.0,0.0,6.0,,1,13994
+ric_antenna,ric_antenna_eco_09 (release run of 7adfa9b),signoff (ric_antenna_signoff8; release bars),SS FF,24.1,0.0,4.5,,0,5616.4
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),global route,,,,,9961,,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),detailed route (the design round's reading of its SPEF),SS,-238.2,-5685.9,-51.6,,0,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO design round (own extraction),SS,-162.5,-859.5,-38.8,,0,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO place round (own extraction),SS,-93.6,-345.2,-18.7,,0,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO ports round (own extraction),FF,184.6,0.0,-1.2,,0,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round (own extraction),FF,3083.1,0.0,6.4,,0,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round at SS (own extraction),SS,2713.4,0.0,-4.9,,0,
+aarau_ric,aarau_ric_r15 (release run of 7adfa9b),signoff (aarau_ric_signoff13; release bars),SS FF,-93.7,-346.2,-4.3,,0,13988
