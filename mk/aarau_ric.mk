@@ -124,9 +124,11 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # ports round clocks clk_root's port registers one buffer ahead of their tap
 # (eco_port_clock.tcl), moves leaf clock buffers far from their registers
 # to them, and repairs hold at FF, in place of the hold round. A place round
-# is a design round with the moves first, so it stands in for the second
-# design round.
-AR_ECO_ROUNDS ?= design place ports shift shift_ss route
+# is a design round with the moves first. The release run of 7adfa9b (run
+# aarau_ric_r15, design place ports shift shift_ss route) ended at -93.7 ps
+# at SS after its place round, since no later round repairs setup, so a
+# second design round follows the place round.
+AR_ECO_ROUNDS ?= design place design2 ports shift shift_ss route
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,

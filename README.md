@@ -21,6 +21,29 @@ tag `v1.0` stands on the commit that adds its records, and its release
 notes, the document *Aarau-RIC release 1.0 notes* in `doc/`, list every open
 item with its figure, its reason and what would close it.
 
+The main line after the release carries flow changes for the next run,
+none yet run through a whole flow (record
+`runs/aarau_ric/flow_trials_12.rst`):
+
+- `e960e0f`: far clock pin groups that lie far from their feed's driver are
+  fed over a buffer of their own beside it (`post_cts.tcl`); on the release
+  placement's trees and a global route of their own, pclk's spread at the
+  top's registers fell from 122.0 to 25.5 ps;
+- `e960e0f`: the design and place rounds take slew at its cause on the
+  SPEF before the repair (`eco.tcl`): detoured repeater chains come out and
+  the drivers of the nets over the limit are strengthened; on r14's route,
+  stopped after its placement, 68 pins over the limit became 9, two of them
+  on the pclk feed that the first change removes;
+- `e960e0f`: the partition times hold across its clock ratios with the
+  top's 30 ps share of the crossing budget added to the 8 ps of uncertainty
+  (`constraints/ric_antenna/func.sdc`); a partition built with 40 ps grew
+  0.7% in area and kept setup (+21.1 ps) and hold (+1.4 ps at FF);
+- the ECO rounds' default sequence has a second design round after the
+  place round (design, place, design2, ports, shift, shift_ss, route): the
+  release run's place round left setup at -93.7 ps and no later round
+  repairs setup, where on r14's route a design round after the place round
+  took -5.9 to +1.0 ps.
+
 The release run was one `make release` on a fresh clone of `7adfa9b`, with
 an empty build folder, no variable set and the thread counts that the make
 rules pin. It ran from 05:03 to 10:01 UTC on 26 December 2026 and built
@@ -224,7 +247,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
-| `make aarau_ric-eco` | ECO rounds on the routed top (slew and setup at SS, a place round that moves the cells of failing setup paths before the same repair, a ports round for clk_root's port registers and far clock leaves with hold at FF, shift hold at FF and at SS, and a route round for what their routes left; a clock round can be named) to GDS, read again with the final partition LEF |
+| `make aarau_ric-eco` | ECO rounds on the routed top (slew at its cause on the SPEF, then slew and setup at SS, a place round that moves the cells of failing setup paths before the same repair and a second design round after it, a ports round for clk_root's port registers and far clock leaves with hold at FF, shift hold at FF and at SS, and a route round for what their routes left; a clock round can be named) to GDS, read again with the final partition LEF |
 | `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
