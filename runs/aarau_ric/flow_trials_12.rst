@@ -86,10 +86,20 @@ estimate and are routed again.
   resized, 6 buffers beside drivers; 9 pins over the limit on the SPEF of
   the untouched nets and the estimate of the changed ones (two on the pclk
   feed, which the change above removes, and seven between 0.320 and 0.337
-  ns), setup +1.0 ps and hold +19.3 ps at SS as before. The chains' own
-  nets are judged here on the estimate only; whether the router now runs
-  the DFE inputs along the channel arm, and what hold they need at FF, the
-  round's route and the next hold round will tell.
+  ns), setup +1.0 ps and hold +19.3 ps at SS as before.
+- The same design round with its route (4 threads, variant
+  ``eco_design_r`` of a trial build), read on its own extraction: setup at
+  SS +1.0 to +2.7 ps; **2 pins over the slew limit at SS** (the two far
+  pclk group buffers, 0.473 ns, which the far-feed change above takes
+  away), against 68 before; 1 router violation, r14's M3 spacing marker
+  on net19369 against u_ant0, which the round did not touch. Read in
+  sessions of their own on that extraction: functional hold at FF +6.4 ps
+  (as before); shift hold -56.5 ps at SS and -16.1 ps at FF on three DFE
+  inputs (``u_sample_io.rx_data[86]``, ``[88]``, ``[85]``), whose chains
+  held the hold buffers that came out. The shift rounds that follow the
+  design rounds repair those ports (shift_ports.tcl keeps the DFE inputs in
+  the shift repair; on the release run the shift round took -89.4 to +6.4
+  ps at FF and the shift_ss round -25.7 to -4.9 ps at SS).
 
 Hold across the ratios in the partition
 ---------------------------------------

@@ -31,9 +31,12 @@ none yet run through a whole flow (record
   top's registers fell from 122.0 to 25.5 ps;
 - `e960e0f`: the design and place rounds take slew at its cause on the
   SPEF before the repair (`eco.tcl`): detoured repeater chains come out and
-  the drivers of the nets over the limit are strengthened; on r14's route,
-  stopped after its placement, 68 pins over the limit became 9, two of them
-  on the pclk feed that the first change removes;
+  the drivers of the nets over the limit are strengthened; one such design
+  round on r14's route, routed and extracted, left 2 pins over the limit
+  at SS (the pclk feed that the first change removes) against 68, with
+  setup +2.7 ps, functional hold +6.4 ps at FF, and shift hold -56.5 ps at
+  SS on three DFE inputs whose chains held hold buffers, for the shift
+  rounds after it;
 - `e960e0f`: the partition times hold across its clock ratios with the
   top's 30 ps share of the crossing budget added to the 8 ps of uncertainty
   (`constraints/ric_antenna/func.sdc`); a partition built with 40 ps grew
