@@ -55,9 +55,8 @@ module ric_agg_buffer (
       end
       if (complete_valid) begin
         complete <= complete | loading;
-        if (complete == 2'b00) begin
-          oldest <= loading[1];
-        end
+        // a complete half beside the new symbol is the older one
+        oldest <= !loading[1];
       end
       if (take_valid) begin
         complete[waiting_half] <= 1'b0;
