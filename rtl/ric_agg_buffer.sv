@@ -36,7 +36,9 @@ module ric_agg_buffer (
   logic [1:0] playing;
   logic       oldest;
 
-  assign half_free = ~(loading | complete | playing);
+  // The receiver may claim a dropped half in the cycle of drop_valid, for the
+  // beat that follows an early agg_tlast, so the half counts as free from then.
+  assign half_free = ~((loading & ~{2{drop_valid}}) | complete | playing);
   assign symbol_waiting = |complete;
   assign waiting_half = (complete == 2'b11) ? oldest : complete[1];
 
