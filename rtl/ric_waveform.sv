@@ -70,10 +70,8 @@ module ric_waveform (
   // reference count
   logic [31:0] count;
   logic [31:0] count_next;
-  logic        at_origin;
 
   assign count_next = count + 32'd1;
-  assign at_origin = (count_next[31:16] == 16'd0) && (count_next[15:0] == coarse_delay);
 
   always_ff @(posedge clk) begin
     if (sync_seen) begin
@@ -85,20 +83,30 @@ module ric_waveform (
 
   // slot position divider
   // The position is counted, and every eight samples it is also recomputed as
-  // (count - COARSE_DELAY) mod (4096 + CP_LEN), so a change of either register
-  // moves the grid within 16 samples. The divider starts when the grid reaches
-  // a multiple of eight, for the count eight samples later, and its 32 steps
-  // end well inside those 40 cycles.
+  // (count - COARSE_DELAY) mod (4096 + CP_LEN) for the count eight samples
+  // later, in 32 steps that end well inside those 40 cycles. The grid runs on
+  // the values that the division in flight took. A sample boundary at which
+  // either register differs from them starts a new division at once, and the
+  // grid stays unknown for the eight samples until it lands, so no slot
+  // starts and no sample plays from a mix of old and new values.
   logic [31:0] divide_value;
   logic [12:0] divide_rest;
+  logic [15:0] divide_delay;
   logic [9:0]  divide_cp_len;
   logic [5:0]  divide_steps;
+  logic [2:0]  divide_wait;
   logic        divide_ready;
   logic        divide_inside;
+  logic        divide_start;
+  logic        divide_land;
+  logic        config_changed;
   logic [32:0] divide_target;
   logic [13:0] divide_trial;
   logic [13:0] divide_shifted;
 
+  assign config_changed = (coarse_delay != divide_delay) || (cp_len != divide_cp_len);
+  assign divide_start = config_changed || (divide_wait == 3'd0);
+  assign divide_land = divide_ready && (divide_wait == 3'd0);
   assign divide_target = {1'b0, count_next} + 33'd8;
   assign divide_shifted = {divide_rest, divide_value[31]};
   assign divide_trial = divide_shifted - (14'(SYMBOL) + {4'd0, divide_cp_len});
@@ -107,20 +115,30 @@ module ric_waveform (
     if (sync_seen) begin
       divide_ready <= 1'b0;
       divide_steps <= 6'd0;
-    end else if (advance && (count_next[2:0] == 3'd0)) begin
+      divide_wait <= 3'd0;
+      divide_delay <= coarse_delay;
+      divide_cp_len <= cp_len;
+    end else if (advance && divide_start) begin
       divide_ready <= 1'b1;
+      divide_wait <= 3'd7;
       divide_inside <= divide_target >= {17'd0, coarse_delay};
       divide_value <= divide_target[31:0] - {16'd0, coarse_delay};
       divide_rest <= '0;
+      divide_delay <= coarse_delay;
       divide_cp_len <= cp_len;
       divide_steps <= 6'd32;
-    end else if (divide_steps != 6'd0) begin
-      divide_value <= {divide_value[30:0], 1'b0};
-      divide_steps <= divide_steps - 6'd1;
-      if (!divide_trial[13]) begin
-        divide_rest <= divide_trial[12:0];
-      end else begin
-        divide_rest <= divide_shifted[12:0];
+    end else begin
+      if (advance) begin
+        divide_wait <= divide_wait - 3'd1;
+      end
+      if (divide_steps != 6'd0) begin
+        divide_value <= {divide_value[30:0], 1'b0};
+        divide_steps <= divide_steps - 6'd1;
+        if (!divide_trial[13]) begin
+          divide_rest <= divide_trial[12:0];
+        end else begin
+          divide_rest <= divide_shifted[12:0];
+        end
       end
     end
   end
@@ -129,25 +147,35 @@ module ric_waveform (
   logic [12:0] position;
   logic [12:0] position_step;
   logic [12:0] slot_length;
+  logic        at_origin;
   logic        grid_known;
+  logic        grid_pending;
   logic        slot_start;
 
-  assign slot_length = 13'(SYMBOL) + {3'd0, cp_len};
+  assign at_origin = (count_next[31:16] == 16'd0) && (count_next[15:0] == divide_delay);
+  assign slot_length = 13'(SYMBOL) + {3'd0, divide_cp_len};
   assign position_step = position + 13'd1;
 
   always_ff @(posedge clk) begin
     if (sync_seen) begin
       position <= '0;
       grid_known <= (coarse_delay == 16'(LEAD));
+      grid_pending <= 1'b0;
       slot_start <= (coarse_delay == 16'(LEAD));
     end else if (advance) begin
-      if (at_origin) begin
+      if (config_changed) begin
+        // the slot in progress ends, and the origin waits for the division too
+        grid_known <= 1'b0;
+        grid_pending <= 1'b1;
+        slot_start <= 1'b0;
+      end else if (at_origin && !grid_pending) begin
         position <= '0;
         grid_known <= 1'b1;
         slot_start <= 1'b1;
-      end else if ((count_next[2:0] == 3'd0) && divide_ready) begin
+      end else if (divide_land) begin
         position <= divide_rest;
         grid_known <= divide_inside;
+        grid_pending <= 1'b0;
         slot_start <= divide_inside && (divide_rest == 13'd0);
       end else if (position_step >= slot_length) begin
         position <= '0;
@@ -222,7 +250,7 @@ module ric_waveform (
   always_ff @(posedge clk) begin
     if (decide) begin
       read_half <= half_now;
-      read_index <= position[11:0] - {2'd0, cp_len};
+      read_index <= position[11:0] - {2'd0, divide_cp_len};
     end
   end
 
