@@ -132,8 +132,8 @@ module aggressor_tb;
   endfunction
 
   // reference monitor at the partition inputs
-  // ref_count unwraps ref_tag into the count c of the specification; the
-  // first tags after the power-up strobe are below 256.
+  // ref_count unwraps ref_tag into the reference count c. The first tags
+  // after the power-up strobe are below 256.
   longint ref_count = -1;
   bit seen_live [longint];
   logic [31:0] seen_data [longint];
@@ -217,7 +217,7 @@ module aggressor_tb;
       fail($sformatf("%s: %0d of %0d samples are not zero", what, misses, to - from + 1));
   endtask
 
-  // AXI4-Stream source; agg_tvalid stays high while beats are queued
+  // AXI4-Stream source, agg_tvalid high while beats are queued
   logic [64:0] axi_queue [$];
   int axi_symbol [$];
   int beats_taken [int];
@@ -266,7 +266,7 @@ module aggressor_tb;
     repeat (8) @(posedge d2_clock);
   endtask
 
-  // APB master; outputs are sampled at the falling pclk edge before the completing edge
+  // APB master, outputs sampled at the falling pclk edge before the completing edge
   longint write_done_count = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -323,7 +323,7 @@ module aggressor_tb;
       fail($sformatf("bench timing: %s completed at count %0d, not before %0d", what, write_done_count, limit));
   endfunction
 
-  // power-up as the integration notes give it
+  // power-up sequence
   task automatic power_up();
     logic [31:0] id;
     rst_n = 1'b0;
@@ -349,8 +349,8 @@ module aggressor_tb;
     wait_count(0);
   endtask
 
-  // Complete symbols play in arrival order: P and Q wait, P plays, a slot
-  // with PLAY 0 frees P's half, R loads into it, and Q must play before R.
+  // P and Q wait and P plays. A slot with PLAY 0 then frees P's half and R
+  // loads into it, so Q must play before R.
   task automatic test_slot_order();
     longint origin;
     power_up();
@@ -384,7 +384,7 @@ module aggressor_tb;
     check_slot(origin + 3 * SYMBOL_SAMPLES, 0, 3, 0, 299, "slot 3, R");
   endtask
 
-  // An early agg_tlast while half 1 plays: Y must take the free half 0, Z
+  // An early agg_tlast while half 1 plays. Y must take the free half 0, Z
   // must wait for the end of the slot, and the playing symbol stays whole.
   task automatic test_early_tlast(int last_beat);
     longint origin;
@@ -435,8 +435,8 @@ module aggressor_tb;
   // The slot grid after COARSE_DELAY (and CP_LEN) move while a symbol waits.
   // Each trial sets a grid with CP_LEN 700 whose counted position reaches the
   // new slot length at T, d samples after the first write, then writes the
-  // new grid with its origin at T + 300 and sets PLAY; PLAY is cleared again
-  // 60 samples later. No slot may start at T, so S must stay in the buffer,
+  // new grid with its origin at T + 300 and sets PLAY, which is cleared
+  // again 60 samples later. No slot may start at T, so S must stay in the buffer,
   // and a last trial that keeps PLAY must play S from T + 300.
   task automatic test_grid_move(bit cp_write);
     int new_cp = cp_write ? 300 : 700;
@@ -488,8 +488,8 @@ module aggressor_tb;
     end
   endtask
 
-  // CP_LEN shrinks inside a playing slot after PLAY is cleared: from the
-  // sample after the write each sample is the new grid's or a cut.
+  // CP_LEN shrinks inside a playing slot after PLAY is cleared. From the
+  // sample after the write each sample must be the new grid's or a cut.
   task automatic test_grid_shrink();
     int old_cp = 400;
     int new_cp = 200;

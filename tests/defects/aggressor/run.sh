@@ -1,5 +1,5 @@
 #!/bin/bash
-# Build the aggressor tests once and run them: run.sh [TEST...]
+# run.sh [TEST...] builds the aggressor tests once and runs those named, or all
 # RIC_RTL names another folder of RTL sources (default rtl), RIC_OUT the build folder.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
