@@ -3,6 +3,7 @@
   "files": [
     "rtl/ric_pkg.sv",
     "rtl/ric_sync.sv",
+    "rtl/ric_reset_sync.sv",
     "rtl/ric_clock_gate.sv",
     "rtl/ric_clock_mux.sv",
     "rtl/ric_sram_256x64.sv",

@@ -143,34 +143,34 @@ module ric_clkgen (
   );
 
   // reset synchronizers
-  ric_sync u_sync_rst_root (
-    .clk(root_clk),
-    .d  (rst_n),
-    .q  (rst_root_n)
+  ric_reset_sync u_reset_root (
+    .clk    (root_clk),
+    .pin_n  (rst_n),
+    .reset_n(rst_root_n)
   );
 
-  ric_sync u_sync_rst_d2 (
-    .clk(d2_clk),
-    .d  (rst_n),
-    .q  (rst_d2_n)
+  ric_reset_sync u_reset_d2 (
+    .clk    (d2_clk),
+    .pin_n  (rst_n),
+    .reset_n(rst_d2_n)
   );
 
-  ric_sync u_sync_rst_d4 (
-    .clk(d4_clk),
-    .d  (rst_n),
-    .q  (rst_d4_n)
+  ric_reset_sync u_reset_d4 (
+    .clk    (d4_clk),
+    .pin_n  (rst_n),
+    .reset_n(rst_d4_n)
   );
 
-  ric_sync u_sync_rst_p (
-    .clk(apb_clk),
-    .d  (rst_n),
-    .q  (rst_p_n)
+  ric_reset_sync u_reset_p (
+    .clk    (apb_clk),
+    .pin_n  (rst_n),
+    .reset_n(rst_p_n)
   );
 
-  ric_sync u_sync_preset (
-    .clk(apb_clk),
-    .d  (presetn),
-    .q  (preset_sync_n)
+  ric_reset_sync u_reset_preset (
+    .clk    (apb_clk),
+    .pin_n  (presetn),
+    .reset_n(preset_sync_n)
   );
 
 endmodule

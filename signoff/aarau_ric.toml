@@ -71,7 +71,13 @@ reason = "word, data and direction held on pclk while the request is high; the r
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "both resets are asynchronous at the pins and synchronized onto every clock in ric_clkgen"
+to = ["u_clkgen.u_reset_*.sync_stage1*"]
+reason = "both resets are asynchronous at the pins, and their release reaches the logic only through the two-stage ric_reset_sync chains onto every clock in ric_clkgen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+reason = "the pins clear each synchronized reset at once through the AND gate behind its chain's second stage, before any clock edge and whatever the chain holds. The gate can only lower the reset, only the chain raises it again, and the path is bounded to one clk_d2 period"
 
 # drivers and loads at every port, and budgets for the ports that the
 # specification's interface table leaves open: the phase outputs and the scan

@@ -87,17 +87,23 @@ set_false_path -hold -from [get_clocks pclk] -to $datapath_clocks
 set_false_path -hold -from $datapath_clocks -to [get_clocks pclk]
 
 # resets
-# rst_n and presetn are asynchronous and only enter the first stages of
-# ric_sync chains, so they get a bound of one clk_root period and no hold
-# check. The input delays only clock the pins, so that the bound has a start
-# point. They count from the clock edge itself and not from the registers'
-# mean arrival, because the bound ignores clock latency and would otherwise
-# lose the whole tree's insertion.
+# rst_n and presetn are asynchronous. Each enters the first stages of its
+# ric_reset_sync chains and, through the gate behind each chain, clears the
+# synchronized resets at once, so its paths run through every reset tree into
+# the partitions. They get a bound of one clk_d2 period and no hold check. The
+# release is timed from the chains' second stages. The bound keeps the
+# assertion's arrival at the clk_d2 registers within one clk_d2 cycle, so the
+# engine's SRAM request registers, which reset one stage ahead of the macros,
+# never pass on a request from a half-reset engine. The input delays only
+# clock the pins, so that the bound has a start point. They count from the
+# clock edge itself and not from the registers' mean arrival, because the
+# bound ignores clock latency and would otherwise lose the whole tree's
+# insertion.
 set_input_delay -clock clk_root -max 290 [get_ports rst_n]
 set_input_delay -clock clk_root -min 0 [get_ports rst_n]
 set_input_delay -clock pclk -max 290 [get_ports presetn]
 set_input_delay -clock pclk -min 0 [get_ports presetn]
-set_max_delay 813.802 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 1627.604 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # sync strobe and phase outputs, north

@@ -27,7 +27,8 @@ if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
 set_load 4.0 [all_outputs]
 
 # resets
-# Asynchronous pins into the first stages of ric_sync chains, bounded and not
+# Asynchronous pins into the first stages of ric_reset_sync chains and,
+# through the gates behind them, into every reset tree, bounded and not
 # checked for hold. The input delay clocks them with the 6 ns port budget of
 # this mode, from the clock edge itself because the bound ignores clock
 # latency, so the bound is one whole scan_clk period.

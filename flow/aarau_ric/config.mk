@@ -25,7 +25,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # because slang elaborates a black box's submodules all the same.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(RIC_ROOT)/rtl/, \
-  ric_pkg.sv ric_sync.sv ric_clock_gate.sv ric_clock_mux.sv \
+  ric_pkg.sv ric_sync.sv ric_reset_sync.sv ric_clock_gate.sv ric_clock_mux.sv \
   ric_sram_256x64.sv ric_sram_256x128.sv \
   ric_clkgen.sv ric_sample_io.sv ric_agg_rx.sv ric_agg_buffer.sv ric_waveform.sv \
   ric_apb_regs.sv) \
