@@ -167,7 +167,10 @@ module ric_apb_regs (
     .q  (request_sync)
   );
 
-  assign access = request_sync && !acknowledge;
+  // The reset clears the acknowledge while the request may still be high, so
+  // an access counts only out of reset. The read data then holds the word
+  // that the pclk side may still take on the acknowledge it has seen.
+  assign access = request_sync && !acknowledge && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
