@@ -480,6 +480,7 @@ module aarau_ric_control_tb;
     logic [31:0] count;
     logic [31:0] count_before;
     logic [31:0] count_after;
+    logic [63:0] value;
     int polls;
     int points;
     int longest = 0;
@@ -541,6 +542,15 @@ module aarau_ric_control_tb;
     note($sformatf("after the strobes: ROUND_COUNT %0d, longest round %0d, STATUS %08h", count, longest, status));
     if (count <= count_before + 32'(2 * points))
       fail($sformatf("only %0d rounds across %0d strobes", count - count_before, 2 * points));
+
+    // every antenna keeps its completion mark
+    apb_write(ADDR_CTRL, CTRL_PLAY);
+    wait_busy(1'b0, 2 * ROUND_SAMPLES, "last round");
+    for (int a = 0; a < 4; a++) begin
+      mem_read(a, MARK_ADDR, value);
+      if (value !== COMPLETE_MARK)
+        fail($sformatf("antenna %0d completion word %016h after the strobes", a, value));
+    end
     $display("FIGURE update_cycles %0d", longest);
   endtask
 

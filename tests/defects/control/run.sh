@@ -70,6 +70,7 @@ judge() {
       | sed -E 's/.*%Error: ([^ ]+): Assertion failed in [^ ]*\.([A-Za-z0-9_]+): .*/\2 (\1)/' \
       | sort | uniq -c | awk '{printf "%s%s %s x%d", sep, $2, $3, $1; sep = ", "}'), first at $(grep -m1 "Assertion failed" "$log" \
       | sed -E 's/^\[([0-9]+)\].*/\1/' | awk '{printf "%.1f", $1 / 1000}') ns"
+    grep -m1 "BENCH FAIL" "$log"
   elif grep -q "BENCH FAIL" "$log"; then
     grep -m1 "BENCH FAIL" "$log"
   elif [ "$rc" -ne 0 ]; then
@@ -134,7 +135,7 @@ for name in "${tests[@]}"; do
   if [ -z "$reason" ]; then
     echo "PASS $name (${seconds} s)"
   else
-    echo "FAIL $name (${seconds} s): $reason"
+    echo "FAIL $name (${seconds} s): ${reason//$'\n'/; }"
     status=1
   fi
 done
