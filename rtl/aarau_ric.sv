@@ -247,6 +247,7 @@ module aarau_ric (
     .delta_inv    (delta_inv),
     .sample_tick  (sample_tick),
     .round_tick   (round_tick),
+    .sync_mark    (sync_mark),
     .snap_strobe  (snap_strobe),
     .snap_addr    (snap_addr),
     .snap_data    (snap_data),

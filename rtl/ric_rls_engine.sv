@@ -13,6 +13,7 @@ module ric_rls_engine
   input  logic [31:0]       delta_inv,
   input  logic              sample_tick,
   input  logic              round_tick,
+  input  logic              sync_mark,
   output logic              snap_strobe,
   output logic [3:0][4:0]   snap_addr,
   input  logic [3:0][31:0]  snap_data,
@@ -65,6 +66,19 @@ module ric_rls_engine
       round_tick_d1 <= round_tick;
       round_tick_d2 <= round_tick_d1;
     end
+  end
+
+  // sync event
+  // The sync event restarts the round grid, so the round tick that a round under
+  // way waits for never comes, and the first tick of the new grid may come
+  // before the lanes finish. Such a round commits at the next E+3 after both
+  // the event and its last write.
+  logic sync_seen;
+  logic round_across_sync;
+  logic commit_across_sync;
+
+  always_ff @(posedge clk) begin
+    sync_seen <= sync_mark;
   end
 
   // SRAMs and their request registers
@@ -186,7 +200,7 @@ module ric_rls_engine
   assign start_pass = state == ST_IDLE && !commit_due && (restore_pending || init_pending);
   assign start_round = state == ST_IDLE && round_tick && enable && restored
                        && !restore_pending && !init_pending && !(commit_due && !commit_round);
-  assign commit_now = commit_due && (commit_round ? round_tick_d2 : sample_tick_d2);
+  assign commit_now = commit_due && ((commit_round && !commit_across_sync) ? round_tick_d2 : sample_tick_d2);
   assign lane_start = state == ST_WAIT && wait_count == 6'(READ_START);
   assign busy = state != ST_IDLE || commit_due;
 
@@ -206,6 +220,8 @@ module ric_rls_engine
       round_done <= 1'b0;
       round_cycles <= '0;
       cycle_count <= '0;
+      round_across_sync <= 1'b0;
+      commit_across_sync <= 1'b0;
     end else begin
       snap_strobe <= start_round;
       round_done <= 1'b0;
@@ -213,6 +229,15 @@ module ric_rls_engine
       finish_delay <= {finish_delay[0], lane_finished[0]};
       if (init_request) begin
         init_pending <= 1'b1;
+      end
+
+      if (start_round) begin
+        round_across_sync <= sync_seen;
+      end else if (sync_seen) begin
+        round_across_sync <= 1'b1;
+      end
+      if (commit_due && sync_seen) begin
+        commit_across_sync <= 1'b1;
       end
 
       if (commit_now) begin
@@ -262,6 +287,7 @@ module ric_rls_engine
           if (finish_delay[1]) begin
             commit_due <= 1'b1;
             commit_round <= 1'b1;
+            commit_across_sync <= round_across_sync || sync_seen;
             commit_strobe_time <= strobe_time;
             state <= ST_IDLE;
           end
@@ -541,7 +567,7 @@ module ric_rls_engine
 
   // tap_commit loads at the edge after sample_tick_d2, which is E+3 of its sample
   commit_at_e3 : assert property (@(posedge clk) disable iff (!rst_n)
-    (commit_now -> (sample_tick_d2 && (!commit_round || round_tick_d2))));
+    (commit_now -> (sample_tick_d2 && (!commit_round || commit_across_sync || round_tick_d2))));
 
   // every write of the last tap carries the commit
   last_write_commits : assert property (@(posedge clk) disable iff (!rst_n)
@@ -549,13 +575,16 @@ module ric_rls_engine
       || (tap_valid[2] && tap_addr[2] == 5'(N - 1)) || (tap_valid[3] && tap_addr[3] == 5'(N - 1)))
      -> tap_commit));
 
-  // a round commits exactly 5*ROUND_SAMPLES + 2 cycles after its strobe
+  // A round commits exactly 5*ROUND_SAMPLES + 2 cycles after its strobe. One
+  // across a sync event commits sooner, or at most one sample later when the
+  // event takes away the sample of its round tick.
   round_length : assert property (@(posedge clk) disable iff (!rst_n)
-    (round_done -> round_cycles == 16'(5 * ROUND_SAMPLES + 2)));
+    (round_done -> ($past(commit_across_sync) ? (round_cycles <= 16'(5 * ROUND_SAMPLES + 7))
+                                              : (round_cycles == 16'(5 * ROUND_SAMPLES + 2)))));
 
-  // a round has finished when the next round tick asks for its commit
+  // a round on the grid has finished when the next round tick asks for its commit
   round_in_time : assert property (@(posedge clk) disable iff (!rst_n)
-    (round_tick_d2 -> !(state == ST_RUN || (state == ST_WAIT && wait_count > 6'd2))));
+    ((round_tick_d2 && !round_across_sync) -> !(state == ST_RUN || (state == ST_WAIT && wait_count > 6'd2))));
 
   // no snapshot before the restore pass has committed
   strobe_after_restore : assert property (@(posedge clk) disable iff (!rst_n)
