@@ -248,6 +248,7 @@ module aarau_ric (
     .sample_tick  (sample_tick),
     .round_tick   (round_tick),
     .sync_mark    (sync_mark),
+    .scan_mode    (scan_mode),
     .snap_strobe  (snap_strobe),
     .snap_addr    (snap_addr),
     .snap_data    (snap_data),
@@ -437,7 +438,8 @@ module aarau_ric (
   taps_switch_together: assert property (@(posedge d2_clk) disable iff (!rst_d2_n)
     (stat_tap_switch == 4'b0000) || (stat_tap_switch == 4'b1111));
 
-  commit_to_switch: assert property (@(posedge d2_clk) disable iff (!rst_d2_n)
+  // The distance holds on the sample grid of func mode only.
+  commit_to_switch: assert property (@(posedge d2_clk) disable iff (!rst_d2_n || scan_mode)
     stat_tap_switch == {4{$past(tap_commit, 3)}});
 
 endmodule

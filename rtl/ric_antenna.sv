@@ -155,6 +155,7 @@ module ric_antenna
   ric_fir u_fir (
     .clk             (clk_root),
     .rst_n           (rst_root_n),
+    .test_enable     (scan_en),
     .vector          (vector),
     .vector_tag      (vector_tag),
     .taps            (active_taps),

@@ -13,6 +13,7 @@ module ric_fir
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [TAPS-1:0][31:0] vector,
   input  logic [7:0]            vector_tag,
   input  logic [TAPS-1:0][31:0] taps,
@@ -471,10 +472,12 @@ module ric_fir
 
   // Crossings stay single-cycle paths. The vector, its tag and the taps hold
   // still while a read is under way, and the estimate changes at most once in
-  // four clk_root cycles, so every clk_d4 edge sees each toggle.
-  a_operands_stable : assert property (@(posedge clk) disable iff (!rst_n)
+  // four clk_root cycles, so every clk_d4 edge sees each toggle. Both rest on
+  // the clock ratios of func mode, so they are off in scan shift, where every
+  // domain runs on scan_clk. Only these assertions read test_enable.
+  a_operands_stable : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     read_index == '0 || (vector == $past(vector) && taps == $past(taps) && vector_tag == $past(vector_tag)));
-  a_estimate_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_estimate_spacing : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
     !total_valid || !($past(total_valid, 1) || $past(total_valid, 2) || $past(total_valid, 3)));
 
 endmodule

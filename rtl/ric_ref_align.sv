@@ -218,7 +218,9 @@ module ric_ref_align
     end
   end
 
-  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n) !ref_valid || (stage == 3'b000 && points_fresh));
+  // The sample cadence holds in func mode only, not in scan shift.
+  a_sample_spacing : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+    !ref_valid || (stage == 3'b000 && points_fresh));
 
   // y = sat(p0 + rnd(t1 * 10923, 16), 16), with p0 added as p0 * 65536
   logic signed [37:0] scaled_i;

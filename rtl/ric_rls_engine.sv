@@ -14,6 +14,7 @@ module ric_rls_engine
   input  logic              sample_tick,
   input  logic              round_tick,
   input  logic              sync_mark,
+  input  logic              scan_mode,
   output logic              snap_strobe,
   output logic [3:0][4:0]   snap_addr,
   input  logic [3:0][31:0]  snap_data,
@@ -564,9 +565,11 @@ module ric_rls_engine
 
   // ---------------------------------------------------------------------------------------------
   // assertions
+  // The sample grid holds in func mode only, so its checks are off while
+  // scan_mode selects scan_clk for every domain. Only they read scan_mode.
 
   // tap_commit loads at the edge after sample_tick_d2, which is E+3 of its sample
-  commit_at_e3 : assert property (@(posedge clk) disable iff (!rst_n)
+  commit_at_e3 : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     (commit_now -> (sample_tick_d2 && (!commit_round || commit_across_sync || round_tick_d2))));
 
   // every write of the last tap carries the commit
@@ -578,12 +581,12 @@ module ric_rls_engine
   // A round commits exactly 5*ROUND_SAMPLES + 2 cycles after its strobe. One
   // across a sync event commits sooner, or at most one sample later when the
   // event takes away the sample of its round tick.
-  round_length : assert property (@(posedge clk) disable iff (!rst_n)
+  round_length : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     (round_done -> ($past(commit_across_sync) ? (round_cycles <= 16'(5 * ROUND_SAMPLES + 7))
                                               : (round_cycles == 16'(5 * ROUND_SAMPLES + 2)))));
 
   // a round on the grid has finished when the next round tick asks for its commit
-  round_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  round_in_time : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     ((round_tick_d2 && !round_across_sync) -> !(state == ST_RUN || (state == ST_WAIT && wait_count > 6'd2))));
 
   // no snapshot before the restore pass has committed

@@ -84,7 +84,9 @@ module ric_tap_bank
 
   // The engine loads its last write with the commit three edges before the
   // boundary (B-3), so the input register holds it at B-2 and the active bank
-  // must switch at B.
-  a_commit_to_switch : assert property (@(posedge clk) disable iff (!rst_n) tap_switch == $past(tap_commit, 2));
+  // must switch at B. That sample grid holds in func mode only, not in scan
+  // shift.
+  a_commit_to_switch : assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+    tap_switch == $past(tap_commit, 2));
 
 endmodule

@@ -22,6 +22,7 @@ module ric_rls_engine_tb;
   logic              sample_tick;
   logic              round_tick;
   logic              sync_mark = 1'b0;
+  logic              scan_mode = 1'b0;
   logic              snap_strobe;
   logic [3:0][4:0]   snap_addr;
   logic [3:0][31:0]  snap_data;
