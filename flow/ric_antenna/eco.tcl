@@ -15,6 +15,14 @@ foreach corner $::env(CORNERS) {
 puts "ric_eco before"
 report_check_types -max_slew -max_capacitance -violators
 
+# nothing to repair: the routed database goes on unchanged
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$violations == 0} {
+  puts "ric_eco no slew or capacitance violation, database unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 set block [ord::get_db_block]
 set masters {}
 set places {}
