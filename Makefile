@@ -9,13 +9,14 @@ export TMPDIR := /tmp
 
 -include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help cases cases-check bench bench-ric_antenna bench-aarau_ric reset-sim early early-ric_antenna \
+.PHONY: help cases cases-check bench bench-ric_antenna bench-aarau_ric reset-sim defects early early-ric_antenna \
   early-aarau_ric ci ci-flow ci-check-floorplan ci-partition-views ci-early-aarau_ric
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make bench        front-end sign-off (lock, design, bench, coverage, mutants) at both levels"
 	@echo "make reset-sim    four-state reset simulation of the whole RTL (Icarus)"
+	@echo "make defects      directed tests of the aggressor path, resets, strobes and assertions"
 	@echo "make early        early sign-off of both levels (partition placed, top synthesized)"
 	@echo "make scan-sim     scan shift simulation through every chain (self-test, partition)"
 	@echo "make own-checks   the project's own checks on what is built"
@@ -41,6 +42,11 @@ bench-ric_antenna bench-aarau_ric: bench-%:
 reset-sim:
 	bash scripts/reset_sim.sh
 
+# directed tests at the top's ports
+defects:
+	bash tests/defects/aggressor/run.sh
+	bash tests/defects/control/run.sh
+
 # early sign-off: constraints and taps before routing
 early: early-ric_antenna early-aarau_ric
 
@@ -58,7 +64,7 @@ early-aarau_ric: aarau_ric-synth
 # working build keeps the routed partition's views.
 RA_GP_VIEWS := $(RA_WORK)/views_gp
 
-ci: cases-check reset-sim bench ci-flow
+ci: cases-check reset-sim bench defects ci-flow
 
 # The flow's own stages must run one at a time, so its make gets -j1.
 ci-flow:
