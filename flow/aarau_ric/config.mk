@@ -60,11 +60,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIC_SRAM_LIBS) $(RIC_PARTITION_VI
 # gives for partitions of 139.86 x 69.93 um and any top below about
 # 8,440 um2 of cells, where the aspect limit sets the height.
 -include $(CURDIR)/core.mk
-export DIE_AREA ?= 0 0 291.870 243.270
-export CORE_AREA ?= 0 0 291.870 243.270
-export RIC_CENTRAL_CHANNEL ?= 12.042
+export DIE_AREA ?= 0 0 291.816 243.270
+export CORE_AREA ?= 0 0 291.816 243.270
+export RIC_CENTRAL_CHANNEL ?= 11.988
 export RIC_MIDDLE_CHANNEL ?= 11.880
-export RIC_PIN_CHANNEL ?= 20.278
+export RIC_PIN_CHANNEL ?= 20.267
 export RIC_KEEPOUT = 40.0
 export POST_FLOORPLAN_TCL = $(RIC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RIC_FLOW)/floorplan.tcl
@@ -80,7 +80,7 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 # The 181 south pins keep every other track, so that they spread over the
-# whole 12 um foot of the central channel on M5 and M7.
+# whole foot of the central channel on M5 and M7.
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # placement

@@ -1,5 +1,5 @@
 # Core size from the synthesized cell area
-# The quad's width is fixed by the partitions and a 12 um central channel,
+# The quad's width is fixed by the partitions and a central channel of at most 12 um,
 # and the aspect limit then sets the lowest height. The core is the larger of that
 # and the area that holds the top's cells at 52%.
 read_db $::env(RIC_ODB)
@@ -49,14 +49,16 @@ set needed [expr {$cell_area / $target}]
 puts [format "top cells %d, area %.1f um2, needs %.1f um2 at 52%%" $cells $cell_area $needed]
 
 # width: two partitions and the central channel
-# place_macro moves each macro onto the routing tracks by up to a pitch, so
-# the core gets two sites and one row beyond the sum of its parts. The channel
-# takes the 12 um that the requirements allow, because the 181 south pins and
-# their registers overflowed its foot at 6 um in global routing.
+# The channel is the widest whole number of sites within the 12 um that the
+# requirements allow, because the 181 south pins and their registers
+# overflowed its foot at 6 um in global routing. place_macro moves each
+# macro onto the routing tracks by up to a pitch, so the core gets two sites
+# and one row beyond the sum of its parts.
 set site 0.054
 set row 0.27
-set central 12.0
-set width [expr {ceil((2 * $partition_width + $central) / $site - 1e-6) * $site + 2 * $site}]
+set central_max 12.0
+set width [expr {floor((2 * $partition_width + $central_max) / $site + 1e-6) * $site + 2 * $site}]
+set central [expr {$width - 2 * $partition_width - 2 * $site}]
 
 # height: the largest of area, stack and aspect
 set by_area [expr {($fixed_area + $needed) / $width}]
@@ -111,7 +113,7 @@ set utilization [expr {100.0 * $cell_area / $free}]
 puts [format "core %.3f x %.3f um (aspect %.3f), height set by the %s" \
   $width $height [expr {$width / $height}] $limit]
 puts [format "central channel %.3f um, middle channel %.3f um, band %.3f um, pin channels %.3f um" \
-  [expr {$width - 2 * $partition_width - 2 * $site}] $middle $band $pin_channel]
+  $central $middle $band $pin_channel]
 puts [format "free area %.1f um2, top utilization %.1f%%" $free $utilization]
 
 set out [open $::env(RIC_CORE_MK) w]
@@ -120,7 +122,7 @@ puts $out [format "# %d top cells, %.1f um2, top utilization %.1f%%, height set 
   $cells $cell_area $utilization $limit]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $width $height]
 puts $out [format "export CORE_AREA = 0 0 %.3f %.3f" $width $height]
-puts $out [format "export RIC_CENTRAL_CHANNEL = %.3f" [expr {$width - 2 * $partition_width - 2 * $site}]]
+puts $out [format "export RIC_CENTRAL_CHANNEL = %.3f" $central]
 puts $out [format "export RIC_MIDDLE_CHANNEL = %.3f" $middle]
 puts $out [format "export RIC_PIN_CHANNEL = %.3f" $pin_channel]
 close $out

@@ -52,11 +52,52 @@ set partition_places [dict create \
   u_ant1 [list $east_x $north_y MY] \
   u_ant2 [list $core_left $core_bottom MX] \
   u_ant3 [list $east_x $core_bottom R180]]
-foreach name $partitions {
-  set leaf [lindex [split $name "./"] end]
-  lassign [dict get $partition_places $leaf] x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+proc ::place_partitions {block partitions places} {
+  set micron [$block getDbUnitsPerMicron]
+  set boxes [dict create]
+  foreach name $partitions {
+    set leaf [lindex [split $name "./"] end]
+    lassign [dict get $places $leaf] x y orientation
+    set inst [$block findInst $name]
+    $inst setPlacementStatus UNPLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    dict set boxes $leaf [list [expr {double([$box xMin]) / $micron}] [expr {double([$box yMin]) / $micron}] \
+      [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
+  }
+  return $boxes
 }
+
+# place_macro moves each partition onto the tracks of its pin layers, which
+# can widen a channel past its setting (the east pair's M5 pins put an
+# 11.988 um central channel at 12.000 um). The pair beyond that channel
+# then moves back in steps of 12 nm until the channel is within its setting.
+set step 0.012
+for {set try 0} {$try < 16} {incr try} {
+  set boxes [::place_partitions $block $partitions $partition_places]
+  set central_placed [expr {min([lindex [dict get $boxes u_ant1] 0], [lindex [dict get $boxes u_ant3] 0]) \
+    - max([lindex [dict get $boxes u_ant0] 2], [lindex [dict get $boxes u_ant2] 2])}]
+  set middle_placed [expr {min([lindex [dict get $boxes u_ant0] 1], [lindex [dict get $boxes u_ant1] 1]) \
+    - max([lindex [dict get $boxes u_ant2] 3], [lindex [dict get $boxes u_ant3] 3])}]
+  set wide_central [expr {$central_placed > $central + 1e-6}]
+  set wide_middle [expr {$middle_placed > $middle + 1e-6}]
+  if {!$wide_central && !$wide_middle} break
+  foreach leaf {u_ant0 u_ant1 u_ant2 u_ant3} {
+    lassign [dict get $partition_places $leaf] x y orientation
+    if {$wide_central && $leaf in {u_ant1 u_ant3}} {
+      set x [expr {$x - $step}]
+    }
+    if {$wide_middle && $leaf in {u_ant0 u_ant1}} {
+      set y [expr {$y - $step}]
+    }
+    dict set partition_places $leaf [list $x $y $orientation]
+  }
+}
+if {$wide_central || $wide_middle} {
+  error [format "placed channels %.3f and %.3f um, wider than their settings %.3f and %.3f um" \
+    $central_placed $middle_placed $central $middle]
+}
+puts [format "central channel %.3f um, middle channel %.3f um as placed" $central_placed $middle_placed]
 
 # symbol buffer SRAMs
 # Facing pairs, each with its pins on a shared channel that holds the
