@@ -1,18 +1,26 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check on a placed database, for either level.
+"""Floorplan and scan check on a placed or routed database, for either level,
+or on the flow's settings alone.
 
-Run under `openroad -python`. Every failed rule prints a FAIL line, and the
-exit status is 1 if any rule failed or could not be checked.
+A database is read under `openroad -python`; the settings need only python3.
+Every failed rule prints a FAIL line, and the exit status is 1 if any rule
+failed or could not be checked.
 """
 import argparse
 import fnmatch
+import math
+import os
 import re
 import sys
 
-import odb
-
 parser = argparse.ArgumentParser()
-parser.add_argument("--odb", required=True)
+parser.add_argument("--odb", help="the database to check")
+parser.add_argument("--settings", action="append", default=[],
+                    help="make settings in the order that make reads them, checked without a database")
+parser.add_argument("--partition-lef", help="the partition's abstract, for its size in the settings check")
+parser.add_argument("--partition", default="ric_antenna", help="master of the hardened partitions")
+parser.add_argument("--max-channel", type=float, help="widest channel between partitions in um")
+parser.add_argument("--keepout-size", type=float, help="side of the keep-out at the northeast corner in um")
 parser.add_argument("--config", help="the level's ORFS config.mk, for its routing layers")
 parser.add_argument("--utilization", type=float, help="planned utilization in percent")
 parser.add_argument("--tolerance", type=float, default=2.0, help="allowed distance from it in points")
@@ -23,12 +31,18 @@ parser.add_argument("--pins", action="append", default=[],
 parser.add_argument("--macro", action="append", default=[],
                     help="INSTANCE_PATTERN=ORIENT, for example u_ant1=MY")
 parser.add_argument("--keepout", help="x0,y0,x1,y1 in um, free of cells")
+parser.add_argument("--keepout-layers", help="layers free of wires, vias, pins and supply shapes in the keep-out, as M1,M2,...")
+parser.add_argument("--routed", action="store_true", help="the database must hold signal routing")
 parser.add_argument("--exclude", action="append", default=[],
                     help="cell masters left out of the utilization, as patterns")
 parser.add_argument("--chains", type=int, help="number of scan chains")
 parser.add_argument("--chain-clocks", default="clk_root,clk_d2,clk_d4,pclk",
                     help="clock ports that a chain's domain is named by")
 args = parser.parse_args()
+if bool(args.odb) == bool(args.settings):
+    parser.error("give either --odb or --settings")
+if args.keepout_layers and not args.keepout:
+    parser.error("--keepout-layers needs --keepout")
 
 failures = []
 
@@ -41,6 +55,135 @@ def fail(message):
 def ok(message):
     print(f"ok   {message}")
 
+
+def finish():
+    if failures:
+        print(f"floorplan check failed: {len(failures)} rules")
+        sys.exit(1)
+    print("floorplan check passed")
+    sys.exit(0)
+
+
+def overlap(a, b):
+    dx = min(a[2], b[2]) - max(a[0], b[0])
+    dy = min(a[3], b[3]) - max(a[1], b[1])
+    return max(dx, 0) * max(dy, 0)
+
+
+def check_channels(channels):
+    """channels: (first, second, width in um) for each facing pair"""
+    if not channels:
+        fail("channels: no two partitions face each other")
+    for first, second, width in channels:
+        text = f"channel {first} to {second} {width:.3f} um, at most {args.max_channel}"
+        (ok if width <= args.max_channel + 1e-6 else fail)(text)
+
+
+def facing(boxes):
+    """Gaps between partitions that face each other across no other one.
+
+    boxes: name to (x0, y0, x1, y1) in um
+    """
+    found = []
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            for low, high, across in ((0, 2, (1, 3)), (1, 3, (0, 2))):
+                if min(a[across[1]], b[across[1]]) - max(a[across[0]], b[across[0]]) <= 0:
+                    continue
+                if a[high] <= b[low]:
+                    gap = (a[high], b[low])
+                elif b[high] <= a[low]:
+                    gap = (b[high], a[low])
+                else:
+                    continue
+                between = [n for n, c in boxes.items() if n not in (first, second)
+                           and c[low] < gap[1] and c[high] > gap[0]
+                           and min(c[across[1]], a[across[1]], b[across[1]]) > max(c[across[0]], a[across[0]], b[across[0]])]
+                if not between:
+                    found.append((first, second, gap[1] - gap[0]))
+    return found
+
+
+# settings alone
+# The quad and the keep-out are derived from the settings as the floorplan
+# script places them, since continuous integration does not place the top.
+if args.settings:
+    settings = {}
+    for path in args.settings:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            fail(f"settings: cannot read {path} ({error.strerror})")
+            continue
+        for line in lines:
+            found = re.match(r"\s*export\s+(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+            if found and not (found.group(2) == "?" and found.group(1) in settings):
+                settings[found.group(1)] = found.group(3)
+    size = None
+    if not args.partition_lef:
+        fail("settings: no --partition-lef for the partition's size")
+    else:
+        pattern = r"MACRO\s+%s\b.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)" % re.escape(args.partition)
+        try:
+            found = re.search(pattern, open(args.partition_lef).read(), re.S)
+        except OSError:
+            found = None
+        if found:
+            size = (float(found.group(1)), float(found.group(2)))
+        else:
+            fail(f"settings: no size of {args.partition} in {args.partition_lef}")
+
+    def number_list(name, count):
+        values = settings.get(name, "").split()
+        try:
+            numbers = [float(v) for v in values]
+        except ValueError:
+            numbers = []
+        if len(numbers) != count:
+            fail(f"settings: {name} is '{settings.get(name, '')}', not {count} numbers")
+            return None
+        return numbers
+
+    die = number_list("DIE_AREA", 4)
+    core = number_list("CORE_AREA", 4)
+    central = number_list("RIC_CENTRAL_CHANNEL", 1)
+    middle = number_list("RIC_MIDDLE_CHANNEL", 1)
+    keepout = number_list("RIC_KEEPOUT", 1)
+    if None not in (size, die, core, central, middle):
+        width, height = size
+        left, bottom, right, top = core
+        row = 0.27
+        east_x = left + width + central[0]
+        north_y = math.ceil((bottom + height + middle[0]) / row - 1e-6) * row
+        boxes = {"u_ant0": (left, north_y, left + width, north_y + height),
+                 "u_ant1": (east_x, north_y, east_x + width, north_y + height),
+                 "u_ant2": (left, bottom, left + width, bottom + height),
+                 "u_ant3": (east_x, bottom, east_x + width, bottom + height)}
+        outside = [n for n, b in boxes.items() if b[0] < left or b[1] < bottom or b[2] > right + 1e-6 or b[3] > top + 1e-6]
+        text = f"quad of {width} x {height} um partitions in the core {right - left:.3f} x {top - bottom:.3f} um"
+        (fail if outside else ok)(text + (f", outside: {outside}" if outside else ""))
+        if args.max_channel is not None:
+            check_channels(facing(boxes))
+    if args.keepout_size is not None and None not in (die, core, keepout):
+        side = keepout[0]
+        text = f"keep-out {side} x {side} um at the core's northeast corner, planned {args.keepout_size}"
+        (ok if side >= args.keepout_size else fail)(text)
+        text = f"core {core} is the die {die}, so the keep-out reaches the die's corner"
+        (ok if all(abs(c - d) < 1e-6 for c, d in zip(core, die)) else fail)(text)
+        if None not in (size, central, middle):
+            box = (core[2] - side, core[3] - side, core[2], core[3])
+            inside = [n for n, b in boxes.items() if overlap(box, b) > 0]
+            text = "keep-out {:.3f},{:.3f},{:.3f},{:.3f} um clear of the partitions".format(*box)
+            (fail if inside else ok)(text + (f", overlaps {inside}" if inside else ""))
+    finish()
+
+if not os.path.isfile(args.odb):
+    fail(f"{args.odb}: no such database")
+    finish()
+
+import odb
 
 db = odb.dbDatabase.create()
 odb.read_db(db, args.odb)
@@ -63,15 +206,45 @@ def area_um2(box):
     return um(box.dx()) * um(box.dy())
 
 
-def overlap(a, b):
-    dx = min(a[2], b[2]) - max(a[0], b[0])
-    dy = min(a[3], b[3]) - max(a[1], b[1])
-    return max(dx, 0) * max(dy, 0)
-
-
 def inst_box(inst):
     box = inst.getBBox()
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def rect(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def shape_boxes(shape):
+    """(layer, rect) of a wire's or a supply wire's shape, each box of a via"""
+    if shape.isVia():
+        if isinstance(shape, odb.dbShape):
+            via = shape.getTechVia() or shape.getVia()
+        else:
+            via = shape.getTechVia() or shape.getBlockVia()
+        x, y = shape.getViaXY()
+        return [(b.getTechLayer(), (b.xMin() + x, b.yMin() + y, b.xMax() + x, b.yMax() + y))
+                for b in via.getBoxes()]
+    return [(shape.getTechLayer(), rect(shape))]
+
+
+def signal_shapes(net):
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            yield from shape_boxes(piece.shape)
+
+
+def supply_shapes(net):
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            yield from shape_boxes(sbox)
 
 
 # utilization as the plan defines it
@@ -111,6 +284,49 @@ if args.keepout:
     inside = [i.getName() for i in insts if overlap(inst_box(i), box) > 0]
     text = f"keep-out {args.keepout} um holds {len(inside)} instances"
     (fail if inside else ok)(text + (f", first {inside[:5]}" if inside else ""))
+
+    # Signal wires, supply wires and pins on the listed layers must stay out.
+    # A database with no shape read fails, and so does an unrouted one where
+    # routing is expected.
+    if args.keepout_layers:
+        names = args.keepout_layers.split(",")
+        layers = {db.getTech().findLayer(n): n for n in names}
+        if None in layers:
+            fail(f"keep-out layers: no layer {[n for n in names if db.getTech().findLayer(n) is None]}")
+        signal_count = 0
+        supply_count = 0
+        inside = {}
+        for net in block.getNets():
+            supply = net.getSigType() in ("POWER", "GROUND")
+            for layer, shape in supply_shapes(net) if supply else signal_shapes(net):
+                if supply:
+                    supply_count += 1
+                else:
+                    signal_count += 1
+                if layer in layers and overlap(shape, box) > 0:
+                    inside.setdefault(net.getName(), set()).add(layers[layer])
+        for bterm in block.getBTerms():
+            for pin in bterm.getBPins():
+                for pin_box in pin.getBoxes():
+                    if pin_box.getTechLayer() in layers and overlap(rect(pin_box), box) > 0:
+                        inside.setdefault(f"pin {bterm.getName()}", set()).add(layers[pin_box.getTechLayer()])
+        print(f"     read {signal_count} signal and {supply_count} supply shapes")
+        if signal_count + supply_count == 0:
+            fail("keep-out layers: no wire or supply shape read")
+        if args.routed and signal_count == 0:
+            fail("keep-out layers: no signal wire read from a database that should be routed")
+        found = sorted(f"{n} on {','.join(sorted(l))}" for n, l in inside.items())
+        text = f"keep-out {args.keepout} um holds shapes of {len(found)} nets or pins on {args.keepout_layers}"
+        (fail if found else ok)(text + (f", first {found[:5]}" if found else ""))
+
+# channels between the partitions
+if args.max_channel is not None:
+    boxes = {i.getName(): tuple(um(v) for v in inst_box(i)) for i in insts
+             if i.getMaster().getName() == args.partition}
+    if len(boxes) < 2:
+        fail(f"channels: {len(boxes)} instances of {args.partition}")
+    else:
+        check_channels(facing(boxes))
 
 # pin sides
 sides = {}
@@ -177,11 +393,7 @@ if args.max_layer:
         for net in block.getNets():
             if net.getSigType() in ("POWER", "GROUND"):
                 continue
-            wire = net.getWire()
-            if wire is None:
-                continue
-            for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-                layer = shape.getTechLayer()
+            for layer, _ in signal_shapes(net):
                 if layer is not None and layer.getRoutingLevel() > high:
                     above.add(net.getName())
         # The supply grid may go higher than the signal routing (the top's M8
@@ -281,7 +493,4 @@ if args.chains is not None:
     text = f"{len(loose)} of {len(scan_flops)} scan flops on no chain"
     (fail if loose or not scan_flops else ok)(text + (f", first {loose[:5]}" if loose else ""))
 
-if failures:
-    print(f"floorplan check failed: {len(failures)} rules")
-    sys.exit(1)
-print("floorplan check passed")
+finish()
