@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help cases cases-check bench bench-ric_antenna bench-aarau_ric reset-sim early early-ric_antenna \
-  early-aarau_ric ci ci-flow ci-check-floorplan ci-partition-views ci-early-aarau_ric
+  early-aarau_ric ci ci-flow ci-check-floorplan ci-partition-views ci-early-aarau_ric ci-check-floorplan-aarau_ric
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
@@ -53,7 +53,9 @@ early-aarau_ric: aarau_ric-synth
 # continuous integration
 # CI holds the partition's floorplan to its targets after global placement and
 # synthesizes the top on views written from that database, so the partition's
-# timing repair and detailed placement stay out of it. The views are estimates
+# timing repair and detailed placement stay out of it. The top is not placed,
+# so its channels and keep-out are checked on the core that its synthesis
+# gives. The views are estimates
 # for the top's early sign-off only, and go to a folder of their own so that a
 # working build keeps the routed partition's views.
 RA_GP_VIEWS := $(RA_WORK)/views_gp
@@ -62,7 +64,7 @@ ci: cases-check reset-sim bench ci-flow
 
 # The flow's own stages must run one at a time, so its make gets -j1.
 ci-flow:
-	$(MAKE) -j1 ci-check-floorplan early-ric_antenna ci-early-aarau_ric
+	$(MAKE) -j1 ci-check-floorplan early-ric_antenna ci-early-aarau_ric ci-check-floorplan-aarau_ric
 
 ci-check-floorplan: ric_antenna-gp
 	cd $(RA_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
@@ -80,3 +82,6 @@ ci-partition-views: ric_antenna-gp
 ci-early-aarau_ric: ci-partition-views
 	$(MAKE) -j1 AR_EARLY_VIEWS=./$(RA_GP_VIEWS) aarau_ric-synth
 	$(SIGNOFF) run signoff/aarau_ric.toml --early $(BUILD)/aarau_ric/results/asap7/aarau_ric/base/1_2_yosys.v
+
+ci-check-floorplan-aarau_ric: ci-partition-views
+	$(MAKE) -j1 AR_EARLY_VIEWS=./$(RA_GP_VIEWS) aarau_ric-check-settings

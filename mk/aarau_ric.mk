@@ -34,7 +34,7 @@ AR_EARLY_ORFS = $(call ar_orfs,4,$(AR_EARLY_VIEWS))
 
 AR_RTL := $(wildcard rtl/*.sv)
 
-.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-names aarau_ric-check aarau_ric-picture aarau_ric-routed-picture aarau_ric-unit-picture \
+.PHONY: aarau_ric-synth aarau_ric-place aarau_ric-cts aarau_ric-route aarau_ric-eco aarau_ric-names aarau_ric-check aarau_ric-check-settings aarau_ric-picture aarau_ric-routed-picture aarau_ric-unit-picture \
   aarau_ric-placed-timing aarau_ric-clock-report aarau_ric-place-congestion aarau_ric-early aarau_ric-bumps aarau_ric-signoff
 
 # synthesis, with the partitions as black boxes
@@ -206,29 +206,50 @@ aarau_ric-names: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl
 	$(AR_ORFS) FLOW_VARIANT=names RIC_NAMES_FROM=base run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/names.tcl RUN_LOG_NAME_STEM=6_names
 	cp $(AR_RESULTS)/6_final.gds $(AR_NAMES_RESULTS)/
 
-# floorplan targets on the placed design
+# floorplan targets on the final database
 # The keep-out comes from the derived core in core.mk, which must keep the
-# aspect at 1.2 or below, and the placed die must match that core. The layer
+# aspect at 1.2 or below, and the die must match that core. The keep-out
+# must hold no cell and no wire, via, pin or supply shape on M1 to M7, and
+# every channel between two facing partitions is at most 12 um. The layer
 # rule holds signal nets and signal pins to M7. The supply grid's M8 and M9
 # straps cross the keep-out and carry the bumps, so VDD and VSS are left out
-# of it by the script. The chain rule is not applied here, because the top's
-# flops are clocked through the clock muxes, which the script's domain trace
-# does not pass. The stitch script reports each chain instead.
+# of that rule by the script. The chain rule is not applied here, because the
+# top's flops are clocked through the clock muxes, which the script's domain
+# trace does not pass. The stitch script reports each chain instead.
 AR_MAX_ASPECT := 1.2
+AR_MAX_CHANNEL := 12
+AR_KEEPOUT := 40
+AR_KEEPOUT_LAYERS := M1,M2,M3,M4,M5,M6,M7
+# AR_CHECK_ODB=... checks another database, and AR_CHECK_ROUTED= one that is
+# not routed yet.
+AR_CHECK_ODB ?= $(AR_FINAL)/6_final.odb
+AR_CHECK_ROUTED ?= --routed
 
-aarau_ric-check: $(AR_RESULTS)/3_place.odb
+aarau_ric-check: $(AR_CHECK_ODB)
 	set -- $$(sed -n 's/^export DIE_AREA = //p' $(AR_WORK)/core.mk); \
 	test $$# -eq 4 || { echo "FAIL no DIE_AREA in $(AR_WORK)/core.mk"; exit 1; }; \
-	keepout=$$(awk -v w=$$3 -v h=$$4 'BEGIN { printf "%.3f,%.3f,%.3f,%.3f", w - 40, h - 40, w, h }'); \
+	keepout=$$(awk -v w=$$3 -v h=$$4 -v k=$(AR_KEEPOUT) 'BEGIN { printf "%.3f,%.3f,%.3f,%.3f", w - k, h - k, w, h }'); \
 	aspect=$$(awk -v w=$$3 -v h=$$4 'BEGIN { printf "%.4f", w / h }'); \
 	awk -v w=$$3 -v h=$$4 -v limit=$(AR_MAX_ASPECT) 'BEGIN { a = w > h ? w / h : h / w; \
 	  printf "%s core %s x %s um, aspect %.3f, limit %s\n", a <= limit ? "ok  " : "FAIL", w, h, a, limit; exit a > limit }' && \
 	cd $(AR_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
-	  --odb $(abspath $(AR_RESULTS))/3_place.odb --config $(AR_CONFIG) \
-	  --utilization 52 --tolerance 3 --aspect $$aspect --max-layer M7 --keepout $$keepout \
+	  --odb $(abspath $(AR_CHECK_ODB)) --config $(AR_CONFIG) $(AR_CHECK_ROUTED) \
+	  --utilization 52 --tolerance 3 --aspect $$aspect --max-layer M7 \
+	  --keepout $$keepout --keepout-layers $(AR_KEEPOUT_LAYERS) --max-channel $(AR_MAX_CHANNEL) \
 	  --macro u_ant0=R0 --macro u_ant1=MY --macro u_ant2=MX --macro u_ant3=R180 \
 	  --pins 'clk_root,pclk,scan_clk,rst_n,presetn,sync_in,phase_d2,phase_d4=N' \
 	  --pins 'dfe_*=W' --pins 'fh_*=E' --pins 'agg_*,apb_*,scan_mode,scan_en,scan_in*,scan_out*=S'
+
+# the same targets on the settings alone, from the derived core and the
+# partition's abstract, then on the stand-in values that config.mk gives
+# before core.mk exists
+AR_SETTINGS_LEF ?= $(AR_EARLY_VIEWS)/ric_antenna.lef
+
+aarau_ric-check-settings: $(AR_WORK)/core.mk
+	python3 scripts/check_floorplan.py --settings $(AR_WORK)/core.mk --settings $(AR_CONFIG) \
+	  --partition-lef $(AR_SETTINGS_LEF) --max-channel $(AR_MAX_CHANNEL) --keepout-size $(AR_KEEPOUT)
+	python3 scripts/check_floorplan.py --settings $(AR_CONFIG) \
+	  --partition-lef $(AR_SETTINGS_LEF) --max-channel $(AR_MAX_CHANNEL) --keepout-size $(AR_KEEPOUT)
 
 # picture of the placed design for the run records
 # The GUI's save_image fails here, so KLayout draws the DEF.

@@ -15,7 +15,8 @@
 #   2. the partition's route, ECO and final views, then its sign-off and its
 #      scan simulation, beside the top's synthesis, placement and trees,
 #      which read only the early views;
-#   3. once the partition's final views exist, the top's route and ECO rounds;
+#   3. once the partition's final views exist, the top's route and ECO rounds,
+#      then the top's floorplan check on its final database;
 #   4. the top's sign-off (after the partition's, whose verdict its levels
 #      check reads) beside the top's scan simulation;
 #   5. the own checks, then the hand-off beside the clock budget, then the
@@ -73,6 +74,13 @@ else
   echo "not run: the partition's build failed" >"$logs/aarau_ric-build.log"
   echo 1 >"$logs/aarau_ric-build.status"
   echo "$(date -u +%H:%M:%S) == aarau_ric-build: FAIL (not run, the partition's build failed)"
+fi
+if [ "$(cat "$logs/aarau_ric-build.status")" = 0 ]; then
+  step aarau_ric-floorplan "${make_cmd[@]}" aarau_ric-check
+else
+  echo "not run: the top's build failed" >"$logs/aarau_ric-floorplan.log"
+  echo 1 >"$logs/aarau_ric-floorplan.status"
+  echo "$(date -u +%H:%M:%S) == aarau_ric-floorplan: FAIL (not run, the top's build failed)"
 fi
 
 # 4
