@@ -583,39 +583,43 @@ PLL keep-out, 40 × 40 µm                         1,600
 sum of fixed items                               54,766
 ================================================ =============
 
-The width is set by the quad: two partitions and a 12 µm central channel,
-2 × 139.86 + 12 = 291.72 µm. We add two placement sites, because
-``place_macro`` moves each partition onto the routing tracks by up to a pitch,
-so the core is 291.87 µm wide and the central channel 12.04 µm. No arrangement
-of the four partitions is narrower. Two partitions side by side need 280 µm,
-and without that all four stand in one column 280 µm high. A partition
-hardened standing (1:2) only turns the same quad by 90 degrees, so it does
-not help either.
+The width is set by the quad: two partitions and a central channel of at
+most 12 µm. The channel is set to 222 placement sites (11.988 µm), the most
+that fit within 12 µm, and we add two sites east of the quad, because
+``place_macro`` moves each partition onto the routing tracks by up to a pitch.
+The core is therefore 291.82 µm wide. The track snap can also widen a
+channel. It would put the eastern pair's M5 pins 12 nm further east and the
+central channel at 12.000 µm, so the floorplan moves that pair one track
+west. In the layout the central channel is 11.952 µm and the middle channel
+11.88 µm. No arrangement of the four partitions is narrower. Two partitions
+side by side need 280 µm, and without that all four stand in one column
+280 µm high. A partition hardened standing (1:2) only turns the same quad by
+90 degrees, so it does not help either.
 
-The central channel takes the 12 µm that the requirements allow. At 6 µm its
-foot held the 181 south pins and their registers, and global routing never
-cleared the overflow there (run record *Scan, clock trunks and a first global
-route of the trial top*). The wider channel costs no utilization, because the
-height follows from the area.
+We keep the central channel close to the 12 µm that the requirements allow.
+At 6 µm its foot held the 181 south pins and their registers, and global
+routing never cleared the overflow there (run record *Scan, clock trunks and
+a first global route of the trial top*). The wider channel costs no
+utilization, because the height follows from the area.
 
 The height is the largest of three figures, rounded up to the 0.27 µm row:
 
-* the aspect limit, 291.87 / 1.2 = 243.23 µm
+* the aspect limit, 291.82 / 1.2 = 243.18 µm
 * the quad with a 6 µm middle channel under one SRAM height,
   2 × 69.93 + 6 + 84 = 229.86 µm (plus one row)
-* the area that holds the top's cells at 52%, (54,766 + A / 0.52) / 291.87
+* the area that holds the top's cells at 52%, (54,766 + A / 0.52) / 291.82
 
-The area wins for every A above 8,437 µm². The synthesized top has
+The area wins for every A above 8,436 µm². The synthesized top has
 A = 13,536.5 µm² with its flops counted as scan flops, so the core is
-291.87 × 277.02 µm (aspect 1.054) and the free area 26,087 µm², which puts the
+291.82 × 277.02 µm (aspect 1.053) and the free area 26,072 µm², which puts the
 top at 51.9%.
 
 ============ =================== ======== ============= ============
 A (µm²)      core (µm)           aspect   free (µm²)    utilization
 ============ =================== ======== ============= ============
-6,360        291.87 × 243.27     1.200    16,237        39.2%
-8,437        291.87 × 243.27     1.200    16,237        52.0%
-13,536.5     291.87 × 277.02     1.054    26,087        51.9%
+6,360        291.82 × 243.27     1.200    16,224        39.2%
+8,436        291.82 × 243.27     1.200    16,224        52.0%
+13,536.5     291.82 × 277.02     1.053    26,072        51.9%
 ============ =================== ======== ============= ============
 
 A top at the sign-off ceiling of 51,000 cells and the synthesized average of
@@ -627,9 +631,9 @@ aarau_ric_r9) overflowed in global routing after the tree, by 12,229 to
 18,822, with the overflow spread over the band's M3 and M4, and the nets that
 the router took around it missed setup and slew. The core therefore takes the
 upper end of the die area goal, less half a percent, rounded down to a row:
-0.995 × 82,470 / 291.87 gives a height of 281.07 µm (82,036 µm², aspect
+0.995 × 82,470 / 291.82 gives a height of 281.07 µm (82,021 µm², aspect
 1.038). With the synthesis of RTL ``f06dbbe`` (A = 13,478.6 µm²) the free area
-is 27,270 µm² and the top sits at 49.4% after synthesis, within 52 ± 3%. The
+is 27,254 µm² and the top sits at 49.5% after synthesis, within 52 ± 3%. The
 3.78 µm go to the band. On the placed design, judged by the same global route,
 this took the overflow from 7,097 to 2,386 (run aarau_ric_r10's trials,
 *Core at the goal's upper end*).
@@ -644,18 +648,18 @@ since the channel cross then held its corner pins' cells in less room.
 
 The band contains, from west to east, the eight 256x128 in four facing pairs
 (133.76 µm), two 256x64 stacked in one column (16.72 µm) and the keep-out
-(40 µm). The remaining 101.39 µm of its width makes five pin channels of
-20.28 µm, one inside each pair and one for ``ric_clkgen`` between the column
+(40 µm). The remaining 101.34 µm of its width makes five pin channels of
+20.27 µm, one inside each pair and one for ``ric_clkgen`` between the column
 and the keep-out. The other two 256x64 stand under the keep-out with their
-pin edges facing each other across a 6.56 µm gap.
+pin edges facing each other across a 6.50 µm gap.
 
 =================================== =========== ============
 free area                           size (µm)   area (µm²)
 =================================== =========== ============
 middle channel, full width          11.88       3,467
 of which blocked in its two arms    .           1,782
-central channel, both rows          12.04       1,684
-band, pin channels, strip, pocket   .           20,936
+central channel, both rows          11.95       1,672
+band, pin channels, strip, pocket   .           20,934
 =================================== =========== ============
 
 Placement of the top's cells
