@@ -184,6 +184,11 @@ strobe should come at a known point of the chip's frame timing. Scan shift
 loses the phase too, so a strobe is needed again after ``scan_mode`` returns
 to 0.
 
+The DFE's first cycle with ``dfe_valid`` after a strobe must come one to
+eight clk_d4 cycles after the first clk_d4 rise that follows the strobe. A
+later start lets more estimates queue than the partitions hold, and from ten
+cycles on estimates are lost and samples pass uncancelled.
+
 ``rst_n`` leaves the dividers, their phase, the sync capture and
 ``phase_d2`` and ``phase_d4`` alone, and a strobe is honoured during a reset.
 ``phase_d2`` and ``phase_d4`` are clk_root output registers that are high in
@@ -218,15 +223,20 @@ after ``rst_n`` rises, and until then clk_d2-side accesses are still refused.
 The clk_d2-side registers come out of reset with their reset values, so
 software writes the configuration again after every datapath reset and reads
 ``STATUS.RESTORED`` to learn which antennas restarted from their initial
-matrix. ``presetn`` alone leaves the datapath running and holds
-``apb_pready`` low. A power-up sequence is:
+matrix. Only the restore pass after a datapath reset sets ``RESTORED``, and a
+``CMD.INIT`` pass sets none of its bits. ``presetn`` alone leaves the datapath
+running and holds ``apb_pready`` low. A power-up sequence is:
 
+#. Hold ``rst_n`` and ``presetn`` low from power-on.
 #. Start clk_root and pclk.
-#. Assert ``rst_n`` and ``presetn``.
 #. Send one sync strobe.
 #. Release both resets after their minimum lengths.
 #. Write the configuration, set ``CTRL.PLAY`` and ``CTRL.ENGINE``, and start
    the aggressor stream.
+
+When the clocks have run with ``rst_n`` high before its first assertion, the
+logic may have run from its power-up state and left completion marks over
+unknown SRAM contents. Software then writes ``CMD.INIT`` after the reset.
 
 Port timing budgets
 -------------------
@@ -292,8 +302,8 @@ A symbol is 4,096 samples sent as 2,048 beats of 64 bits on clk_d2. Beat b
 carries sample 2b in ``agg_tdata[31:0]`` and sample 2b+1 in
 ``agg_tdata[63:32]``, and ``agg_tlast`` is high on beat 2047 only. A beat
 transfers at a clk_d2 edge at which ``agg_tvalid`` and ``agg_tready`` are
-both high. ``agg_tready`` is low while both buffer halves are in use and while
-the datapath is in reset.
+both high. The interface document (Aggressor stream) gives when
+``agg_tready`` is low.
 
 After a datapath reset the receiver discards beats up to and including the
 first ``agg_tlast``, because the source may be in the middle of a symbol, and

@@ -91,6 +91,10 @@ through a request and acknowledge handshake, so their accesses have wait
 states. While the datapath is in reset, an access to a clk_d2 register
 completes in its first access cycle with ``apb_pslverr`` high, read data zero,
 and no effect. An address not listed completes at once with ``apb_pslverr``.
+Bits outside the listed fields read as zero and are ignored on write. A write
+to a read-only register completes without ``apb_pslverr`` and has no effect,
+and ``CMD`` reads as zero. ``LAMBDA_SHIFT`` reads back as written, and the
+clamp applies only to its use.
 
 ======= ================= ====== ====== ============ ==========================================
 offset  name              side   access reset        fields
@@ -105,7 +109,7 @@ offset  name              side   access reset        fields
 0x01C   CP_LEN            clk_d2 RW     288          [9:0] cyclic prefix in samples
 0x020   POWER_THRESHOLD   clk_d2 RW     0x000100     [23:0] snapshot power threshold
 0x024   ANT_DELAY0        clk_d2 RW     0            [11:8] D, [7:0] mu; 0x028, 0x02C, 0x030 for antennas 1 to 3
-0x040   STATUS            clk_d2 RW1C   0            [3:0] EST_MISSING, [7:4] RESTORED, [11:8] SKIPPED, [15:12] REINIT, [16] AGG_FRAMING; [31] BUSY (RO)
+0x040   STATUS            clk_d2 RW1C   0            [3:0] EST_MISSING, [7:4] RESTORED, [11:8] SKIPPED, [15:12] REINIT, [16] AGG_FRAMING; [31] BUSY (RO): high from the start of a round or pass to its commit
 0x044   ROUND_COUNT       clk_d2 RO     0            rounds completed since reset
 0x048   ROUND_CYCLES      clk_d2 RO     0            [15:0] last round, [31:16] longest, clk_d2 cycles
 0x050   MEM_ADDR          clk_d2 RW     0            [9:8] antenna, [7:0] word; a write starts a read
@@ -127,8 +131,11 @@ half and becomes complete when beat 2047 arrives with ``agg_tlast``. Complete
 symbols play in the order in which they arrived, each across one reference
 slot, and a half is freed at the end of the slot that played it. With
 ``CTRL.PLAY`` at 0 every slot plays zeros and complete symbols stay in the
-buffer. ``agg_tready`` is low while neither half is free and while the
-datapath is in reset.
+buffer. The waveform reads ``CTRL.PLAY`` at each slot start, so a slot that
+has started plays to its end when PLAY is cleared. ``agg_tready`` is low while
+neither half is free and no symbol is loading, while the datapath is in reset,
+and for up to three clk_d2 cycles after a symbol is dropped. At every other
+time it is high.
 
 A symbol whose ``agg_tlast`` comes on a beat other than 2047, or that has no
 ``agg_tlast`` on beat 2047, is dropped. Its half is freed, ``AGG_FRAMING`` is
@@ -159,6 +166,9 @@ accept either order.
        free.
    * - APB write to ``POWER_THRESHOLD`` while a snapshot is pending
      - The snapshot reads the threshold once, when it compares the power.
+       The four partitions compare on the same clk_d2 edge, so a write that
+       meets the compare applies to all four antennas of the round or to
+       none.
    * - APB write to ``LAMBDA_SHIFT`` or ``DELTA_INV`` during a round or a
        restore pass
      - The engine reads its configuration once per round, when it loads
@@ -173,9 +183,10 @@ accept either order.
        starts.
    * - AXI4-Stream symbol arriving while the other symbol plays across a slot
        boundary
-     - The new symbol loads into the free half. When both halves are in use
-       (one playing, the other loading or complete), ``agg_tready`` stays low
-       until the end of the slot that frees a half.
+     - The new symbol loads into the free half. When one half plays and the
+       other holds a complete symbol, ``agg_tready`` stays low until the end
+       of the slot that frees a half. A symbol that has begun to load is
+       taken to its last beat.
    * - Snapshot strobe while the engine still reads the last snapshot
      - Cannot occur, because the engine never strobes before it has read all
        four snapshots of the round. In the partition, a strobe while a
@@ -197,18 +208,24 @@ accept either order.
        registers are served as usual.
    * - ``rst_n`` asserted while a clk_d2 access waits for its acknowledge
      - The access ends either normally or with ``apb_pslverr``, never both,
-       and it is never repeated. Either way the register holds its reset
-       value once the reset ends.
+       and it is never repeated. A read that ends normally returns the value
+       read before the reset. Either way the register holds its reset value
+       once the reset ends.
    * - APB access in the first cycles after ``rst_n`` rises
      - The pclk side sees the release up to three pclk cycles after the pin,
        through ``rst_p_n``. An access before then is refused with
        ``apb_pslverr``, and one after it is served.
    * - APB access while ``presetn`` is asserted
-     - ``apb_pready`` is low and no access completes. The datapath runs on.
+     - The pclk side sees ``presetn`` through its synchronizer. From three
+       pclk cycles after ``presetn`` falls, ``apb_pready`` is low and no
+       access completes, and a clk_d2 write cut off by ``presetn`` may still
+       reach its register. The datapath runs on.
    * - ``MEM_ADDR`` write during a round or a restore pass
      - The APB write completes at once and clears ``MEM_STATUS.DONE``. The
-       engine serves the read after the round or pass, then sets ``DONE``.
-       Until then ``MEM_DATA_I`` and ``MEM_DATA_Q`` keep the previous word.
+       engine serves the read as soon as the round or pass in progress has
+       finished with the SRAMs, so it waits at most for that round or pass,
+       and then sets ``DONE``. Until then ``MEM_DATA_I`` and ``MEM_DATA_Q``
+       keep the previous word.
    * - ``MEM_ADDR`` write while an earlier read is pending
      - The later address replaces the earlier one, and only it is read.
    * - ``CMD.INIT`` during a round

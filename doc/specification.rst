@@ -12,7 +12,7 @@ snapshots of reference and error to a shared recursive-least-squares (RLS)
 engine at the top. The engine keeps each antenna's inverse correlation matrix
 and taps in SRAM and writes new taps back to the partitions.
 
-``TAPS`` (N) is a parameter of ``ric_pkg``. It is 16 in this build and the
+``TAPS`` (N) is a parameter of ``ric_pkg``. It is 12 in this build and the
 design is correct for every N from 12 to 20.
 
 Number formats
@@ -32,15 +32,18 @@ implements it literally.
 Clocks
 ------
 
-========== ============================== ============ =======================================
-clock      source                         period       loads
-========== ============================== ============ =======================================
-clk_root   pin, chip sampling PLL         813.802 ps   FIR lanes, sync capture, dividers
-clk_d2     divide-by-2 in ``ric_clkgen``  1627.604 ps  Farrow, taps, snapshot, buffer, engine
-clk_d4     divide-by-4 in ``ric_clkgen``  3255.208 ps  sample I/O, cancellation
-pclk       pin                            10 ns        APB, asynchronous to the others
-scan_clk   pin                            10 ns        every domain in scan shift
-========== ============================== ============ =======================================
+========== ============================== ============= =======================================
+clock      source                         period        loads
+========== ============================== ============= =======================================
+clk_root   pin, chip sampling PLL         813.802 ps    FIR lanes, sync capture, dividers
+clk_d2     divide-by-2 in ``ric_clkgen``  1627.604 ps   Farrow, taps, snapshot, buffer, engine
+clk_d4     divide-by-4 in ``ric_clkgen``  3255.208 ps   sample I/O, cancellation
+pclk       pin                            10 ns or more APB, asynchronous to the others
+scan_clk   pin                            10 ns         every domain in scan shift
+========== ============================== ============= =======================================
+
+pclk may run at any rate up to 100 MHz. Below 96 MHz, ``rst_n`` must be held
+low for five pclk cycles instead of 64 clk_root cycles.
 
 The dividers are a 2-bit counter ``div_count`` in the clk_root domain that
 counts 0, 1, 2, 3 continuously. clk_d2 is ``~div_count[0]`` and clk_d4 is
@@ -79,12 +82,28 @@ carries the tag of the received sample that it cancels, and ``ric_cancel``
 pairs them by tag (see below), so the alignment of a given delay setting never
 depends on when symbols arrive over AXI or on a missing estimate.
 
+``rst_n`` leaves the timeline running. The received tags, the reference count
+and the slot and round grids go on through a datapath reset, and only a
+strobe restarts them.
+
+A strobe in the middle of traffic ends the slot that is playing and frees its
+half. The Farrow's delay line and the reference vector keep their samples, so
+the estimates of the first N + D + 2 reference samples after the strobe, with
+the antenna's integer delay D (below), use samples from before it. Estimates
+already queued in ``ric_cancel`` keep the tags of the old count and are paired
+by tag like any other, so a received sample after the strobe drops those older
+than its own tag and subtracts one whose tag matches.
+
 Reference slots. Counting reference tags as a 32-bit unwrapped count c (the
 count that the tag is the low 8 bits of), slot k spans
 ``c = COARSE_DELAY + k*L`` to ``COARSE_DELAY + (k+1)*L - 1`` with
 ``L = 4096 + CP_LEN``. At the start of each slot, if a complete symbol is
 waiting in the buffer, it plays across the slot and its buffer half is freed
 at the end of the slot. Otherwise the slot plays zeros with ``ref_live`` = 0.
+The waveform decides each slot start from ``CTRL.PLAY`` and the buffer at the
+clk_d2 edge four cycles before E of the slot's first sample (see Cycle
+relations inside clk_d2), so a write or a symbol completion that lands after
+that edge counts for the next slot.
 At slot position p the played sample is symbol sample ``4096 - CP_LEN + p``
 for p < CP_LEN and ``p - CP_LEN`` otherwise. A slot whose start lies before
 the first reference tag after the strobe is not played.
@@ -142,8 +161,9 @@ flag saying whether an estimate was subtracted.
 
 ``ric_snapshot`` (clk_d2). ``snap_strobe`` arms the snapshot. At the next
 sample boundary it copies the reference vector (after the shift), its tag and
-its live flag, then waits for the cancelled sample with that tag, and keeps
-its error e and whether an estimate was present. It then computes
+its live flag, which is set when all N samples of the vector are live, then
+waits for the cancelled sample with that tag, and keeps its error e and
+whether an estimate was present. It then computes
 ``power = sum over k of (x.i**2 + x.q**2)`` (unsigned, exact) and sets
 
 * ``valid = live and estimate present and (power >>> 16) > POWER_THRESHOLD``.
@@ -197,7 +217,10 @@ Partition taps are ``sat(rnd(w, 16), 16)`` in Q2.14.
 Initialisation writes P = DELTA_INV * I (DELTA_INV as Q8.24, I part; Q part
 zero; off-diagonal zero), w = 0 and the completion word. An update first
 clears the completion word, then writes all P words and taps, and writes the
-completion word last, so an update torn by a reset leaves no mark.
+completion word last, so an update torn by a reset leaves no mark. A lane
+clears the completion word of its second antenna before it writes the first
+antenna's mark, so a reset during a round can leave both antennas of a lane
+without a mark.
 
 Round. A round starts when the engine is enabled and idle. It raises
 ``snap_strobe`` to all four partitions for one cycle on a round tick, so the
@@ -215,11 +238,13 @@ commit. The engine counts round length in clk_d2 cycles from ``snap_strobe``
 to the commit.
 
 After every datapath reset, and on an APB ``INIT`` command, the engine runs a
-restore pass before any round: for each antenna it reads the completion word.
-With the mark it reads the N taps and writes them to the partition; without
-it (or on ``INIT``) it initialises the SRAM and writes zero taps. The restore
-pass ends with a commit, and ``RESTORED`` status bits show which antennas had
-no mark. Snapshots are taken only after that commit has switched the taps.
+restore pass before any round. For each antenna it reads the completion word.
+With the mark it reads the N taps and writes them to the partition. Without
+it, and for every antenna on ``INIT``, it initialises the SRAM and writes zero
+taps. A pass takes ``N(N+1)/2 + N + 6`` clk_d2 cycles and commits at E+3 of
+the next sample. Only the pass after a datapath reset sets ``RESTORED`` bits,
+one for each antenna that had no mark, and a pass on ``INIT`` sets none.
+Snapshots are taken only after the pass's commit has switched the taps.
 
 Cycle relations inside clk_d2
 -----------------------------
@@ -240,13 +265,14 @@ loads it at B-2, the shadow bank at B-1 and the active bank at B.
 
 Round timing. The engine counts reference samples from the sync event as the
 waveform does (the first tag after sync is LEAD). Round k takes its snapshot
-at sample ``s_k = ROUND_ORIGIN + j*ROUND_SAMPLES`` for the first j at which
-the engine is enabled, restored and idle, and its taps take effect at the
-boundary of ``s_k + ROUND_SAMPLES``, the snapshot sample of the next round. So
-samples s_k + ROUND_SAMPLES onwards are filtered with round k's taps, and the
-snapshot of round k+1 is filtered with them. The engine begins reading
-snapshots at the boundary of ``s_k + LEAD + 3``. A partition that is not done
-by then counts as an invalid snapshot. ``ROUND_SAMPLES`` is
+at sample ``s_k = ROUND_ORIGIN + j*ROUND_SAMPLES``, with
+``ROUND_ORIGIN = 64``, for the first j at which the engine is enabled,
+restored and idle, and its taps take effect at the boundary of
+``s_k + ROUND_SAMPLES``, the snapshot sample of the next round. So samples
+s_k + ROUND_SAMPLES onwards are filtered with round k's taps, and the snapshot
+of round k+1 is filtered with them. The engine begins reading snapshots at
+the boundary of ``s_k + LEAD + 3``. A partition that is not done by then
+counts as an invalid snapshot. ``ROUND_SAMPLES`` is
 ``(3N**2 + 10N + 118) / 5`` rounded down. Its values are listed under Round
 schedule.
 
@@ -391,12 +417,13 @@ synchronous reset. The dividers and the SRAM contents are never reset, and
 ``rst_n`` leaves the divider phase exactly as the last sync strobe set it. A
 clock gate is forced open while its domain's reset is asserted.
 
-Minimum pulse widths: ``rst_n`` low for 64 clk_root cycles, ``presetn`` low for
-4 pclk cycles.
+Minimum pulse widths: ``rst_n`` low for 64 clk_root cycles (see Clocks for a
+pclk below 96 MHz), ``presetn`` low for 4 pclk cycles.
 
 While the datapath is in reset, ``agg_tready`` is low, ``fh_valid`` is low, and
 an APB access to a clk_d2-side register completes at once with
-``apb_pslverr``; an access already waiting for clk_d2 ends the same way.
+``apb_pslverr``. An access already waiting for clk_d2 ends either normally or
+with ``apb_pslverr`` (Interface, Requests that meet).
 After a datapath reset ``ric_agg_rx`` discards beats through the first
 ``agg_tlast``, because the source may be in the middle of a symbol.
 
@@ -485,7 +512,8 @@ What each reset does
      - take their reset values
    * - APB port
      - pclk-side accesses served, clk_d2-side refused
-     - ``apb_pready`` low, no access completes
+     - ``apb_pready`` low and no access completes once ``presetn`` has
+       passed its synchronizer
    * - SRAM contents (symbols, P, w, completion words)
      - kept
      - kept
