@@ -175,9 +175,12 @@ accept either order.
        ``snap_strobe``, and ``DELTA_INV`` once per restore pass, at its
        start. A write applies from the next round or pass.
    * - APB write to ``COARSE_DELAY`` or ``CP_LEN`` while ``CTRL.PLAY`` is 1
-     - The waveform reads both once per sample, so the slot grid moves from
-       the next sample and the symbol then playing can be cut short. Software
-       changes them only while ``CTRL.PLAY`` is 0.
+     - The slot grid moves to the new values at most 16 samples after the
+       write, and no slot starts and no sample plays from a mix of old and
+       new values. Until the grid has moved, a playing slot plays either the
+       new grid's sample or zeros with ``ref_live`` 0, so the symbol then
+       playing can be cut short. Software changes them only while
+       ``CTRL.PLAY`` is 0.
    * - ``CTRL.ENGINE`` cleared during a round or a restore pass
      - The round or pass completes with its commit, and no further round
        starts.

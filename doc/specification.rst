@@ -92,7 +92,9 @@ the estimates of the first N + D + 2 reference samples after the strobe, with
 the antenna's integer delay D (below), use samples from before it. Estimates
 already queued in ``ric_cancel`` keep the tags of the old count and are paired
 by tag like any other, so a received sample after the strobe drops those older
-than its own tag and subtracts one whose tag matches.
+than its own tag and subtracts one whose tag matches. A round in progress
+completes its updates and commits at E+3 of the next sample after its lanes
+finish, and the next round starts at the first round tick after that commit.
 
 Reference slots. Counting reference tags as a 32-bit unwrapped count c (the
 count that the tag is the low 8 bits of), slot k spans
@@ -283,7 +285,8 @@ every sample) and ``round_tick`` (the same, for samples with count
 commit of the previous round, with its last tap write if any, at E+3. A
 commit is issued even when every antenna skipped. The round length
 (ROUND_CYCLES) counts clk_d2 cycles from loading ``snap_strobe`` to loading
-``tap_commit``, which is ``5*ROUND_SAMPLES + 2``.
+``tap_commit``, which is ``5*ROUND_SAMPLES + 2`` for every round that no
+strobe meets (see Sample timeline).
 
 Round schedule
 --------------
