@@ -73,13 +73,16 @@ module ric_rls_engine
   // The sync event restarts the round grid, so the round tick that a round under
   // way waits for never comes, and the first tick of the new grid may come
   // before the lanes finish. Such a round commits at the next E+3 after both
-  // the event and its last write.
+  // the event and its last write. A round that starts on a tick of the old grid
+  // in the event's cycle or the next one is such a round too.
   logic sync_seen;
+  logic sync_last;
   logic round_across_sync;
   logic commit_across_sync;
 
   always_ff @(posedge clk) begin
     sync_seen <= sync_mark;
+    sync_last <= sync_seen;
   end
 
   // SRAMs and their request registers
@@ -233,7 +236,7 @@ module ric_rls_engine
       end
 
       if (start_round) begin
-        round_across_sync <= sync_seen;
+        round_across_sync <= sync_seen || sync_last;
       end else if (sync_seen) begin
         round_across_sync <= 1'b1;
       end
@@ -579,10 +582,10 @@ module ric_rls_engine
      -> tap_commit));
 
   // A round commits exactly 5*ROUND_SAMPLES + 2 cycles after its strobe. One
-  // across a sync event commits sooner, or at most one sample later when the
-  // event takes away the sample of its round tick.
+  // across a sync event commits at most four cycles later, when the new grid
+  // lags the old one by four, which is 676 cycles at N = 12.
   round_length : assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
-    (round_done -> ($past(commit_across_sync) ? (round_cycles <= 16'(5 * ROUND_SAMPLES + 7))
+    (round_done -> ($past(commit_across_sync) ? (round_cycles <= 16'(5 * ROUND_SAMPLES + 6))
                                               : (round_cycles == 16'(5 * ROUND_SAMPLES + 2)))));
 
   // a round on the grid has finished when the next round tick asks for its commit

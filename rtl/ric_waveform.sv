@@ -52,7 +52,9 @@ module ric_waveform (
   logic        edge_e;
   logic        advance;
 
-  assign edge_e = phase_last && !sync_seen;
+  // An event in the cycle of a sample edge finds the cadence in phase, so
+  // that edge stays and the new grid goes on five cycles later.
+  assign edge_e = phase_last;
   assign advance = edge_e;
 
   always_ff @(posedge clk) begin
