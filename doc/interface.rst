@@ -175,12 +175,14 @@ accept either order.
        ``snap_strobe``, and ``DELTA_INV`` once per restore pass, at its
        start. A write applies from the next round or pass.
    * - APB write to ``COARSE_DELAY`` or ``CP_LEN`` while ``CTRL.PLAY`` is 1
-     - The slot grid moves to the new values at most 16 samples after the
-       write, and no slot starts and no sample plays from a mix of old and
-       new values. Until the grid has moved, a playing slot plays either the
-       new grid's sample or zeros with ``ref_live`` 0, so the symbol then
-       playing can be cut short. Software changes them only while
-       ``CTRL.PLAY`` is 0.
+     - The waveform compares both registers with the values its grid runs
+       on once per sample. When a change is seen at the clk_d2 edge at which
+       sample n - 1 goes out, the slot in progress ends at sample n and its
+       half is freed. Samples n to n + 7 play zeros with ``ref_live`` 0 and
+       start no slot, and the new grid holds from sample n + 8, so a slot of
+       the new grid that starts before n + 8 is not played. No slot starts
+       and no sample plays from a mix of old and new values. Software changes
+       them only while ``CTRL.PLAY`` is 0.
    * - ``CTRL.ENGINE`` cleared during a round or a restore pass
      - The round or pass completes with its commit, and no further round
        starts.

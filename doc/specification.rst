@@ -92,9 +92,14 @@ the estimates of the first N + D + 2 reference samples after the strobe, with
 the antenna's integer delay D (below), use samples from before it. Estimates
 already queued in ``ric_cancel`` keep the tags of the old count and are paired
 by tag like any other, so a received sample after the strobe drops those older
-than its own tag and subtracts one whose tag matches. A round in progress
-completes its updates and commits at E+3 of the next sample after its lanes
-finish, and the next round starts at the first round tick after that commit.
+than its own tag and subtracts one whose tag matches. A round that
+the sync event finds between its round tick and its commit runs its schedule
+unchanged, so P, w and the completion words are written as in any round, and
+it commits at E+3 of the first sample after both the event and its last tap
+write, without waiting for a round tick. Such a round takes at most
+``5*ROUND_SAMPLES + 6`` cycles (676 at N = 12). The next round starts at the
+first round tick of the new grid at which the engine is idle. A strobe whose
+event falls on a sample edge keeps that edge, with its sample and ticks.
 
 Reference slots. Counting reference tags as a 32-bit unwrapped count c (the
 count that the tag is the low 8 bits of), slot k spans
@@ -413,9 +418,12 @@ Resets
 ------
 
 ``rst_n`` (datapath) and ``presetn`` (APB) are asynchronous at the pins and
-synchronized in ``ric_clkgen`` by two-flop ``ric_sync`` chains onto each clock:
+synchronized in ``ric_clkgen`` onto each clock by ``ric_reset_sync``:
 ``rst_root_n``, ``rst_d2_n``, ``rst_d4_n``, ``rst_p_n`` (rst_n onto pclk, to
-refuse clk_d2-side accesses) and ``preset_sync_n``. Every other flop uses a
+refuse clk_d2-side accesses) and ``preset_sync_n``. Each output is the pin
+ANDed with the second of two plain flops, so it goes low with the pin, before
+any clock edge and whatever the flops hold at power-up, and is released by
+the second edge of its clock after the pin rises. Every other flop uses a
 synchronous reset. The dividers and the SRAM contents are never reset, and
 ``rst_n`` leaves the divider phase exactly as the last sync strobe set it. A
 clock gate is forced open while its domain's reset is asserted.
@@ -467,7 +475,9 @@ each chain in cycles of its own clock and take the longest.
      - 40.0
      - n/a
 
-The APB chain sets the length of ``rst_n``. 61.4 clk_root cycles are rounded
+Each chain counts its synchronizer as the three cycles of a capture and a
+two-flop chain. The outputs of ``ric_reset_sync`` fall with the pin, so the
+lengths hold with that much margin. The APB chain sets the length of ``rst_n``. 61.4 clk_root cycles are rounded
 up to 64 (52.1 ns), which holds for any pclk down to 96 MHz. clk_root and
 clk_d2 take less time than clk_d4, since their synchronizers and gates have
 the same depth on a faster clock. A shorter ``rst_n`` would let a stale
