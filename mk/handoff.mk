@@ -5,14 +5,13 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 AR_HANDOFF_VIEWS := $(AR_WORK)/views
 
 # The runs behind the package, for its manifest and the headers of its SDC.
-# The defaults name the runs of release 1.0's 'make release' from a fresh
-# clone of commit 7adfa9b (whose own defaults still named the runs of the
-# earlier release run of a1b1909); a package built from other databases
-# gives its run names on the command line.
-AR_RUN ?= aarau_ric_r15
-AR_SIGNOFF_RUN ?= aarau_ric_signoff13
-RA_RUN ?= ric_antenna_eco_09
-RA_SIGNOFF_RUN ?= ric_antenna_signoff8
+# The defaults name the runs of the whole 'make signoff' of the mended RTL;
+# a package built from other databases gives its run names on the command
+# line.
+AR_RUN ?= aarau_ric_r16
+AR_SIGNOFF_RUN ?= aarau_ric_signoff14
+RA_RUN ?= ric_antenna_eco_10
+RA_SIGNOFF_RUN ?= ric_antenna_signoff9
 
 # Sign-off output of each level (per-corner SPEF, report.json, ir/, power/)
 # and the top's scan shift simulation. The constraints are those that each
