@@ -852,7 +852,7 @@ straps over everything, joined to the partitions' M6 pins, and M8 and M9
 above them. Only M8 and M9 cross the PLL keep-out. The chip feeds the block
 from bumps on a 50 µm grid for each rail, with VDD and VSS offset by 25 µm,
 each bump landing on a 16 µm pad over the M9 straps. At that pitch the
-291.87 × 277.02 µm core lies under roughly 32 bumps of each rail.
+291.82 × 281.07 µm core lies under roughly 32 bumps of each rail.
 
 The drops of the two levels add, so the limit of 3% per rail is shared out.
 

@@ -112,3 +112,4 @@ aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO ports round (own extraction
 aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round (own extraction),FF,3083.1,0.0,6.4,,0,
 aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round at SS (own extraction),SS,2713.4,0.0,-4.9,,0,
 aarau_ric,aarau_ric_r15 (release run of 7adfa9b),signoff (aarau_ric_signoff13; release bars),SS FF,-93.7,-346.2,-4.3,,0,13988
+ric_antenna,ric_antenna_eco_10 (make signoff of 6e58506),signoff (ric_antenna_signoff9),SS FF,23.8,0.0,2.6,0,0,5652.1

@@ -21,9 +21,34 @@ tag `v1.0` stands on the commit that adds its records, and its release
 notes, the document *Aarau-RIC release 1.0 notes* in `doc/`, list every open
 item with its figure, its reason and what would close it.
 
-The main line after the release carries flow changes for the next run,
-none yet run through a whole flow (record
-`runs/aarau_ric/flow_trials_12.rst`):
+The main line after the release mends eight defects that were found at the
+block's ports with legal input, in one round with the flow changes below
+(record `runs/aarau_ric/defects_01.rst`):
+
+- complete symbols play in arrival order (`ric_agg_buffer`), and the beat
+  after an early `agg_tlast` goes into the dropped half, never the playing
+  one;
+- the slot grid and the played index run on one set of COARSE_DELAY and
+  CP_LEN (`ric_waveform`): a change ends the slot in progress, eight
+  samples play zeros and the new grid holds after them;
+- the reset synchronizers assert with their pins (`ric_reset_sync`), so no
+  logic acts on its power-up state while `rst_n` or `presetn` is low;
+- an APB read that `rst_n` meets returns the value read or ends with
+  `apb_pslverr`;
+- a round across a sync strobe commits at the first E+3 after the event and
+  its last write, within `5*ROUND_SAMPLES + 6` cycles (676 at N = 12);
+- no assertion fires on a presetn during a clk_d2 access or in scan shift;
+- the top's channels are within 12 µm (central 11.952 µm, middle 11.880
+  µm), and the top's floorplan check tests every channel and the keep-out
+  for cells and for shapes on M1 to M7, on the final database in
+  `make signoff` and on the flow's settings in CI.
+
+`make defects` runs twelve directed tests at the top's ports, one or more
+for each RTL defect. Every one failed on the RTL of `e5e3f2c` and passes
+on `5f34d58`. The documents were corrected in the same round.
+
+The flow changes after the release (record
+`runs/aarau_ric/flow_trials_12.rst`) are in the same run:
 
 - `e960e0f`: far clock pin groups that lie far from their feed's driver are
   fed over a buffer of their own beside it (`post_cts.tcl`); on the release
@@ -39,13 +64,25 @@ none yet run through a whole flow (record
   rounds after it;
 - `e960e0f`: the partition times hold across its clock ratios with the
   top's 30 ps share of the crossing budget added to the 8 ps of uncertainty
-  (`constraints/ric_antenna/func.sdc`); a partition built with 40 ps grew
-  0.7% in area and kept setup (+21.1 ps) and hold (+1.4 ps at FF);
+  (`constraints/ric_antenna/func.sdc`);
 - the ECO rounds' default sequence has a second design round after the
-  place round (design, place, design2, ports, shift, shift_ss, route): the
-  release run's place round left setup at -93.7 ps and no later round
-  repairs setup, where on r14's route a design round after the place round
-  took -5.9 to +1.0 ps.
+  place round (design, place, design2, ports, shift, shift_ss, route);
+- the partition's slew repair passes on a routed database that has no
+  slew or capacitance violation unchanged.
+
+**The layout of the mended RTL is not finished.** A whole `make signoff`
+of `6e58506` (with the hand-off's run names of `5f34d58`, which changes
+only `mk/handoff.mk`) started at 22:53 UTC on 26 December 2026 on an empty
+top build. Its partition, ric_antenna_eco_10, was built from the RTL of
+`e5e3f2c` before the mends: the partition's synthesized netlist from the
+mended RTL is the same but for the source-line attributes (the partition
+changed only in assertions and in an input that only assertions read), so
+make was told its stages were current. Its sign-off ric_antenna_signoff9
+gives **SIGNOFF PASS** (27 checks): setup +23.8 ps at SS, hold +2.6 ps at
+FF, cell area 5,652.1 µm², 0 router violations and no overflow, and the
+partition's scan simulation passes. The top's run, aarau_ric_r16, had not
+ended at this commit, so every top figure below is still the release run's,
+on the RTL before the mends.
 
 The release run was one `make release` on a fresh clone of `7adfa9b`, with
 an empty build folder, no variable set and the thread counts that the make
@@ -119,9 +156,9 @@ Coverage of lines and branches (the command's coverage check, 90%) runs in
 CI at both levels from this freeze on.
 
 The die area that the 52% target gives with the RTL of `f06dbbe` is a
-core of 291.87 × 276.48 µm. Since four placements at that outline
+core of 291.82 × 276.48 µm. Since four placements at that outline
 overflowed, the core takes the die area goal's upper end less half a
-percent: 291.870 × 281.070 µm (82,036 µm², aspect 1.038, within the goal of
+percent: 291.816 × 281.070 µm (82,021 µm², aspect 1.038, within the goal of
 79,236 to 82,470 µm²), with the top at 49.4% after synthesis. The
 specification's Sizes section derives it.
 
@@ -136,7 +173,7 @@ release run reproduced, and bench figures from `f06dbbe`.
 | target | limit | measured | run |
 |---|---|---|---|
 | TAPS | 12 to 20 | 12 | bench, workload |
-| update cycles, four antennas | 4.7·N² = 676.8 | 672 | bench, workload |
+| update cycles, four antennas | 4.7·N² = 676.8 | 672, and at most 676 for a round across a sync strobe | bench, workload; `make defects` (sync_round_12) |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
 | coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff8 and aarau_ric_signoff13 |
@@ -182,9 +219,23 @@ so every figure that rests on SRAM timing is an estimate too.
 
 ## Open
 
-Each item stands in the release notes with its figure, its reason and what
-would close it; the records are `runs/aarau_ric/route_04.rst` (r7) to
-`route_12.rst` (the release run).
+- **Layout of the mended RTL.** The top's run aarau_ric_r16 of the whole
+  `make signoff` had not ended at this commit; the items below are the
+  release run's and may have changed with it. The sign-off's crossing check
+  of the new reset synchronizers (a `reset` entry to their first stages and
+  an `other` entry for the pins' path through the gates, in
+  `signoff/aarau_ric.toml`) runs only on a layout, so it has not run yet.
+- **Partition assertions in capture.** The partition has `scan_en` but no
+  `scan_mode` port, so its assertions of clock ratios switch off in shift
+  only. With `scan_mode` 1 and `scan_en` 0 they are live while every domain
+  runs on scan_clk; the block has no capture mode of its own.
+- **Directed tests outside the mutation check.** `make defects` runs beside
+  the sign-off's bench, whose limits (twelve runs under 40 s) leave no room
+  for its power-up seeds and sweeps, so the mutation check does not count it.
+
+The items below stand in the release notes with their figures, their
+reasons and what would close them; the records are
+`runs/aarau_ric/route_04.rst` (r7) to `route_12.rst` (the release run).
 
 - **Setup at SS**, -93.7 ps on 9 endpoints in lane 0's `u_product`
   (`b_i_r[7]` to `m_sum[47]`), the path family that r13 missed by 87.5 ps.
@@ -240,13 +291,15 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | lock, design, bench, coverage and mutants sign-off at both levels |
 | `make reset-sim` | four-state reset simulation of the whole RTL (Icarus) |
+| `make defects` | directed tests at the top's ports: symbol order, early `agg_tlast`, slot grid changes, power-up from a random state, APB reads against `rst_n`, strobes across rounds, `presetn` during an access and scan shift |
 | `make scan-sim` | scan shift simulation through every chain of the partition |
 | `make ric_antenna-route` | the partition through clock tree and routing to GDS |
 | `make ric_antenna-eco` | the slew repair on the routed partition (flow variant `eco`) |
 | `make ric_antenna-views` | LEF and Liberty (one session a corner) of the repaired partition |
 | `make ric_antenna-views-cts` | early views from the partition's clock-tree database, on which the top is placed |
 | `make aarau_ric-place` | the top through detailed placement on the partition's views |
-| `make aarau_ric-check` | floorplan checks of the placed top |
+| `make aarau_ric-check` | floorplan checks of the final routed top: channels within 12 µm, the keep-out free of cells and of shapes on M1 to M7, utilization, pin sides, orientations and layers |
+| `make aarau_ric-check-settings` | the channels and the keep-out that the flow's settings give, without a database (run in CI) |
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
