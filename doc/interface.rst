@@ -221,10 +221,10 @@ accept either order.
        through ``rst_p_n``. An access before then is refused with
        ``apb_pslverr``, and one after it is served.
    * - APB access while ``presetn`` is asserted
-     - The pclk side sees ``presetn`` through its synchronizer. From three
-       pclk cycles after ``presetn`` falls, ``apb_pready`` is low and no
-       access completes, and a clk_d2 write cut off by ``presetn`` may still
-       reach its register. The datapath runs on.
+     - The pclk side's reset follows the pin at once, so from the first
+       pclk edge after ``presetn`` falls ``apb_pready`` is low and no access
+       completes. A clk_d2 write cut off by ``presetn`` may still reach its
+       register. The datapath runs on.
    * - ``MEM_ADDR`` write during a round or a restore pass
      - The APB write completes at once and clears ``MEM_STATUS.DONE``. The
        engine serves the read as soon as the round or pass in progress has

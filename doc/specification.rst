@@ -525,8 +525,8 @@ What each reset does
      - take their reset values
    * - APB port
      - pclk-side accesses served, clk_d2-side refused
-     - ``apb_pready`` low and no access completes once ``presetn`` has
-       passed its synchronizer
+     - ``apb_pready`` low and no access completes from the first pclk edge
+       after ``presetn`` falls
    * - SRAM contents (symbols, P, w, completion words)
      - kept
      - kept
