@@ -224,7 +224,9 @@ so every figure that rests on SRAM timing is an estimate too.
   release run's and may have changed with it. The sign-off's crossing check
   of the new reset synchronizers (a `reset` entry to their first stages and
   an `other` entry for the pins' path through the gates, in
-  `signoff/aarau_ric.toml`) runs only on a layout, so it has not run yet.
+  `signoff/aarau_ric.toml`) passed on that run's globally placed top
+  (`--only crossings` with the placed database in place of the final one),
+  the gates' path taken on its reason and not verified.
 - **Partition assertions in capture.** The partition has `scan_en` but no
   `scan_mode` port, so its assertions of clock ratios switch off in shift
   only. With `scan_mode` 1 and `scan_en` 0 they are live while every domain
