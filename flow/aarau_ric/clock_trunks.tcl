@@ -538,7 +538,16 @@ foreach iterm [dict get [::clock_sinks pclk] register] {
 lassign [[[::driver_of $apb_root] getInst] getLocation] apb_x apb_y
 set apb_x [::um $apb_x]
 set apb_y [::um $apb_y]
-::tap $block $buffer_master pclk_local $apb_root $local {*}[::centroid $local]
+# With reset synchronizers that assert with their pins, the placer puts both
+# pclk chains at the foot, where their gates drive the APB registers' resets.
+# They then join the registers' tap, and the tree builder is not given the
+# local tap's net.
+if {[llength $local]} {
+  ::tap $block $buffer_master pclk_local $apb_root $local {*}[::centroid $local]
+} else {
+  set ::env(CTS_ARGS) [string map {" pclk_local" ""} $::env(CTS_ARGS)]
+  utl::info FLW 943 "clock trunks: no pclk register of ric_clkgen beside the mux, no local tap"
+}
 set ::ric_register_taps(pclk) [list local_tap [::inst_names $local] registers_tap [::inst_names $remote]]
 lassign [::centroid $remote] remote_x remote_y
 set apb_path [list [list $apb_x $apb_y] [list $apb_x $strip_y] [list $centre_x $strip_y] [list $centre_x $remote_y] [list $remote_x $remote_y]]
