@@ -71,9 +71,13 @@ The flow changes after the release (record
   slew or capacitance violation unchanged.
 
 **The layout of the mended RTL is not finished.** A whole `make signoff`
-of `6e58506` (with the hand-off's run names of `5f34d58`, which changes
-only `mk/handoff.mk`) started at 22:53 UTC on 26 December 2026 on an empty
-top build. Its partition, ric_antenna_eco_10, was built from the RTL of
+of `6e58506` started at 22:53 UTC on 26 December 2026 on an empty top
+build. Its top's tree stage stopped: the synchronizers that now assert with
+their pins stand at the foot with the APB registers, and the pclk tap
+beside the mux had no sinks. The run went on at 23:31 UTC on `c452dc8`,
+which adds that mend to the trunk script, the hand-off's run names and
+records, from the tree stage on (make kept the top's synthesis and
+placement, whose inputs did not change). Its partition, ric_antenna_eco_10, was built from the RTL of
 `e5e3f2c` before the mends: the partition's synthesized netlist from the
 mended RTL is the same but for the source-line attributes (the partition
 changed only in assertions and in an input that only assertions read), so
