@@ -966,6 +966,60 @@ module aarau_ric_tb;
     end
   endtask
 
+  // rst_n falling around the acknowledge's return during a clk_d2-side read
+  task automatic read_across_reset();
+    localparam logic [31:0] WRITTEN = 32'h0000_C3A5;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    int served = 0;
+    int refused = 0;
+    real take_ns;
+    real offset;
+
+    // The offsets are counted from the setup edge plus 1 ns. The pclk side takes
+    // the read data at the edge after 'waits' wait states, so the sweep runs from
+    // two pclk cycles before that edge to half a cycle after it, in steps that
+    // walk across the clk_d2 phase.
+    apb_write(ADDR_COARSE_DELAY, WRITTEN);
+    apb_access(1'b0, ADDR_COARSE_DELAY, '0, rdata, error, waits);
+    if (error || rdata !== WRITTEN)
+      fail($sformatf("undisturbed COARSE_DELAY read gave pslverr %0b data %08h", error, rdata));
+    take_ns = 10.0 * (waits + 1) - 1.0;
+    for (int step = 0; step < 14; step++) begin
+      offset = take_ns - 20.0 + 1.9 * step;
+      fork
+        apb_access(1'b0, ADDR_COARSE_DELAY, '0, rdata, error, waits);
+        begin
+          @(posedge pclk);
+          #1;
+          #(offset);
+          rst_n = 1'b0;
+          release_pending();
+          wait_root(64);
+          #0.1;
+          rst_n = 1'b1;
+        end
+      join
+      if (error)
+        refused++;
+      else if (rdata === WRITTEN)
+        served++;
+      else
+        fail($sformatf("COARSE_DELAY read with rst_n falling %0.1f ns after setup returned %08h with OKAY, written %08h",
+                       offset + 1.0, rdata, WRITTEN));
+      wait_pclk(4);
+      apb_expect(ADDR_COARSE_DELAY, 32'hFFFF, 32'h0, $sformatf("read across reset, step %0d, after the reset", step));
+      apb_write(ADDR_COARSE_DELAY, WRITTEN);
+    end
+    note($sformatf("reads across rst_n: %0d served, %0d refused", served, refused));
+
+    // the sweep must straddle the edge that takes the read data
+    if (served == 0 || refused == 0)
+      fail($sformatf("reads across rst_n: %0d served and %0d refused, the sweep misses the completing edge",
+                     served, refused));
+  endtask
+
   task automatic test_resets();
     power_up();
     phase_checks = 1'b1;
@@ -999,6 +1053,7 @@ module aarau_ric_tb;
 
     // rst_n in every cycle of the APB to clk_d2 handshake
     reset_during_handshake();
+    read_across_reset();
 
     // shift mode with scan_clk held stops every domain, and func needs a strobe again
     axi_queue.delete();
