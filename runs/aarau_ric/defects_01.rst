@@ -83,12 +83,20 @@ After the mends
 ---------------
 
 On ``5f34d58`` all twelve tests pass (``make defects``, 4 min 43 s). The
-sign-off's bench, coverage and mutants pass at both levels on ``c114703``,
-with two survivors at the top: 10 (``state[1]`` stuck at 1 in
-``state == ST_WAIT`` of ``lane_start``), which changes no output because
-``wait_count`` is 0 or ``READ_START + 1`` outside ST_WAIT, and 96 (the
-read data's load condition inverted), which only a read that ``rst_n``
-meets shows and which the bench's ``resets`` run does not reach.
+sign-off's bench, coverage and mutants pass at both levels. With the
+bench's ``resets`` run reading COARSE_DELAY across fourteen ``rst_n`` falls
+around the edge that takes the read data (``6054ef6``), the top's mutation
+check catches 30 of 30 over all modules and 19 of 20 in control logic, and
+its one survivor is 96: the read data's load condition inverted
+(``rtl/ric_apb_regs.sv``, ``case (held_word)``). Since the pclk side's
+reset now falls with the pin, a read that ``rst_n`` reaches before pclk
+takes the data ends with ``apb_pslverr``, and the mutant's reload in reset
+changes only read data that nobody takes. What it changes at the ports is
+``apb_prdata`` on a write's completion, which the interface leaves open, and
+the cycle in which a read of a register that changes by itself samples it.
+The new check failed on a copy of the RTL with the mutant and with
+synchronizers that release and assert only through their chains (``COARSE_DELAY
+read with rst_n falling 31.9 ns after setup returned 00000000 with OKAY``).
 
 Not run here: the layout of the mended RTL, which the whole ``make signoff``
 of this commit builds (run aarau_ric_r16).
