@@ -181,7 +181,7 @@ release run reproduced, and bench figures from `f06dbbe`.
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
 | coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff8 and aarau_ric_signoff13 |
-| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff13 |
+| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 (also on the mended RTL of `6054ef6`) | signoff mutants, aarau_ric_signoff13; `--only coverage,mutants` on `6054ef6` |
 | mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, ric_antenna_signoff8 |
 | partition sign-off | SIGNOFF PASS | PASS with the release bars, 27 checks | ric_antenna_signoff8 |
 | partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_09 |
