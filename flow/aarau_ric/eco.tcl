@@ -827,14 +827,56 @@ puts "ric_eco new or resized cells [llength $changed]"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 # Should the moved cells find no legal site near their pins, they go back to
-# where the resizer put them and the placement is tried once more.
+# where the resizer put them and the placement is tried once more. A resized
+# cell that still finds no site among the locked cells takes its old size
+# again: in run aarau_ric_r16's design round, 15 drivers that the slew step
+# had given their strongest size found none in the channels (DPL-0036).
 if {[llength $changed] && [catch {detailed_placement} message]} {
   puts "ric_eco detailed placement failed with the moved cells: $message"
   foreach item $moved_from {
     lassign $item inst x y
     $inst setLocation $x $y
   }
-  detailed_placement
+  set failures $::env(REPORTS_DIR)/6_0_eco_placement_failures.json
+  file delete $failures
+  if {[catch {detailed_placement -report_file_name $failures} message]} {
+    if {![file exists $failures]} {
+      catch {check_placement -verbose -report_file_name $failures}
+    }
+    package require json
+    set stream [open $failures]
+    set report [json::json2dict [read $stream]]
+    close $stream
+    set failed {}
+    dict for {category content} [dict get $report DPL category] {
+      if {![dict exists $content violations]} continue
+      foreach violation [dict get $content violations] {
+        foreach source [dict get $violation sources] {
+          if {[dict get $source type] eq "inst"} {
+            dict set failed [dict get $source name] 1
+          }
+        }
+      }
+    }
+    if {![dict size $failed]} {
+      error "ric_eco: detailed placement failed ($message) and its report names no cell"
+    }
+    set restored 0
+    foreach name [dict keys $failed] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $masters $name]} continue
+      set old_master [dict get $masters $name]
+      if {[[$inst getMaster] getName] ne $old_master} {
+        replace_cell [get_cells [$inst getName]] $old_master
+        incr restored
+      }
+    }
+    puts "ric_eco detailed placement failed ($message) on [dict size $failed] cells, $restored of them back at their old size"
+    if {!$restored} {
+      error "ric_eco: detailed placement failed, and no cell it names was resized"
+    }
+    detailed_placement
+  }
 }
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
