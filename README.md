@@ -77,7 +77,16 @@ their pins stand at the foot with the APB registers, and the pclk tap
 beside the mux had no sinks. The run went on at 23:31 UTC on `c452dc8`,
 which adds that mend to the trunk script, the hand-off's run names and
 records, from the tree stage on (make kept the top's synthesis and
-placement, whose inputs did not change). Its partition, ric_antenna_eco_10, was built from the RTL of
+placement, whose inputs did not change). The route of aarau_ric_r16 ended
+at 01:14 UTC with 11,491 of global route overflow (CUGR), 1 router
+violation (M7 spacing at the pin `apb_paddr[11]` on the die's south edge)
+and, on its extraction at SS, setup -349.7 ps with a TNS of -10.0 ns and
+hold -25.1 ps. Its first ECO round, the design round, stopped in detailed
+placement (DPL-0036) on 15 drivers that the slew step had given their
+strongest size in the channels. Such a cell now takes its old size again
+when it finds no site (`dcc4bd5`); the round, stopped after its placement
+on a trial, then placed every cell with setup +5.8 ps on the estimate. The
+ECO rounds started again at 01:32 UTC on `dcc4bd5`, from the route. Its partition, ric_antenna_eco_10, was built from the RTL of
 `e5e3f2c` before the mends: the partition's synthesized netlist from the
 mended RTL is the same but for the source-line attributes (the partition
 changed only in assertions and in an input that only assertions read), so
