@@ -113,3 +113,4 @@ aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round (own extraction
 aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round at SS (own extraction),SS,2713.4,0.0,-4.9,,0,
 aarau_ric,aarau_ric_r15 (release run of 7adfa9b),signoff (aarau_ric_signoff13; release bars),SS FF,-93.7,-346.2,-4.3,,0,13988
 ric_antenna,ric_antenna_eco_10 (make signoff of 6e58506),signoff (ric_antenna_signoff9),SS FF,23.8,0.0,2.6,0,0,5652.1
+aarau_ric,aarau_ric_r16 (make signoff of 6e58506 and c452dc8),route (extracted; the ECO design round's first report),SS,-349.7,-10016.3,-25.1,11491,1,
