@@ -86,7 +86,14 @@ placement (DPL-0036) on 15 drivers that the slew step had given their
 strongest size in the channels. Such a cell now takes its old size again
 when it finds no site (`dcc4bd5`); the round, stopped after its placement
 on a trial, then placed every cell with setup +5.8 ps on the estimate. The
-ECO rounds started again at 01:32 UTC on `dcc4bd5`, from the route. Its partition, ric_antenna_eco_10, was built from the RTL of
+ECO rounds started again at 01:32 UTC on `dcc4bd5`, from the route.
+
+![aarau_ric_r16 routed](runs/aarau_ric/routed_16.png)
+
+*`aarau_ric` routed in run aarau_ric_r16, before its ECO rounds (`make
+aarau_ric-routed-picture`): the band of top logic north of the quad, the
+central channel of 11.952 µm and the middle channel, and the keep-out in
+the northeast corner.* Its partition, ric_antenna_eco_10, was built from the RTL of
 `e5e3f2c` before the mends: the partition's synthesized netlist from the
 mended RTL is the same but for the source-line attributes (the partition
 changed only in assertions and in an input that only assertions read), so
