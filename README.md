@@ -86,7 +86,13 @@ placement (DPL-0036) on 15 drivers that the slew step had given their
 strongest size in the channels. Such a cell now takes its old size again
 when it finds no site (`dcc4bd5`); the round, stopped after its placement
 on a trial, then placed every cell with setup +5.8 ps on the estimate. The
-ECO rounds started again at 01:32 UTC on `dcc4bd5`, from the route.
+ECO rounds started again at 01:32 UTC on `dcc4bd5`, from the route. At this
+commit the design round's first try had stopped in its detailed route with
+DRT-1231 on the pin `u_engine.g_lane[0].u_lane.u_update.re[2]/D` after
+passes from 8,640 to 184 violations, and its second try, which routes that
+pin's net again as well, was under way. The rounds place, design2, ports,
+shift, shift_ss and route, the top's sign-off, the scan simulation, the own
+checks and the hand-off follow.
 
 ![aarau_ric_r16 routed](runs/aarau_ric/routed_16.png)
 
