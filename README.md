@@ -94,12 +94,7 @@ pin's net again as well, was under way. The rounds place, design2, ports,
 shift, shift_ss and route, the top's sign-off, the scan simulation, the own
 checks and the hand-off follow.
 
-![aarau_ric_r16 routed](runs/aarau_ric/routed_16.png)
-
-*`aarau_ric` routed in run aarau_ric_r16, before its ECO rounds (`make
-aarau_ric-routed-picture`): the band of top logic north of the quad, the
-central channel of 11.952 µm and the middle channel, and the keep-out in
-the northeast corner.* Its partition, ric_antenna_eco_10, was built from the RTL of
+The run's partition, ric_antenna_eco_10, was built from the RTL of
 `e5e3f2c` before the mends: the partition's synthesized netlist from the
 mended RTL is the same but for the source-line attributes (the partition
 changed only in assertions and in an input that only assertions read), so
@@ -109,6 +104,13 @@ FF, cell area 5,652.1 µm², 0 router violations and no overflow, and the
 partition's scan simulation passes. The top's run, aarau_ric_r16, had not
 ended at this commit, so every top figure below is still the release run's,
 on the RTL before the mends.
+
+![aarau_ric_r16 routed](runs/aarau_ric/routed_16.png)
+
+*`aarau_ric` routed in run aarau_ric_r16, before its ECO rounds (`make
+aarau_ric-routed-picture`): the band of top logic north of the quad, the
+central channel of 11.952 µm and the middle channel, and the keep-out in
+the northeast corner.*
 
 The release run was one `make release` on a fresh clone of `7adfa9b`, with
 an empty build folder, no variable set and the thread counts that the make
