@@ -234,7 +234,7 @@ aarau_ric-check: $(AR_CHECK_ODB)
 	  printf "%s core %s x %s um, aspect %.3f, limit %s\n", a <= limit ? "ok  " : "FAIL", w, h, a, limit; exit a > limit }' && \
 	cd $(AR_WORK) && timeout 10m openroad -exit -no_init -python $(CURDIR)/scripts/check_floorplan.py \
 	  --odb $(abspath $(AR_CHECK_ODB)) --config $(AR_CONFIG) $(AR_CHECK_ROUTED) \
-	  --utilization 52 --tolerance 3 --aspect $$aspect --max-layer M7 \
+	  --utilization 52 --tolerance 3 --aspect $$aspect --max-layer M7 --pin-clearance 0.1 \
 	  --keepout $$keepout --keepout-layers $(AR_KEEPOUT_LAYERS) --max-channel $(AR_MAX_CHANNEL) \
 	  --macro u_ant0=R0 --macro u_ant1=MY --macro u_ant2=MX --macro u_ant3=R180 \
 	  --pins 'clk_root,pclk,scan_clk,rst_n,presetn,sync_in,phase_d2,phase_d4=N' \

@@ -35,6 +35,9 @@ parser.add_argument("--keepout-layers", help="layers free of wires, vias, pins a
 parser.add_argument("--routed", action="store_true", help="the database must hold signal routing")
 parser.add_argument("--exclude", action="append", default=[],
                     help="cell masters left out of the utilization, as patterns")
+parser.add_argument("--pin-clearance", type=float,
+                    help="least distance in um from a signal pin to an obstruction on its layer "
+                         "(the level's own, or a macro's outline on a layer that the macro obstructs)")
 parser.add_argument("--chains", type=int, help="number of scan chains")
 parser.add_argument("--chain-clocks", default="clk_root,clk_d2,clk_d4,pclk",
                     help="clock ports that a chain's domain is named by")
@@ -361,6 +364,45 @@ if sides:
         if pattern not in matched:
             wrong.append(f"pattern {pattern} matches no port")
     (fail if wrong else ok)(f"pin sides: {len(wrong)} wrong" + (f", first {wrong[:8]}" if wrong else ""))
+
+# signal pins clear of the obstructions on their layer
+if args.pin_clearance is not None:
+    obstructing = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        obstructing.append((box.getTechLayer().getName(), rect(box), "obstruction"))
+    for inst in insts:
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        for layer in sorted({box.getTechLayer().getName() for box in master.getObstructions()}):
+            obstructing.append((layer, inst_box(inst), inst.getName()))
+    if not obstructing:
+        fail("pin clearance: the database has no obstruction to measure from")
+    limit = args.pin_clearance * unit
+    near = []
+    measured = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                measured += 1
+                layer = box.getTechLayer().getName()
+                for other_layer, other, owner in obstructing:
+                    if other_layer != layer:
+                        continue
+                    dx = max(0, other[0] - box.xMax(), box.xMin() - other[2])
+                    dy = max(0, other[1] - box.yMax(), box.yMin() - other[3])
+                    distance = (dx * dx + dy * dy) ** 0.5
+                    if distance < limit:
+                        near.append(f"{bterm.getName()} {um(distance):.3f} um from {owner} on {layer}")
+    if not measured:
+        fail("pin clearance: no signal pin shape")
+    else:
+        text = (f"pin clearance: {len(near)} of {measured} signal pin shapes closer than "
+                f"{args.pin_clearance} um to an obstruction on their layer")
+        (fail if near else ok)(text + (f", first {near[:8]}" if near else ""))
 
 # macro orientation
 for rule in args.macro:
