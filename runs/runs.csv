@@ -114,3 +114,10 @@ aarau_ric,aarau_ric_r15 (release run of 7adfa9b),ECO shift round at SS (own extr
 aarau_ric,aarau_ric_r15 (release run of 7adfa9b),signoff (aarau_ric_signoff13; release bars),SS FF,-93.7,-346.2,-4.3,,0,13988
 ric_antenna,ric_antenna_eco_10 (make signoff of 6e58506),signoff (ric_antenna_signoff9),SS FF,23.8,0.0,2.6,0,0,5652.1
 aarau_ric,aarau_ric_r16 (make signoff of 6e58506 and c452dc8),route (extracted; the ECO design round's first report),SS,-349.7,-10016.3,-25.1,11491,1,
+ric_antenna,ric_antenna_eco_11 (make signoff of 053b7bd),signoff (ric_antenna_signoff10),SS FF,23.8,0.0,2.6,0,0,5652.1
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),route (extracted; the ECO design round's first report),SS,-349.7,-10016.3,-25.1,11491,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO design round (own extraction),SS,-15.4,-15.4,-23.1,,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO place round (own extraction),SS,7.6,0.0,-23.1,,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO design2 round (own extraction),SS,4.9,0.0,-23.1,,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO ports round (own extraction),FF,220.1,0.0,-12.8,,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO shift round (own extraction),FF,3154.3,0.0,-5.8,,1,

@@ -193,10 +193,12 @@ specification's Sizes section derives it.
 Top figures below come from the release run's aarau_ric_r15 (commit
 `7adfa9b`, RTL `f06dbbe`), its sign-off aarau_ric_signoff13 or the own
 checks on it, where the run column names them; r14's figures (sign-off
-aarau_ric_signoff11) stand in parentheses. Partition figures come from RTL
-`0950ce1` (unchanged for the partition since `4a5e621`) in run
-ric_antenna_eco_07, which ric_antenna_eco_09 and ric_antenna_signoff8 of the
-release run reproduced, and bench figures from `f06dbbe`.
+aarau_ric_signoff11) stand in parentheses. Partition sign-off figures come
+from run r17's ric_antenna_eco_11 and ric_antenna_signoff10, laid out from
+the mended RTL of `053b7bd`; the partition's own-script figures (SLVT share,
+insertion, skew, worst slew) from RTL `0950ce1` in run ric_antenna_eco_07,
+which the release run's ric_antenna_eco_09 reproduced; bench figures from
+`f06dbbe`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -206,18 +208,18 @@ release run reproduced, and bench figures from `f06dbbe`.
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
 | coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff8 and aarau_ric_signoff13 |
 | mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 (also on the mended RTL of `6054ef6`) | signoff mutants, aarau_ric_signoff13; `--only coverage,mutants` on `6054ef6` |
-| mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, ric_antenna_signoff8 |
-| partition sign-off | SIGNOFF PASS | PASS with the release bars, 27 checks | ric_antenna_signoff8 |
-| partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_eco_09 |
-| partition utilization, routed | 58% | 60.5% | ric_antenna_eco_09, own script |
-| partition setup WNS at SS | 0 | +24.1 ps | ric_antenna_signoff8 |
-| partition hold WNS at FF | 0 | +4.5 ps | ric_antenna_signoff8 |
+| mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, ric_antenna_signoff8 and ric_antenna_signoff10 |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks (the release run's ric_antenna_signoff8 also with the release bars) | ric_antenna_signoff10 |
+| partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_signoff10 |
+| partition utilization, routed | 58% | 60.9% (the sign-off's figure; the own script read 60.5% on ric_antenna_eco_09) | ric_antenna_signoff10 |
+| partition setup WNS at SS | 0 | +23.8 ps | ric_antenna_signoff10 |
+| partition hold WNS at FF | 0 | +2.6 ps | ric_antenna_signoff10 |
 | partition worst slew at FF | 320 ps | 242.8 ps | ric_antenna_eco_07 |
 | partition insertion from pin at SS, clk_root / clk_d2 / clk_d4 | 220 ps share | 263.1 / 256.9 / 266.9 ps (over the share) | ric_antenna_eco_07 |
 | partition skew at SS | 50 ps share of 100 | 20.7 / 24.7 / 9.9 ps | ric_antenna_eco_07 |
-| partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | ric_antenna_signoff8 |
+| partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | ric_antenna_signoff10 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_eco_09, own script |
-| partition scan shift | every chain | 3 of 3 chains pass | scan-sim, release run |
+| partition scan shift | every chain | 3 of 3 chains pass | scan-sim, run r17 |
 | top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 | aarau_ric_signoff13 |
 | top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 | own script on aarau_ric_r15 |
 | top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r15 |
@@ -328,7 +330,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make ric_antenna-views` | LEF and Liberty (one session a corner) of the repaired partition |
 | `make ric_antenna-views-cts` | early views from the partition's clock-tree database, on which the top is placed |
 | `make aarau_ric-place` | the top through detailed placement on the partition's views |
-| `make aarau_ric-check` | floorplan checks of the final routed top: channels within 12 µm, the keep-out free of cells and of shapes on M1 to M7, utilization, pin sides, orientations and layers |
+| `make aarau_ric-check` | floorplan checks of the final routed top: channels within 12 µm, the keep-out free of cells and of shapes on M1 to M7, utilization, pin sides, signal pins 0.1 µm clear of obstructions on their layer, orientations and layers |
 | `make aarau_ric-check-settings` | the channels and the keep-out that the flow's settings give, without a database (run in CI) |
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
