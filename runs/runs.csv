@@ -121,3 +121,5 @@ aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO place round (own extractio
 aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO design2 round (own extraction),SS,4.9,0.0,-23.1,,1,
 aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO ports round (own extraction),FF,220.1,0.0,-12.8,,1,
 aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO shift round (own extraction),FF,3154.3,0.0,-5.8,,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO shift round at SS (own extraction),SS,2757.8,0.0,-21.0,,1,
+aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO route round (its first reading: shift_ss extraction; functional SDC),SS,-145.4,-436.3,23.6,,1,

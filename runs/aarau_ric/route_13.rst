@@ -27,7 +27,7 @@ aarau_ric-trees              03:15 - 03:46  pass
 ric_antenna-build            03:15 - 03:56  pass
 signoff-ric_antenna          03:56 - 04:13  pass
 scan-sim                     04:13 - 04:13  pass
-aarau_ric-build              03:56 -        running at this record
+aarau_ric-build              03:56 -        running at this record (route round)
 ============================ ============== ======
 
 The top's detailed route ran from 04:03 (global route before it) for 56
@@ -76,11 +76,21 @@ design2 (SS)  setup +7.6 ps; 7 slew pins          setup +4.9 ps; 6 slew pins    
                                                                                          their old size)
 ports (FF)    func hold -63.2 ps                  func hold -12.8 ps; 7 slew pins        1,781              1
 shift (FF)    shift hold -32.3 ps                 shift hold -5.8 ps                     233                1
-shift_ss (SS) shift hold -40.4 ps                 SHIFTSS_RST                            119                SSROUTER_RST
+shift_ss (SS) shift hold -40.4 ps                 shift hold -21.0 ps                    119                1
 ============= =================================== ====================================== ================== ======
 
 Times: design 05:05 to 05:39, place 05:39 to 06:14, design2 06:14 to
-06:45, ports 06:45 to 07:22, shift 07:22 to 07:51, shift_ss from 07:51.
+06:45, ports 06:45 to 07:22, shift 07:22 to 07:51, shift_ss 07:51 to
+08:23, and the route round from 08:23 (the marker left a violation, so the
+rule runs it); it was routing at this record.
+
+The hold rounds cost setup at SS. The route round's first reading, on the
+shift_ss round's extraction with the functional SDC at SS, has setup
+-145.4 ps (TNS -436.3 ps) and functional hold +23.6 ps, against setup +4.9
+ps after the second design round. The ports, shift and shift_ss rounds
+repair hold at one corner (FF, FF and SS) with no setup view of SS in the
+session, and added 1,781, 233 and 119 cells; no round after them repairs
+setup.
 
 - design: the slew step found 361 signal nets over the limit on the route's
   SPEF, resized 279 drivers and put 65 buffers beside drivers with no
@@ -101,6 +111,8 @@ Times: design 05:05 to 05:39, place 05:39 to 06:14, design2 06:14 to
   (``clkbuf_leaf_115`` to ``126``), 322 to 334 ps.
 - shift: hold repair at FF in the shift mode closed the estimate to +10.0
   ps; after its route -5.8 ps.
+- shift_ss: hold repair at SS in the shift mode closed the estimate to
+  +10.0 ps; after its route -21.0 ps.
 - The router's one marker in every round is the route's: M7 spacing at the
   pin ``apb_paddr[11]``.
 

@@ -70,47 +70,71 @@ The flow changes after the release (record
 - the partition's slew repair passes on a routed database that has no
   slew or capacitance violation unchanged.
 
-**The layout of the mended RTL is not finished.** A whole `make signoff`
-of `6e58506` started at 22:53 UTC on 26 December 2026 on an empty top
-build. Its top's tree stage stopped: the synchronizers that now assert with
-their pins stand at the foot with the APB registers, and the pclk tap
-beside the mux had no sinks. The run went on at 23:31 UTC on `c452dc8`,
-which adds that mend to the trunk script, the hand-off's run names and
-records, from the tree stage on (make kept the top's synthesis and
-placement, whose inputs did not change). The route of aarau_ric_r16 ended
-at 01:14 UTC with 11,491 of global route overflow (CUGR), 1 router
-violation (M7 spacing at the pin `apb_paddr[11]` on the die's south edge)
-and, on its extraction at SS, setup -349.7 ps with a TNS of -10.0 ns and
-hold -25.1 ps. Its first ECO round, the design round, stopped in detailed
-placement (DPL-0036) on 15 drivers that the slew step had given their
-strongest size in the channels. Such a cell now takes its old size again
-when it finds no site (`dcc4bd5`); the round, stopped after its placement
-on a trial, then placed every cell with setup +5.8 ps on the estimate. The
-ECO rounds started again at 01:32 UTC on `dcc4bd5`, from the route. At this
-commit the design round's first try had stopped in its detailed route with
-DRT-1231 on the pin `u_engine.g_lane[0].u_lane.u_update.re[2]/D` after
-passes from 8,640 to 184 violations, and its second try, which routes that
-pin's net again as well, was under way. The rounds place, design2, ports,
-shift, shift_ss and route, the top's sign-off, the scan simulation, the own
-checks and the hand-off follow.
+**The layout of the mended RTL is not finished.** Run aarau_ric_r16 (a
+whole `make signoff` of `6e58506` and `c452dc8`) was lost with its build
+folder before its ECO rounds ended; its route is in the runs table. Run
+**aarau_ric_r17** is the same whole `make signoff`, on a fresh clone of
+`053b7bd` with an empty build folder, no variable set and the thread
+counts that the make rules pin, started at 03:00 UTC on 27 December 2026
+(record `runs/aarau_ric/route_13.rst`; `319bea4`, which changes only the
+hand-off's run names, was pulled into the clone before the hand-off step).
+At this commit (08:30 UTC) the top's last ECO round, the route round, was
+routing, so the top's sign-off aarau_ric_signoff15, its scan simulation,
+the own checks and the hand-off had not run, and every top figure in the
+table below is still the release run's, on the RTL before the mends.
 
-The run's partition, ric_antenna_eco_10, was built from the RTL of
-`e5e3f2c` before the mends: the partition's synthesized netlist from the
-mended RTL is the same but for the source-line attributes (the partition
-changed only in assertions and in an input that only assertions read), so
-make was told its stages were current. Its sign-off ric_antenna_signoff9
-gives **SIGNOFF PASS** (27 checks): setup +23.8 ps at SS, hold +2.6 ps at
-FF, cell area 5,652.1 µm², 0 router violations and no overflow, and the
-partition's scan simulation passes. The top's run, aarau_ric_r16, had not
-ended at this commit, so every top figure below is still the release run's,
-on the RTL before the mends.
+- The partition ric_antenna_eco_11 was built from the mended RTL, from
+  synthesis to GDS; its slew repair found no violation and passed the
+  routed database on unchanged. Its sign-off ric_antenna_signoff10 gives
+  **SIGNOFF PASS** (27 checks): setup +23.8 ps at SS, hold +2.6 ps at FF,
+  cell area 5,652.1 µm², utilization 60.9%, 0 router violations, DRC 0,
+  IR drop 0.64%, power 10.9 mW. The partition's scan simulation (3 of 3
+  chains) and the four-state reset simulation pass.
+- The top's synthesis, placement, trees and route repeat r16's: global
+  route overflow 11,491 (CUGR), 1 router violation after pass 7, and on the
+  route's extraction at SS setup -349.7 ps (TNS -10,016.3 ps), hold -25.1
+  ps and 361 signal nets over the slew limit.
+- The router violation is an M7 spacing marker between the south pin
+  `apb_paddr[11]` and the M7 guard over u_ant3's west edge, 0.036 µm away:
+  the narrower central channel put the pin group's last track against the
+  guard. No route can mend it. `b7d8bb2` (after r17's commit) ends every
+  pin group's region 0.2 µm short of the partitions' edges and the
+  keep-out, and the top's floorplan check now holds every signal pin 0.1
+  µm clear of obstructions on its layer; the rule fails r17's database
+  (four pins) and passes an IO placement of r17's own floorplan with the
+  margin (every signal pin at 0.2145 µm or more). The next layout run
+  takes it.
+- ECO rounds, each round's own extraction after its route:
+
+  | round (corner) | before | after its route | new or resized cells | router |
+  |---|---|---|---|---|
+  | design (SS) | setup -349.7 ps, TNS -10,016.3 ps; 1,148 slew pins | setup -15.4 ps, TNS -15.4 ps; 26 slew pins | 516 (15 back at their old size) | 1 |
+  | place (SS) | setup -15.4 ps | setup +7.6 ps, TNS 0; 7 slew pins | 17 (28 cells moved 295.8 µm) | 1 |
+  | design2 (SS) | setup +7.6 ps; 7 slew pins | setup +4.9 ps; 6 slew pins, worst 446 ps | 6 (3 back at their old size) | 1 |
+  | ports (FF) | func hold -63.2 ps | func hold -12.8 ps; 7 slew pins at FF | 1,781 (hold buffers) | 1 |
+  | shift (FF) | shift hold -32.3 ps | shift hold -5.8 ps | 233 | 1 |
+  | shift_ss (SS) | shift hold -40.4 ps | shift hold -21.0 ps | 119 | 1 |
+  | route (SS) | setup -145.4 ps, TNS -436.3 ps; func hold +23.6 ps (on shift_ss's extraction, functional SDC) | running at this commit | 0 (the marker's net routed again) | . |
+
+  The hold rounds cost setup at SS: the route round's first reading,
+  on the shift_ss round's extraction with the functional SDC, has setup
+  -145.4 ps at SS (TNS -436.3 ps), against +4.9 ps after the second design
+  round, and no round after them repairs setup. The sign-off of r17 will
+  show it unless the route round changes it.
+
+  The design round's first try was given the pin on which r16's first try
+  had stopped in detailed route (DRT-1231): the list of pins to route
+  again, which the make rule writes after a failed try, was written by
+  hand as the round started. The round's inputs were r16's, so the try
+  routed as the rule's second try would have; no other round was touched.
 
 ![aarau_ric_r16 routed](runs/aarau_ric/routed_16.png)
 
 *`aarau_ric` routed in run aarau_ric_r16, before its ECO rounds (`make
-aarau_ric-routed-picture`): the band of top logic north of the quad, the
-central channel of 11.952 µm and the middle channel, and the keep-out in
-the northeast corner.*
+aarau_ric-routed-picture`); r17's route is the same (same overflow, same
+marker). The band of top logic north of the quad, the central channel of
+11.952 µm and the middle channel, and the keep-out in the northeast
+corner.*
 
 The release run was one `make release` on a fresh clone of `7adfa9b`, with
 an empty build folder, no variable set and the thread counts that the make
@@ -249,12 +273,22 @@ so every figure that rests on SRAM timing is an estimate too.
 
 ## Open
 
-- **Layout of the mended RTL.** The top's run aarau_ric_r16 of the whole
-  `make signoff` had not ended at this commit; the items below are the
-  release run's and may have changed with it. The sign-off's crossing check
-  of the new reset synchronizers (a `reset` entry to their first stages and
-  an `other` entry for the pins' path through the gates, in
-  `signoff/aarau_ric.toml`) passed on that run's globally placed top
+- **Layout of the mended RTL.** Run aarau_ric_r17 had not ended at this
+  commit: its ECO rounds were still running, and the top's sign-off, scan
+  simulation, own checks and hand-off follow them. The items below are the
+  release run's and may change with it. On r17's own extractions the top
+  is left with functional hold at FF of -12.8 ps after the ports round
+  (the repair closed it to +10.0 ps on the placement estimate of its 1,781
+  buffers), shift hold at FF of -5.8 ps after the shift round, six slew
+  pins at SS after the second design round (three of its resized drivers
+  found no site and took their old size again), shift hold at SS of -21.0
+  ps after the shift_ss round, setup at SS of -145.4 ps after the hold
+  rounds (their buffers were placed with no setup view of SS; +4.9 ps
+  before them), and the one router marker at `apb_paddr[11]` that
+  `b7d8bb2` removes for the next run. The sign-off's
+  crossing check of the new reset synchronizers (a `reset` entry to their
+  first stages and an `other` entry for the pins' path through the gates,
+  in `signoff/aarau_ric.toml`) passed on r16's globally placed top
   (`--only crossings` with the placed database in place of the final one),
   the gates' path taken on its reason and not verified.
 - **Partition assertions in capture.** The partition has `scan_en` but no
