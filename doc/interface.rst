@@ -134,8 +134,9 @@ slot, and a half is freed at the end of the slot that played it. With
 buffer. The waveform reads ``CTRL.PLAY`` at each slot start, so a slot that
 has started plays to its end when PLAY is cleared. ``agg_tready`` is low while
 neither half is free and no symbol is loading, while the datapath is in reset,
-and for up to three clk_d2 cycles after a symbol is dropped. At every other
-time it is high.
+and for up to three clk_d2 cycles after a symbol is dropped. While a symbol
+that loads beside a half in use waits for its last beat, ``agg_tready`` is
+low in every other clk_d2 cycle. At every other time it is high.
 
 A symbol whose ``agg_tlast`` comes on a beat other than 2047, or that has no
 ``agg_tlast`` on beat 2047, is dropped. Its half is freed, ``AGG_FRAMING`` is
@@ -221,9 +222,10 @@ accept either order.
        through ``rst_p_n``. An access before then is refused with
        ``apb_pslverr``, and one after it is served.
    * - APB access while ``presetn`` is asserted
-     - The pclk side's reset follows the pin at once, so from the first
-       pclk edge after ``presetn`` falls ``apb_pready`` is low and no access
-       completes. A clk_d2 write cut off by ``presetn`` may still reach its
+     - The pclk side's reset follows the pin at once. An access whose
+       ``apb_pready`` is already high can still end at the first pclk edge
+       after ``presetn`` falls. From the next edge ``apb_pready`` is low and
+       no access completes. A clk_d2 write cut off by ``presetn`` may still reach its
        register. The datapath runs on.
    * - ``MEM_ADDR`` write during a round or a restore pass
      - The APB write completes at once and clears ``MEM_STATUS.DONE``. The

@@ -525,8 +525,9 @@ What each reset does
      - take their reset values
    * - APB port
      - pclk-side accesses served, clk_d2-side refused
-     - ``apb_pready`` low and no access completes from the first pclk edge
-       after ``presetn`` falls
+     - an access whose ``apb_pready`` is already high can still end at the
+       first pclk edge after ``presetn`` falls; from the next edge
+       ``apb_pready`` low and no access completes
    * - SRAM contents (symbols, P, w, completion words)
      - kept
      - kept
