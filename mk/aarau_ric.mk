@@ -117,7 +117,10 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # aarau_ric_r13 a shift round at SS after it took -23.3 to -1.8 ps. The route
 # round tears up and routes again the nets of the previous round's router
 # violations, and is skipped when there are none (r12's shift round had
-# stopped with 19, 4 of them shorts). A place round moves the cells of the
+# stopped with 19, 4 of them shorts). It also moves signal pins closer
+# than the floorplan check's limit to an obstruction on their layer
+# (eco_pins.tcl), which a floorplan placed with pins.tcl's margin does not
+# have. A place round moves the cells of the
 # failing setup paths towards their pins before a design repair: on r13's
 # route the worst path ran four times across an SRAM pair, and a place round
 # took setup from -87.5 to -1.6 ps after its route (run aarau_ric_r14). A
@@ -127,8 +130,12 @@ $(AR_RESULTS)/6_final.gds: $(AR_RESULTS)/4_cts.odb $(AR_ROUTE_SCRIPTS) $(AR_VIEW
 # is a design round with the moves first. The release run of 7adfa9b (run
 # aarau_ric_r15, design place ports shift shift_ss route) ended at -93.7 ps
 # at SS after its place round, since no later round repairs setup, so a
-# second design round follows the place round.
-AR_ECO_ROUNDS ?= design place design2 ports shift shift_ss route
+# second design round follows the place round. A slew round (drivers of the
+# nets over the slew limit one size up, at SS) comes before the hold rounds,
+# which then time the new sizes. The functional hold repairs at FF keep a
+# setup guard (eco.tcl), since on run aarau_ric_r17 the ports round took
+# setup at SS from +4.9 to -145.3 ps.
+AR_ECO_ROUNDS ?= design place design2 slew ports shift shift_ss route
 # A later round can start from an earlier round's variant.
 AR_ECO_FROM ?= base
 # In the clock round on run aarau_ric_r6 the router's passes fell 494, 92,
@@ -144,6 +151,19 @@ AR_ECO_PLACE_SLACK ?= 0.015
 # The ports round moves a leaf clock buffer whose registers' centre lies
 # farther than this (um) to that centre (eco_port_clock.tcl).
 AR_ECO_LEAF_DISTANCE ?= 15
+# Hold repair margin of the hold rounds (ps). On run aarau_ric_r17 each hold
+# round's repair closed its estimate to +10.0 ps (the flow's margin then),
+# and its route and extraction read -12.8 ps (ports, FF), -5.8 ps (shift,
+# FF) and -21.0 ps (shift_ss, SS, the DFE inputs).
+AR_ECO_HOLD_MARGIN ?= 35
+# Setup guard of the functional hold repair at FF (eco.tcl): the data cells'
+# late delays scaled so that FF's setup slack stands for SS's, and the setup
+# slack (ps) that the hold repair keeps on that scale.
+AR_ECO_SETUP_SCALE ?= 1.9
+AR_ECO_SETUP_MARGIN ?= 10
+# The route round moves signal pins closer than this (um) to an obstruction
+# on their layer (eco_pins.tcl); it is the floorplan check's limit.
+AR_ECO_PIN_CLEARANCE ?= 0.1
 # Threads of an ECO round (its detailed route).
 AR_ECO_THREADS ?= 12
 # A trial stops each round after its placement (no route, no database).
@@ -155,7 +175,7 @@ AR_FINAL ?= $(AR_ECO_RESULTS)
 
 aarau_ric-eco: $(AR_ECO_RESULTS)/6_final.gds
 
-$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl flow/aarau_ric/refresh_abstract.tcl flow/aarau_ric/eco.tcl flow/aarau_ric/spef_without.awk flow/aarau_ric/eco_port_clock.tcl flow/aarau_ric/eco_clock.tcl flow/aarau_ric/pins_off_straps.tcl flow/aarau_ric/shift_ports.tcl
+$(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tcl flow/aarau_ric/refresh_abstract.tcl flow/aarau_ric/eco.tcl flow/aarau_ric/spef_without.awk flow/aarau_ric/eco_port_clock.tcl flow/aarau_ric/eco_clock.tcl flow/aarau_ric/pins_off_straps.tcl flow/aarau_ric/shift_ports.tcl flow/aarau_ric/eco_pins.tcl
 	from=$(AR_ECO_FROM); \
 	for round in $(AR_ECO_ROUNDS); do \
 	  variant=eco_$$round; \
@@ -174,6 +194,8 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	    status=0; \
 	    ( $(call ar_orfs,$(AR_ECO_THREADS)) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
 	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) RIC_ECO_PLACE_SLACK=$(AR_ECO_PLACE_SLACK) RIC_ECO_LEAF_DISTANCE=$(AR_ECO_LEAF_DISTANCE) \
+	      RIC_ECO_HOLD_MARGIN=$(AR_ECO_HOLD_MARGIN) RIC_ECO_SETUP_SCALE=$(AR_ECO_SETUP_SCALE) RIC_ECO_SETUP_MARGIN=$(AR_ECO_SETUP_MARGIN) \
+	      RIC_ECO_PIN_CLEARANCE=$(AR_ECO_PIN_CLEARANCE) \
 	      $(if $(AR_ECO_STOP_AFTER_PLACE),RIC_ECO_STOP_AFTER_PLACE=1) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \

@@ -8,10 +8,10 @@ AR_HANDOFF_VIEWS := $(AR_WORK)/views
 # The defaults name the runs of the whole 'make signoff' of the mended RTL;
 # a package built from other databases gives its run names on the command
 # line.
-AR_RUN ?= aarau_ric_r17
-AR_SIGNOFF_RUN ?= aarau_ric_signoff15
+AR_RUN ?= aarau_ric_r18
+AR_SIGNOFF_RUN ?= aarau_ric_signoff16
 RA_RUN ?= ric_antenna_eco_11
-RA_SIGNOFF_RUN ?= ric_antenna_signoff10
+RA_SIGNOFF_RUN ?= ric_antenna_signoff11
 
 # Sign-off output of each level (per-corner SPEF, report.json, ir/, power/)
 # and the top's scan shift simulation. The constraints are those that each

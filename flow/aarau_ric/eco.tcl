@@ -18,8 +18,14 @@
 #                             their tap and leaf clock buffers far from their
 #                             registers moved to them (eco_port_clock.tcl),
 #                             then hold at the fast corner
-#   RIC_ECO_REPAIR = route    no repair; the nets of the previous round's route
-#                             violations are routed again
+# The hold, ports and shift repairs keep RIC_ECO_HOLD_MARGIN (ps); the hold
+# and ports repairs keep a setup guard (::setup_guard).
+#   RIC_ECO_REPAIR = slew     drivers of the nets over the slew limit one
+#                             size up (twice the drive), at the slow corner
+#   RIC_ECO_REPAIR = route    no repair; signal pins too close to an
+#                             obstruction moved (eco_pins.tcl), and the nets
+#                             of those pins and of the previous round's route
+#                             violations routed again
 set repair $::env(RIC_ECO_REPAIR)
 set corner $::env(RIC_ECO_CORNER)
 set source_dir $::env(RESULTS_DIR)/../$::env(RIC_ECO_FROM)
@@ -97,6 +103,36 @@ proc ::repair_long_nets {max_length} {
   repair_design -max_wire_length $max_length -verbose
   foreach net $held {
     $net setDoNotTouch 0
+  }
+}
+
+# Setup guard of the functional hold repair at FF
+# A hold round loads one corner, and at FF the setup slack that the hold
+# repair keeps is FF's: on run aarau_ric_r17 the ports round's 1,781 hold
+# buffers (945 endpoints of engine lane 1 at -63.2 ps, whose leaf buffers
+# sit behind a 39 fF branch of the clk_d2 tree) went into lane 1's adder
+# carry chains, and setup at SS fell from +4.9 to -145.3 ps
+# (u_update.sum_a[32], 20 hold buffers on its path). For the functional
+# hold repair at FF, the data cells' late delays are scaled by
+# RIC_ECO_SETUP_SCALE, so that the setup slack the repair keeps above
+# RIC_ECO_SETUP_MARGIN (ps) stands for SS's; the clock paths and the early
+# delays that hold reads keep FF's. On r17's design2 database, the worst
+# clk_d2 endpoints at SS and FF so scaled read (SS / x1.8 / x1.9 estimated):
+# m_sum[48] +4.9 / +70.9 / -3 ps, lane 1 scaled[29] +35.0 / +44.8 / -32 ps,
+# and on clk_root phase_d2 +45.6 / +55.2 / +37 ps. The SRAMs keep their
+# own derate (their models are typical only). The shift rounds time the
+# shift mode's slow scan clock, where the functional paths are not seen at
+# all, and take no guard.
+proc ::setup_guard {state} {
+  if {$::repair eq "shift" || $::corner ne "fast"} return
+  if {$state eq "on"} {
+    set_timing_derate -late -data -cell_delay [expr {1.05 * $::env(RIC_ECO_SETUP_SCALE)}]
+    puts "ric_eco setup guard: late data cell delays x$::env(RIC_ECO_SETUP_SCALE)"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+  } else {
+    set_timing_derate -late -data -cell_delay 1.05
+    puts "ric_eco setup guard off"
   }
 }
 
@@ -202,6 +238,87 @@ proc ::strongest {master_name} {
   }
   return [expr {$best ne "" && $best_drive > $drive ? $best : ""}]
 }
+# The next size up of a cell: of the same kind and threshold voltage, the
+# weakest with at least factor times its drive, or the strongest below that.
+proc ::stronger {master_name factor} {
+  if {![regexp {^(.*?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master_name -> base drive f vt]} {
+    return ""
+  }
+  set choices {}
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp {^(.*?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $name -> cell_base cell_drive cell_f cell_vt]} continue
+    if {$cell_base ne $base || $cell_vt ne $vt || $cell_drive <= $drive || [::dont_use $name]} continue
+    lappend choices [list $cell_drive [expr {$cell_f eq "f"}] $name]
+  }
+  if {![llength $choices]} {
+    return ""
+  }
+  set choices [lsort -integer -index 1 $choices]
+  set choices [lsort -stable -integer -index 0 $choices]
+  foreach choice $choices {
+    if {[lindex $choice 0] >= $factor * $drive} {
+      return [lindex $choice 2]
+    }
+  }
+  return [lindex [lindex $choices end] 2]
+}
+
+# Repair slew: the driver of each signal net over the slew limit on the SPEF
+# takes the next size up with twice its drive, and nothing else changes. The
+# design rounds' own slew step gives the strongest size, which in a full
+# channel finds no site: on run aarau_ric_r17 three of design2's four
+# resized drivers (BUFx2 hold buffers of the flow's hold repair, each on
+# 35 to 52 fF of wire into SRAM data inputs, up to 446 ps at SS against
+# 320) went back to their old size, and no later round looks at slew. The
+# round runs at SS before the hold rounds, so that they time the new sizes.
+proc ::slew_drivers {} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/6_0_eco_slew_drivers.rpt
+  report_check_types -max_slew -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {![llength $pin]} {
+      error "ric_eco: no pin or port $pin_name in the slew report"
+    }
+    foreach net [get_nets -quiet -of_objects $pin] {
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+      set driver [::net_driver $db_net]
+      if {$driver ne ""} {
+        dict set drivers [[$driver getInst] getName] [$db_net getName]
+      }
+    }
+  }
+  set resized 0
+  set kept {}
+  dict for {name net_name} $drivers {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      lappend kept $name
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    set new [::stronger $old 2]
+    if {$new eq ""} {
+      lappend kept $name
+      continue
+    }
+    replace_cell [get_cells $name] $new
+    puts "ric_eco slew: $name $old -> $new, driving $net_name"
+    incr resized
+  }
+  puts "ric_eco slew: [dict size $drivers] drivers of nets over the limit, $resized resized, kept [llength $kept] $kept"
+}
+
 proc ::slew_at_cause {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -382,6 +499,13 @@ set ::ric_eco_nets {}
 set ::ric_new_nets {}
 if {$repair in {design place}} {
   ::slew_at_cause
+}
+if {$repair eq "slew"} {
+  ::slew_drivers
+}
+if {$repair eq "route"} {
+  source $::env(RIC_FLOW_DIR)/eco_pins.tcl
+  ::move_pins_off_obstructions $block
 }
 
 # repair, with every placed cell locked
@@ -657,12 +781,12 @@ foreach inst [$block getInsts] {
   }
 }
 switch -- $repair {
-  hold - shift {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  }
-  ports {
-    # the clock change itself came before the estimate
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  hold - shift - ports {
+    # (the ports round's clock change came before the estimate)
+    ::setup_guard on
+    repair_timing -hold -hold_margin $::env(RIC_ECO_HOLD_MARGIN) \
+      -setup_margin $::env(RIC_ECO_SETUP_MARGIN) -verbose
+    ::setup_guard off
   }
   clock {
     source $::env(RIC_FLOW_DIR)/eco_clock.tcl
@@ -677,6 +801,9 @@ switch -- $repair {
     ::repair_long_nets 50
     set_case_analysis 0 $static_ports
     repair_timing -setup -verbose
+  }
+  slew {
+    # the drivers were sized before the incremental route opened
   }
   route {
     # No repair: the nets in the previous round's route violations are torn
