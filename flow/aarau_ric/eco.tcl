@@ -255,7 +255,7 @@ proc ::stronger {master_name factor} {
     return ""
   }
   set choices [lsort -integer -index 1 $choices]
-  set choices [lsort -stable -integer -index 0 $choices]
+  set choices [lsort -integer -index 0 $choices]
   foreach choice $choices {
     if {[lindex $choice 0] >= $factor * $drive} {
       return [lindex $choice 2]
