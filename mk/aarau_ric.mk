@@ -151,11 +151,15 @@ AR_ECO_PLACE_SLACK ?= 0.015
 # The ports round moves a leaf clock buffer whose registers' centre lies
 # farther than this (um) to that centre (eco_port_clock.tcl).
 AR_ECO_LEAF_DISTANCE ?= 15
-# Hold repair margin of the hold rounds (ps). On run aarau_ric_r17 each hold
-# round's repair closed its estimate to +10.0 ps (the flow's margin then),
-# and its route and extraction read -12.8 ps (ports, FF), -5.8 ps (shift,
-# FF) and -21.0 ps (shift_ss, SS, the DFE inputs).
-AR_ECO_HOLD_MARGIN ?= 35
+# Hold repair margin (ps) of the hold rounds at FF, and of those at SS. On
+# run aarau_ric_r17 each hold round's repair closed its estimate to +10.0
+# ps, and its route and extraction read -12.8 ps (ports, FF), -5.8 ps
+# (shift, FF) and -21.0 ps (shift_ss, SS, the DFE inputs); the later
+# rounds' buffers took FF's functional hold to +8.0 ps and shift hold to
+# +0.3 ps. With 35 ps at FF the ports round's repair found 14,901 endpoints
+# to mend on r17's design2 database, against 945 with 10.
+AR_ECO_HOLD_MARGIN ?= 10
+AR_ECO_HOLD_MARGIN_SS ?= 35
 # Setup guard of the functional hold repair at FF (eco.tcl): the data cells'
 # late delays scaled so that FF's setup slack stands for SS's, and the setup
 # slack (ps) that the hold repair keeps on that scale.
@@ -194,7 +198,7 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	    status=0; \
 	    ( $(call ar_orfs,$(AR_ECO_THREADS)) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
 	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) RIC_ECO_PLACE_SLACK=$(AR_ECO_PLACE_SLACK) RIC_ECO_LEAF_DISTANCE=$(AR_ECO_LEAF_DISTANCE) \
-	      RIC_ECO_HOLD_MARGIN=$(AR_ECO_HOLD_MARGIN) RIC_ECO_SETUP_SCALE=$(AR_ECO_SETUP_SCALE) RIC_ECO_SETUP_MARGIN=$(AR_ECO_SETUP_MARGIN) \
+	      RIC_ECO_HOLD_MARGIN=$$(if [ $$corner = slow ]; then echo $(AR_ECO_HOLD_MARGIN_SS); else echo $(AR_ECO_HOLD_MARGIN); fi) RIC_ECO_SETUP_SCALE=$(AR_ECO_SETUP_SCALE) RIC_ECO_SETUP_MARGIN=$(AR_ECO_SETUP_MARGIN) \
 	      RIC_ECO_PIN_CLEARANCE=$(AR_ECO_PIN_CLEARANCE) \
 	      $(if $(AR_ECO_STOP_AFTER_PLACE),RIC_ECO_STOP_AFTER_PLACE=1) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \
