@@ -161,10 +161,11 @@ AR_ECO_LEAF_DISTANCE ?= 15
 AR_ECO_HOLD_MARGIN ?= 10
 AR_ECO_HOLD_MARGIN_SS ?= 35
 # Setup guard of the functional hold repair at FF (eco.tcl): the data cells'
-# late delays scaled so that FF's setup slack stands for SS's, and the setup
-# slack (ps) that the hold repair keeps on that scale.
-AR_ECO_SETUP_SCALE ?= 1.9
-AR_ECO_SETUP_MARGIN ?= 10
+# late delays scaled by threshold voltage (and the partition's) so that FF's
+# setup slack stands for SS's, and the setup slack (ps) that the hold repair
+# keeps on that scale.
+AR_ECO_SETUP_SCALES ?= L:2.0 R:2.15 SL:1.8 ric_antenna:1.9
+AR_ECO_SETUP_MARGIN ?= 0
 # The route round moves signal pins closer than this (um) to an obstruction
 # on their layer (eco_pins.tcl); it is the floorplan check's limit.
 AR_ECO_PIN_CLEARANCE ?= 0.1
@@ -198,7 +199,7 @@ $(AR_ECO_RESULTS)/6_final.gds: $(AR_RESULTS)/6_final.gds flow/aarau_ric/names.tc
 	    status=0; \
 	    ( $(call ar_orfs,$(AR_ECO_THREADS)) FLOW_VARIANT=$$variant RIC_ECO_FROM=$$from RIC_ECO_REPAIR=$$repair RIC_ECO_CORNER=$$corner \
 	      RIC_ECO_ROUTE_PASSES=$(AR_ECO_ROUTE_PASSES) RIC_ECO_PLACE_SLACK=$(AR_ECO_PLACE_SLACK) RIC_ECO_LEAF_DISTANCE=$(AR_ECO_LEAF_DISTANCE) \
-	      RIC_ECO_HOLD_MARGIN=$$(if [ $$corner = slow ]; then echo $(AR_ECO_HOLD_MARGIN_SS); else echo $(AR_ECO_HOLD_MARGIN); fi) RIC_ECO_SETUP_SCALE=$(AR_ECO_SETUP_SCALE) RIC_ECO_SETUP_MARGIN=$(AR_ECO_SETUP_MARGIN) \
+	      RIC_ECO_HOLD_MARGIN=$$(if [ $$corner = slow ]; then echo $(AR_ECO_HOLD_MARGIN_SS); else echo $(AR_ECO_HOLD_MARGIN); fi) RIC_ECO_SETUP_SCALES='$(AR_ECO_SETUP_SCALES)' RIC_ECO_SETUP_MARGIN=$(AR_ECO_SETUP_MARGIN) \
 	      RIC_ECO_PIN_CLEARANCE=$(AR_ECO_PIN_CLEARANCE) \
 	      $(if $(AR_ECO_STOP_AFTER_PLACE),RIC_ECO_STOP_AFTER_PLACE=1) run RUN_SCRIPT=$(CURDIR)/flow/aarau_ric/eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_eco_$$try ) || status=$$?; \

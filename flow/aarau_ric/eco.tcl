@@ -113,25 +113,42 @@ proc ::repair_long_nets {max_length} {
 # sit behind a 39 fF branch of the clk_d2 tree) went into lane 1's adder
 # carry chains, and setup at SS fell from +4.9 to -145.3 ps
 # (u_update.sum_a[32], 20 hold buffers on its path). For the functional
-# hold repair at FF, the data cells' late delays are scaled by
-# RIC_ECO_SETUP_SCALE, so that the setup slack the repair keeps above
-# RIC_ECO_SETUP_MARGIN (ps) stands for SS's; the clock paths and the early
-# delays that hold reads keep FF's. On r17's design2 database, the worst
-# clk_d2 endpoints at SS and FF so scaled read (SS / x1.8 / x1.9 estimated):
-# m_sum[48] +4.9 / +70.9 / -3 ps, lane 1 scaled[29] +35.0 / +44.8 / -32 ps,
-# and on clk_root phase_d2 +45.6 / +55.2 / +37 ps. The SRAMs keep their
-# own derate (their models are typical only). The shift rounds time the
-# shift mode's slow scan clock, where the functional paths are not seen at
-# all, and take no guard.
+# hold repair at FF, the data cells' late delays are scaled by the ratio of
+# their SS to FF delays, by threshold voltage (RIC_ECO_SETUP_SCALES, pairs
+# of a cell name's suffix or a block's name and a factor), so that the
+# setup slack the repair keeps above RIC_ECO_SETUP_MARGIN (ps) stands for
+# SS's; the clock paths and the early delays that hold reads keep FF's.
+# On the carry chain of sum_a[32] on r18's ports database the cells' SS
+# delays were 2.08 to 2.20 times their FF delays for RVT, 1.75 to 1.84 for
+# SLVT, and 1.9 to 2.6 for LVT (the hold buffers are BUFx2 in RVT). One
+# factor of 1.9 for every cell and 10 ps kept put 17 hold buffers on that
+# chain all the same (its SS slack had been about +500 ps) and left setup at
+# -56.5 ps. With 2.25, 2.15 and 1.85 by LVT, RVT and SLVT, r17's design2
+# database read -60.4 ps on the guard at lane 0's m_sum[48] (+4.9 ps at
+# SS) and -90.8 ps worst, and r18's ports database -92.1 ps at sum_a[32]
+# (-56.5 ps at SS), so the flow's factors sit a little lower. The SRAMs
+# keep their own derate (their models are typical only). The shift rounds
+# time the shift mode's slow scan clock, where the functional paths are not
+# seen at all, and take no guard.
 proc ::setup_guard {state} {
   if {$::repair eq "shift" || $::corner ne "fast"} return
+  foreach pair $::env(RIC_ECO_SETUP_SCALES) {
+    lassign [split $pair :] name factor
+    set cells [get_lib_cells -quiet [expr {$name eq "ric_antenna" ? "*/$name" : "*/*_ASAP7_75t_$name"}]]
+    if {![llength $cells]} {
+      error "ric_eco: no library cell for the setup guard's $name"
+    }
+    if {$state eq "on"} {
+      set_timing_derate -late -data -cell_delay [expr {1.05 * $factor}] $cells
+      puts "ric_eco setup guard: late data delays of [llength $cells] $name cells x$factor"
+    } else {
+      set_timing_derate -late -data -cell_delay 1.05 $cells
+    }
+  }
   if {$state eq "on"} {
-    set_timing_derate -late -data -cell_delay [expr {1.05 * $::env(RIC_ECO_SETUP_SCALE)}]
-    puts "ric_eco setup guard: late data cell delays x$::env(RIC_ECO_SETUP_SCALE)"
     report_worst_slack -max -digits 1
     report_tns -digits 1
   } else {
-    set_timing_derate -late -data -cell_delay 1.05
     puts "ric_eco setup guard off"
   }
 }
