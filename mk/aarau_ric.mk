@@ -293,12 +293,17 @@ aarau_ric-picture: $(AR_RESULTS)/3_place.odb
 	  timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
 
 # picture of the routed design, with its upper wires
-aarau_ric-routed-picture: $(AR_RESULTS)/6_final.odb
+# the routed picture is of the route; AR_ROUTED_ODB=$(AR_FINAL)/6_final.odb
+# draws the last ECO round's database
+AR_ROUTED_ODB ?= $(AR_RESULTS)/6_final.odb
+AR_ROUTED_PICTURE ?= runs/aarau_ric/routed.png
+
+aarau_ric-routed-picture: $(AR_ROUTED_ODB)
 	mkdir -p runs/aarau_ric
 	RIC_ODB=$(abspath $<) RIC_DEF=$(abspath $(AR_WORK))/routed_picture.def \
 	  timeout 10m openroad -exit -no_init $(CURDIR)/flow/aarau_ric/picture.tcl
 	RIC_DEF=$(abspath $(AR_WORK))/routed_picture.def RIC_LEFS='$(AR_PICTURE_LEFS)' RIC_ROUTING='M6 M7' \
-	  RIC_PICTURE=$(CURDIR)/runs/aarau_ric/routed.png timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
+	  RIC_PICTURE=$(abspath $(AR_ROUTED_PICTURE)) timeout 10m klayout -zz -r $(CURDIR)/flow/aarau_ric/picture.py
 
 # picture of the final top with its cells by unit and its clock trunks
 aarau_ric-unit-picture: $(AR_FINAL)/6_final.odb
