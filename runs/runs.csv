@@ -123,3 +123,10 @@ aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO ports round (own extractio
 aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO shift round (own extraction),FF,3154.3,0.0,-5.8,,1,
 aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO shift round at SS (own extraction),SS,2757.8,0.0,-21.0,,1,
 aarau_ric,aarau_ric_r17 (make signoff of 053b7bd),ECO route round (its first reading: shift_ss extraction; functional SDC),SS,-145.4,-436.3,23.6,,1,
+ric_antenna,ric_antenna_eco_11 (make signoff of 053b7bd; run r18),signoff (ric_antenna_signoff11),SS FF,23.8,0.0,2.6,0,0,5652.1
+aarau_ric,aarau_ric_r18 (r17's build; ECO rounds of 37d99be),ECO slew round (own extraction),SS,4.9,0.0,-23.1,,1,
+aarau_ric,aarau_ric_r18 (r17's build; ECO rounds of 37d99be),ECO ports round (own extraction; setup from a probe at SS),FF,1.9,0.0,-12.8,,4,
+aarau_ric,aarau_ric_r18 (r17's build; ECO rounds of 37d99be),ECO shift round (own extraction),FF,3154.1,0.0,-5.3,,1,
+aarau_ric,aarau_ric_r18 (r17's build; ECO rounds of 37d99be),ECO shift round at SS (own extraction),SS,2758.9,0.0,-5.3,,1,
+aarau_ric,aarau_ric_r18 (r17's build; ECO rounds of 37d99be),ECO route round (own extraction; functional SDC),SS,1.9,0.0,34.1,,0,
+aarau_ric,aarau_ric_r18 (r17's build; ECO rounds of 37d99be),signoff (aarau_ric_signoff16),SS FF,1.9,0.0,-16.3,,0,14154.4

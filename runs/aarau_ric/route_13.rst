@@ -116,6 +116,11 @@ setup.
 - The router's one marker in every round is the route's: M7 spacing at the
   pin ``apb_paddr[11]``.
 
+The route round did not end: the run stopped with its session at 08:29.
+Its clone and build folder, with every result through the shift_ss round,
+were taken up by run aarau_ric_r18 (``route_14.rst``), which keeps this
+run's partition, the top's route and its design, place and design2 rounds.
+
 The design round's first try was given the pin on which r16's first try had
 stopped in its detailed route (DRT-1231,
 ``u_engine.g_lane[0].u_lane.u_update.re[2]/D``): the file of pins to route

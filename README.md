@@ -70,69 +70,79 @@ The flow changes after the release (record
 - the partition's slew repair passes on a routed database that has no
   slew or capacitance violation unchanged.
 
-**The layout of the mended RTL is not finished.** Run aarau_ric_r16 (a
-whole `make signoff` of `6e58506` and `c452dc8`) was lost with its build
-folder before its ECO rounds ended; its route is in the runs table. Run
-**aarau_ric_r17** is the same whole `make signoff`, on a fresh clone of
-`053b7bd` with an empty build folder, no variable set and the thread
-counts that the make rules pin, started at 03:00 UTC on 27 December 2026
-(record `runs/aarau_ric/route_13.rst`; `319bea4`, which changes only the
-hand-off's run names, was pulled into the clone before the hand-off step).
-At this commit (08:30 UTC) the top's last ECO round, the route round, was
-routing, so the top's sign-off aarau_ric_signoff15, its scan simulation,
-the own checks and the hand-off had not run, and every top figure in the
-table below is still the release run's, on the RTL before the mends.
+**The layout of the mended RTL is not signed off.** Run **aarau_ric_r18**
+(record `runs/aarau_ric/route_14.rst`) is the whole sign-off of the mended
+RTL: one `make signoff` in the clone and build folder of run aarau_ric_r17
+(record `runs/aarau_ric/route_13.rst`), which had built both levels from an
+empty build folder on a fresh clone of `053b7bd` and ended with its session
+in its route round. r18 keeps r17's partition ric_antenna_eco_11, the top's
+synthesis, placement, trees, route and its design, place and design2
+rounds, and runs the new rounds slew, ports, shift, shift_ss and route with
+the flow of `37d99be` (`make signoff AR_ECO_FROM=eco_slew
+"AR_ECO_ROUNDS=ports shift shift_ss route"`, after a first start of the
+same command from `eco_design2` had run the slew round). It ran from 12:13
+to 15:10 UTC on 27 December 2026. Its sign-offs are ric_antenna_signoff11
+and aarau_ric_signoff16.
 
-- The partition ric_antenna_eco_11 was built from the mended RTL, from
-  synthesis to GDS; its slew repair found no violation and passed the
-  routed database on unchanged. Its sign-off ric_antenna_signoff10 gives
-  **SIGNOFF PASS** (27 checks): setup +23.8 ps at SS, hold +2.6 ps at FF,
-  cell area 5,652.1 µm², utilization 60.9%, 0 router violations, DRC 0,
-  IR drop 0.64%, power 10.9 mW. The partition's scan simulation (3 of 3
-  chains) and the four-state reset simulation pass.
-- The top's synthesis, placement, trees and route repeat r16's: global
-  route overflow 11,491 (CUGR), 1 router violation after pass 7, and on the
-  route's extraction at SS setup -349.7 ps (TNS -10,016.3 ps), hold -25.1
-  ps and 361 signal nets over the slew limit.
-- The router violation is an M7 spacing marker between the south pin
-  `apb_paddr[11]` and the M7 guard over u_ant3's west edge, 0.036 µm away:
-  the narrower central channel put the pin group's last track against the
-  guard. No route can mend it. `b7d8bb2` (after r17's commit) ends every
-  pin group's region 0.2 µm short of the partitions' edges and the
-  keep-out, and the top's floorplan check now holds every signal pin 0.1
-  µm clear of obstructions on its layer; the rule fails r17's database
-  (four pins) and passes an IO placement of r17's own floorplan with the
-  margin (every signal pin at 0.2145 µm or more). The next layout run
-  takes it.
-- ECO rounds, each round's own extraction after its route:
+- The partition ric_antenna_eco_11, built from the mended RTL, gives
+  **SIGNOFF PASS** (27 checks, ric_antenna_signoff11): setup +23.8 ps at
+  SS, hold +2.6 ps at FF, cell area 5,652.1 µm², utilization 60.9%, 0
+  router violations, DRC 0, IR drop 0.64%, power 10.9 mW. Its scan
+  simulation (3 of 3 chains) and the four-state reset simulation pass.
+- The top gives **SIGNOFF FAIL** (aarau_ric_signoff16, 23 checks pass).
+  **Setup passes** at every corner (+1.9 ps at SS, +147.2 at TT, +207.2 at
+  FF), and so does functional hold (+34.1 / +18.7 / +8.0 ps at SS / TT /
+  FF); 0 router violations, DRC 0, the floorplan check passes on the final
+  database (every signal pin at least 0.1 µm from an obstruction on its
+  layer), and the clocks, IR (1.80%), power (129.4 mW), crossings, rtl,
+  gate simulation, coverage and mutant checks pass. It misses:
+  - routing, LVS and parasitics: **2 nets open**, `net17893` and
+    `net17894`, at the inputs of `ric_slew_buffer_56` and `_57`, two of
+    the buffers that the design round put beside drivers with no stronger
+    size; the router reported no violation on them;
+  - shift hold: -5.3 ps at SS on 6 DFE inputs (`dfe_data[111]` into
+    `u_sample_io.rx_data[111]` worst), and -16.3 ps at FF on 8 endpoints
+    (`agg_tdata[37]` into `u_agg_rx.beat_data[37]` worst), aggregation
+    stream inputs that the shift repair leaves out (`shift_ports.tcl`);
+  - slew: 1 pin at SS and TT (`hold18076/A`, 426 ps at SS against 320),
+    7 at FF (clk_d2 leaf buffers' inputs, at most 332 ps);
+  - the record row.
+- The top's scan simulation passes (16 of 16 chains). The own checks and
+  the hand-off are in the table and the open list below.
+- ECO rounds, each round's own extraction after its route; setup at SS
+  from a probe of each round's database with the functional SDC:
 
   | round (corner) | before | after its route | new or resized cells | router |
   |---|---|---|---|---|
-  | design (SS) | setup -349.7 ps, TNS -10,016.3 ps; 1,148 slew pins | setup -15.4 ps, TNS -15.4 ps; 26 slew pins | 516 (15 back at their old size) | 1 |
-  | place (SS) | setup -15.4 ps | setup +7.6 ps, TNS 0; 7 slew pins | 17 (28 cells moved 295.8 µm) | 1 |
-  | design2 (SS) | setup +7.6 ps; 7 slew pins | setup +4.9 ps; 6 slew pins, worst 446 ps | 6 (3 back at their old size) | 1 |
-  | ports (FF) | func hold -63.2 ps | func hold -12.8 ps; 7 slew pins at FF | 1,781 (hold buffers) | 1 |
-  | shift (FF) | shift hold -32.3 ps | shift hold -5.8 ps | 233 | 1 |
-  | shift_ss (SS) | shift hold -40.4 ps | shift hold -21.0 ps | 119 | 1 |
-  | route (SS) | setup -145.4 ps, TNS -436.3 ps; func hold +23.6 ps (on shift_ss's extraction, functional SDC) | running at this commit | 0 (the marker's net routed again) | . |
+  | slew (SS) | setup +4.9 ps; 6 slew pins | setup +4.9 ps; no slew pin | 3 (hold buffers to BUFx4) | 1 |
+  | ports (FF) | func hold -63.2 ps | func hold -12.8 ps; setup at SS +1.9 ps | 1,782 | 4 |
+  | shift (FF) | shift hold -32.2 ps | shift hold -5.3 ps; func hold at FF +8.0 ps, setup at SS +1.9 ps | 233 | 1 |
+  | shift_ss (SS) | shift hold -40.5 ps | shift hold -5.3 ps | 412 | 1 |
+  | route (SS) | 4 pins moved one track off the obstructions, 4 nets routed again | setup +1.9 ps, func hold +34.1 ps, no slew pin | 0 | 0 |
 
-  The hold rounds cost setup at SS: the route round's first reading,
-  on the shift_ss round's extraction with the functional SDC, has setup
-  -145.4 ps at SS (TNS -436.3 ps), against +4.9 ps after the second design
-  round, and no round after them repairs setup. The sign-off of r17 will
-  show it unless the route round changes it.
+- The ports round's hold repair at FF keeps a setup guard: the data
+  cells' late delays scaled by their SS to FF ratio by threshold voltage
+  (LVT 2.0, RVT 2.15, SLVT 1.8, the partition 1.9), so that the setup
+  slack it keeps stands for SS's. On r17, with no guard, the same repair
+  put 20 hold buffers on lane 1's adder carry chain (`u_update.sum_a[32]`)
+  and took setup at SS from +4.9 to -145.3 ps; with one factor of 1.9 for
+  every cell, -56.5 ps; with the guard by threshold voltage, +1.9 ps.
+- The hold repairs close their estimates to their margins (10 ps at FF,
+  35 ps at SS), and the routes lose 20 to 40 ps of it at the DFE inputs:
+  the step that moves new cells off blocks onto rows takes a hold buffer
+  to the pin it drives after the repair has timed it driving the long
+  wire, so it then drives a short one.
+- The route round moved the four pins that the floorplan check of
+  `b7d8bb2` finds too close to an obstruction on r17's floorplan
+  (`apb_paddr[11]`, `scan_out[10]`, `dfe_data[0]`, `fh_data[0]`) one
+  track away (`eco_pins.tcl`) and routed their nets again: the marker at
+  `apb_paddr[11]` is gone.
 
-  The design round's first try was given the pin on which r16's first try
-  had stopped in detailed route (DRT-1231): the list of pins to route
-  again, which the make rule writes after a failed try, was written by
-  hand as the round started. The round's inputs were r16's, so the try
-  routed as the rule's second try would have; no other round was touched.
+![aarau_ric_r18 routed](runs/aarau_ric/routed_18.png)
 
-![aarau_ric_r16 routed](runs/aarau_ric/routed_16.png)
-
-*`aarau_ric` routed in run aarau_ric_r16, before its ECO rounds (`make
-aarau_ric-routed-picture`); r17's route is the same (same overflow, same
-marker). The band of top logic north of the quad, the central channel of
+*`aarau_ric` after run aarau_ric_r18's last ECO round (`make
+aarau_ric-routed-picture` with `AR_ROUTED_ODB` naming the ECO database),
+M6 and M7: the band of top logic north of the quad, the central channel of
 11.952 µm and the middle channel, and the keep-out in the northeast
 corner.*
 
@@ -214,15 +224,15 @@ percent: 291.816 × 281.070 µm (82,021 µm², aspect 1.038, within the goal of
 79,236 to 82,470 µm²), with the top at 49.4% after synthesis. The
 specification's Sizes section derives it.
 
-Top figures below come from the release run's aarau_ric_r15 (commit
-`7adfa9b`, RTL `f06dbbe`), its sign-off aarau_ric_signoff13 or the own
-checks on it, where the run column names them; r14's figures (sign-off
-aarau_ric_signoff11) stand in parentheses. Partition sign-off figures come
-from run r17's ric_antenna_eco_11 and ric_antenna_signoff10, laid out from
-the mended RTL of `053b7bd`; the partition's own-script figures (SLVT share,
-insertion, skew, worst slew) from RTL `0950ce1` in run ric_antenna_eco_07,
-which the release run's ric_antenna_eco_09 reproduced; bench figures from
-`f06dbbe`.
+Top figures below come from run aarau_ric_r18 (RTL and floorplan of
+`053b7bd`, ECO rounds of `37d99be`), its sign-off aarau_ric_signoff16 or
+the own checks on it, where the run column names them. Partition sign-off
+figures come from ric_antenna_eco_11 (laid out in r17 from the mended RTL
+of `053b7bd`) and its sign-off ric_antenna_signoff11 in r18; the
+partition's own-script figures (SLVT share, insertion, skew, worst slew)
+from RTL `0950ce1` in run ric_antenna_eco_07, which the release run's
+ric_antenna_eco_09 reproduced; bench figures from the mended RTL in
+aarau_ric_signoff16.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -230,42 +240,42 @@ which the release run's ric_antenna_eco_09 reproduced; bench figures from
 | update cycles, four antennas | 4.7·N² = 676.8 | 672, and at most 676 for a round across a sync strobe | bench, workload; `make defects` (sync_round_12) |
 | samples lost | 0 | 0 | bench, workload |
 | received to cleaned, clk_d4 | 6 | 5 | bench, workload |
-| coverage, lines and branches | 90% | passes at both levels (top 99.8% lines) | signoff coverage, ric_antenna_signoff8 and aarau_ric_signoff13 |
-| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 (also on the mended RTL of `6054ef6`) | signoff mutants, aarau_ric_signoff13; `--only coverage,mutants` on `6054ef6` |
-| mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, ric_antenna_signoff8 and ric_antenna_signoff10 |
-| partition sign-off | SIGNOFF PASS | PASS, 27 checks (the release run's ric_antenna_signoff8 also with the release bars) | ric_antenna_signoff10 |
-| partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_signoff10 |
-| partition utilization, routed | 58% | 60.9% (the sign-off's figure; the own script read 60.5% on ric_antenna_eco_09) | ric_antenna_signoff10 |
-| partition setup WNS at SS | 0 | +23.8 ps | ric_antenna_signoff10 |
-| partition hold WNS at FF | 0 | +2.6 ps | ric_antenna_signoff10 |
+| coverage, lines and branches | 90% | passes at both levels (top 99.6% lines, 99.1% branches) | signoff coverage, ric_antenna_signoff11 and aarau_ric_signoff16 |
+| mutants caught, top (all, control) | 85%, 70% | 30 of 30, 19 of 20 | signoff mutants, aarau_ric_signoff16 |
+| mutants caught, partition (all, control) | 85%, 70% | 27 of 30, 16 of 20 | signoff mutants, ric_antenna_signoff11 |
+| partition sign-off | SIGNOFF PASS | PASS, 27 checks (the release run's ric_antenna_signoff8 also with the release bars) | ric_antenna_signoff11 |
+| partition cells at synthesis | 48,000 planned, 72,000 at most | 40,372 | ric_antenna_signoff11 |
+| partition utilization, routed | 58% | 60.9% (the sign-off's figure; the own script read 60.5% on ric_antenna_eco_09) | ric_antenna_signoff11 |
+| partition setup WNS at SS | 0 | +23.8 ps | ric_antenna_signoff11 |
+| partition hold WNS at FF | 0 | +2.6 ps | ric_antenna_signoff11 |
 | partition worst slew at FF | 320 ps | 242.8 ps | ric_antenna_eco_07 |
 | partition insertion from pin at SS, clk_root / clk_d2 / clk_d4 | 220 ps share | 263.1 / 256.9 / 266.9 ps (over the share) | ric_antenna_eco_07 |
 | partition skew at SS | 50 ps share of 100 | 20.7 / 24.7 / 9.9 ps | ric_antenna_eco_07 |
-| partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | ric_antenna_signoff10 |
+| partition DRC, IR drop, power | 0, 1% | 0, 0.64%, 10.9 mW | ric_antenna_signoff11 |
 | partition SLVT share | 28% | 16.2% | ric_antenna_eco_09, own script |
-| partition scan shift | every chain | 3 of 3 chains pass | scan-sim, run r17 |
-| top cells at synthesis | 103,000 planned, 154,500 at most | 102,689 | aarau_ric_signoff13 |
-| top utilization, core aspect | 52% ± 3, 1.2 | 51.9% routed, 1.038 | own script on aarau_ric_r15 |
-| top SLVT share | 28% | 11.0% (whole chip 14.2%) | own script on aarau_ric_r15 |
-| top global route overflow | 0 | 9,961 (CUGR, open; the same placement since r12) | aarau_ric_r15 |
-| top detailed route | 0 violations | **0** (r14 1) | aarau_ric_signoff13 |
-| top LVS | clean | clean | aarau_ric_signoff13 |
-| top DRC | 0 | 0 | aarau_ric_signoff13 |
-| top routed setup at SS, func | 0 | -93.7 ps on 9 endpoints, lane 0's `u_product` `b_i_r[7]` to `m_sum[47]` (open; r14 +1.0) | aarau_ric_signoff13 |
-| top routed hold at SS / TT / FF, func | 0 | +16.2 / +15.2 / +6.4 ps (r14 +19.3 / +15.8 / +6.4) | aarau_ric_signoff13 |
-| top routed hold at SS / TT / FF, shift | 0 | -4.3 / +4.5 / +6.4 ps, SS on `dfe_data[114]` to `u_sample_io.rx_data[114]` and one more (open; r14 +7.7 / +12.3 / +6.0) | aarau_ric_signoff13 |
-| top slew and capacitance over limit at SS | 0 pins | 82 and 0, worst 0.735 ns at a DFE input repeater (open; r14 68) | aarau_ric_signoff13 |
-| top clock port skew | 5% of the period | passes: clk_root 33.2 ps against 40.7 (r14 34.5), clk_d2 14.4 and clk_d4 3.5 ps | aarau_ric_signoff13 |
-| top clock slew | 60 ps | passes: 41.2 ps at TT (r14 51.4) | aarau_ric_signoff13 |
-| top IR drop, fed at the bumps | 2% | 1.08% on VDD, 1.84% on VSS | aarau_ric_signoff13 |
-| top power, estimate | . | 128.7 mW | aarau_ric_signoff13 |
-| top scan shift | every chain | 16 of 16 chains, 30,409 flops | scan-sim-aarau_ric, release run |
-| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | 601.8 / 627.1 / 605.8 ps, clk_root open (r14 594.5 / 624.5 / 599.0) | own script on aarau_ric_signoff13 |
-| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | 58.9 / 77.1 / 17.8 / 191.7 ps, pclk open (231.0 at FF; r14 57.6 / 79.3 / 17.4 / 180.3) | own script on aarau_ric_signoff13 |
-| flat skew across the partitions at SS | 100 ps | 21.4 / 25.3 / 11.4 ps | own script on aarau_ric_signoff13 |
-| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | 60.1 ps (r14 59.3) | own script on aarau_ric_signoff13 |
-| flat timing, func, setup at SS / hold at FF | 0 | -93.7 ps (the top's own miss) and -16.1 ps on clk_root at the top (flat only) / -15.5 ps (clk_d4 inside the partitions) (open; r14 -16.8 / -15.1) | own script on aarau_ric_signoff13 |
-| flat timing, shift, hold at SS / FF | 0 | -67.2 / -48.1 ps inside the partitions (open; r14 -64.4 / -45.5) | own script on aarau_ric_signoff13 |
+| partition scan shift | every chain | 3 of 3 chains pass | scan-sim, run r18 |
+| top cells at synthesis | 103,000 planned, 154,500 at most | 102,973 | aarau_ric_signoff16 |
+| top utilization, core aspect | 52% ± 3, 1.2 | 52.5% routed, 1.038 | own script on aarau_ric_r18 |
+| top SLVT share | 28% | 12.2% (whole chip 14.6%) | own script on aarau_ric_r18 |
+| top global route overflow | 0 | 11,491 (CUGR, open; r17's placement) | aarau_ric_r17 |
+| top detailed route | 0 violations, no open net | 0 violations; **2 nets open** (`net17893`, `net17894`) | aarau_ric_signoff16 |
+| top LVS | clean | fails on the same 2 open nets | aarau_ric_signoff16 |
+| top DRC | 0 | 0 | aarau_ric_signoff16 |
+| top routed setup at SS, func | 0 | **+1.9 ps** (lane 1's `op_a_i[0]` to `u_update.sum_a[32]`; TT +147.2, FF +207.2 ps) | aarau_ric_signoff16 |
+| top routed hold at SS / TT / FF, func | 0 | +34.1 / +18.7 / +8.0 ps | aarau_ric_signoff16 |
+| top routed hold at SS / TT / FF, shift | 0 | -5.3 / +3.1 / -16.3 ps: SS on 6 DFE inputs (`dfe_data[111]` to `u_sample_io.rx_data[111]` worst), FF on 8 aggregation inputs (`agg_tdata[37]` to `u_agg_rx.beat_data[37]` worst) (open) | aarau_ric_signoff16 |
+| top slew and capacitance over limit at SS | 0 pins | 1 and 0, `hold18076/A` 0.426 ns at SS; 7 pins at FF, clk_d2 leaf buffers' inputs up to 0.332 ns (open) | aarau_ric_signoff16 |
+| top clock port skew | 5% of the period | passes: clk_root 36.6 ps against 40.7, clk_d2 80.1 ps at FF against 81.4, clk_d4 5.8 ps | aarau_ric_signoff16 |
+| top clock slew | 60 ps | passes: 38.1 ps at TT | aarau_ric_signoff16 |
+| top IR drop, fed at the bumps | 2% | 1.19% on VDD, 1.80% on VSS | aarau_ric_signoff16 |
+| top power, estimate | . | 129.4 mW | aarau_ric_signoff16 |
+| top scan shift | every chain | 16 of 16 chains, 30,432 flops | scan-sim-aarau_ric, run r18 |
+| flat insertion at SS, clk_root / clk_d2 / clk_d4 | 595 / 714 / 714 ps | not read on r18 (the flat session stops: the 2 open nets have no parasitics); release run: 601.8 / 627.1 / 605.8 ps, clk_root open (r14 594.5 / 624.5 / 599.0) | own script on aarau_ric_signoff13; fails to run on aarau_ric_signoff16 |
+| flat skew over both levels at SS, clk_root / clk_d2 / clk_d4 / pclk | 100 ps | not read on r18 (the flat session stops: the 2 open nets have no parasitics); release run: 58.9 / 77.1 / 17.8 / 191.7 ps, pclk open (231.0 at FF; r14 57.6 / 79.3 / 17.4 / 180.3) | own script on aarau_ric_signoff13; fails to run on aarau_ric_signoff16 |
+| flat skew across the partitions at SS | 100 ps | not read on r18 (the flat session stops: the 2 open nets have no parasitics); release run: 21.4 / 25.3 / 11.4 ps | own script on aarau_ric_signoff13; fails to run on aarau_ric_signoff16 |
+| divided clocks against clk_root at crossing flops, worst of SS and FF | 80 ps | not read on r18 (the flat session stops: the 2 open nets have no parasitics); release run: 60.1 ps (r14 59.3) | own script on aarau_ric_signoff13; fails to run on aarau_ric_signoff16 |
+| flat timing, func, setup at SS / hold at FF | 0 | not read on r18 (the flat session stops: the 2 open nets have no parasitics); release run: -93.7 ps (the top's own miss) and -16.1 ps on clk_root at the top (flat only) / -15.5 ps (clk_d4 inside the partitions) (open; r14 -16.8 / -15.1) | own script on aarau_ric_signoff13; fails to run on aarau_ric_signoff16 |
+| flat timing, shift, hold at SS / FF | 0 | not read on r18 (the flat session stops: the 2 open nets have no parasitics); release run: -67.2 / -48.1 ps inside the partitions (open; r14 -64.4 / -45.5) | own script on aarau_ric_signoff13; fails to run on aarau_ric_signoff16 |
 
 Placed and clock-tree figures of the top use placement parasitics and the
 partition's views, so they are estimates. The SRAM views are typical only,
@@ -273,24 +283,49 @@ so every figure that rests on SRAM timing is an estimate too.
 
 ## Open
 
-- **Layout of the mended RTL.** Run aarau_ric_r17 had not ended at this
-  commit: its ECO rounds were still running, and the top's sign-off, scan
-  simulation, own checks and hand-off follow them. The items below are the
-  release run's and may change with it. On r17's own extractions the top
-  is left with functional hold at FF of -12.8 ps after the ports round
-  (the repair closed it to +10.0 ps on the placement estimate of its 1,781
-  buffers), shift hold at FF of -5.8 ps after the shift round, six slew
-  pins at SS after the second design round (three of its resized drivers
-  found no site and took their old size again), shift hold at SS of -21.0
-  ps after the shift_ss round, setup at SS of -145.4 ps after the hold
-  rounds (their buffers were placed with no setup view of SS; +4.9 ps
-  before them), and the one router marker at `apb_paddr[11]` that
-  `b7d8bb2` removes for the next run. The sign-off's
-  crossing check of the new reset synchronizers (a `reset` entry to their
-  first stages and an `other` entry for the pins' path through the gates,
-  in `signoff/aarau_ric.toml`) passed on r16's globally placed top
-  (`--only crossings` with the placed database in place of the final one),
-  the gates' path taken on its reason and not verified.
+Open items of run aarau_ric_r18 (sign-off aarau_ric_signoff16):
+
+- **Two open nets.** `net17893` and `net17894` end at the inputs of
+  `ric_slew_buffer_56` and `ric_slew_buffer_57` (on M1, at 88.6, 248.8 µm
+  and 159.5, 71.7 µm) without reaching their drivers `_181806_/Y` and
+  `_159016_/Y`. The two buffers are among the 65 that the design round put
+  beside drivers with no stronger size; every later round's router
+  reported no violation on their nets. The sign-off's routing, LVS and
+  parasitics checks fail on them, and the own flat timing, crossing report
+  and clock report stop on their missing parasitics, so those three have
+  no figures from r18. Which round left them open was not found. Tearing
+  up and routing the two nets again in a route round would mend them; it
+  was not run.
+- **Shift hold.** -5.3 ps at SS on 6 DFE inputs (`dfe_data[111]` into
+  `u_sample_io.rx_data[111]` worst): the shift_ss round's repair closed
+  its estimate to its 35 ps margin, and its route lost about 40 ps of it.
+  The round timed each hold buffer where the resizer put it, driving the
+  long wire to the register, and the step that moves new cells off the
+  blocks onto rows then took it next to the register, where it drives a
+  short wire. Timing and repairing hold again after that move would close
+  it; not tried. -16.3 ps at FF on 8 aggregation inputs (`agg_tdata[37]`
+  into `u_agg_rx.beat_data[37]` worst), which the shift repair leaves out
+  (`shift_ports.tcl`): `beat_data[37]` is clocked 80.1 ps after clk_d2's
+  port registers' mean at FF (the port skew limit is 81.4).
+- **Slew.** `hold18076/A` at 426 ps at SS (320), a hold buffer of the
+  ports round; at FF, seven clk_d2 leaf buffers' inputs up to 332 ps. The
+  slew round runs before the hold rounds, and nothing after them repairs
+  slew.
+- **Global route overflow**, 11,491 on r17's placement (CUGR).
+- **Record.** `runs/signoff.csv` has no row for the top: its figures are
+  recorded by a whole run with `--record` once the top passes.
+- **Partition insertion.** The partition's own tree takes 263 ps from its
+  corner pin against a 220 ps share; the flat insertion limits of clk_d2
+  and clk_d4 held in the release run all the same.
+- **Own flat checks from the release run.** On aarau_ric_r15 (the last
+  run they read), flat timing and the crossing report missed clk_root
+  setup at the top by 16.1 ps (flat only), clk_d4 hold inside the
+  partitions by 15.5 ps at FF and 8.9 ps at SS, and shift hold inside the
+  partitions by 48.1 ps at FF and 67.2 ps at SS, where scan_clk reaches a
+  partition's three clock pins over separate paths; the clock report
+  missed pclk's skew over both levels (191.7 ps at SS against 100) and
+  clk_root's flat insertion (601.8 ps against 595). The release notes give
+  their reasons.
 - **Partition assertions in capture.** The partition has `scan_en` but no
   `scan_mode` port, so its assertions of clock ratios switch off in shift
   only. With `scan_mode` 1 and `scan_en` 0 they are live while every domain
@@ -299,51 +334,8 @@ so every figure that rests on SRAM timing is an estimate too.
   the sign-off's bench, whose limits (twelve runs under 40 s) leave no room
   for its power-up seeds and sweeps, so the mutation check does not count it.
 
-The items below stand in the release notes with their figures, their
-reasons and what would close them; the records are
-`runs/aarau_ric/route_04.rst` (r7) to `route_12.rst` (the release run).
-
-- **Setup at SS**, -93.7 ps on 9 endpoints in lane 0's `u_product`
-  (`b_i_r[7]` to `m_sum[47]`), the path family that r13 missed by 87.5 ps.
-  The release's default rounds repair setup only in their design and place
-  rounds (-238.2 to -162.5 to -93.7 ps); on r14's route a design round after
-  the place round took -5.9 to +1.0 ps. A second design round after the
-  place round would close it.
-- **Shift hold at SS**, -4.3 ps on two DFE inputs (`dfe_data[114]` into
-  `u_sample_io.rx_data[114]`): the shift_ss round's repair left them after
-  its route (-25.7 to -4.9 ps on its own extraction).
-- **Slew.** 82 pins at SS, on the DFE input nets' repeater chains, which run
-  from the middle channel's western end up over u_ant0 to the band and back
-  to `u_sample_io.rx_data` at the channel cross, and on long or detoured
-  nets with weak drivers: the design repair judges its fix on the placement
-  estimate of the nets it touches, which knows nothing of the router's
-  detours.
-- **Global route overflow**, 9,961 on the same placement since r12 (r6
-  13,043 to r11 6,673); the detours that make the slew misses come from it.
-- **Clocks, own report.** pclk's skew over both levels is 191.7 ps at SS
-  (231.0 at FF): the far clock pin step hung two pclk groups of the
-  `u_regs` held registers, about 90 µm north of the pclk tree, on one long
-  tree net with eight other leaves. clk_root's latest register arrives at
-  601.8 ps at SS against 595: the ports round moved five port registers
-  ahead of the tap's last delay buffer, and the registers left behind it
-  arrive later (r14 594.5 ps).
-- **Flat timing and the crossing report.** Besides the top's own setup miss:
-  clk_root setup -16.1 ps at SS at the top, flat only (the path from
-  `u_clkgen.sync_pin` to `scan_out[0]`, whose output budget the flat
-  session refers to a register at the flat mean arrival); hold -15.5 ps at
-  FF and -8.9 ps at SS on clk_d4 inside the partitions (20.0 and 31.3 ps
-  worse flat than alone: the top delivers clk_d4 later than clk_root at the
-  partitions' crossing flops, within its crossing budget, while the
-  partition times its crossings with 8 ps of uncertainty); shift hold -48.1
-  ps at FF and -67.2 ps at SS inside the partitions, where scan_clk reaches
-  a partition's three clock pins over separate paths. The crossing report
-  passes every pair level by level except the top's own setup miss, and
-  fails on the same flat pairs.
-- **Partition insertion.** The partition's own tree takes 263 ps from its
-  corner pin against a 220 ps share; the flat insertion limits of clk_d2
-  and clk_d4 hold all the same.
-- **Record.** `runs/signoff.csv` has no row for the top: its figures are
-  recorded by a whole run with `--record` once the top passes.
+The release notes list the release's items with their figures; the records
+are `runs/aarau_ric/route_04.rst` (r7) to `route_14.rst` (r18).
 
 ## Use
 
@@ -369,7 +361,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-place-congestion` | CUGR global route of the placed top, read for congestion only |
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
-| `make aarau_ric-eco` | ECO rounds on the routed top (slew at its cause on the SPEF, then slew and setup at SS, a place round that moves the cells of failing setup paths before the same repair and a second design round after it, a ports round for clk_root's port registers and far clock leaves with hold at FF, shift hold at FF and at SS, and a route round for what their routes left; a clock round can be named) to GDS, read again with the final partition LEF |
+| `make aarau_ric-eco` | ECO rounds on the routed top (slew at its cause on the SPEF, then slew and setup at SS, a place round that moves the cells of failing setup paths before the same repair and a second design round after it, a slew round that sizes up the drivers of the nets over the limit, a ports round for clk_root's port registers and far clock leaves with hold at FF under a setup guard, shift hold at FF and at SS, and a route round for what their routes left and for signal pins too close to an obstruction; a clock round can be named) to GDS, read again with the final partition LEF |
 | `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
