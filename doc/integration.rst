@@ -93,31 +93,31 @@ port                     edge  layer  position, µm
 ``scan_clk``             north M5     232.08 to 232.10
 ``sync_in``              north M5     232.18 to 232.20
 ``clk_root``             north M5     232.27 to 232.30
-``dfe_data`` (128 bits)  west  M4, M6 70.18 to 81.77
-``dfe_valid``            west  M6     74.94 to 74.98
-``fh_data`` (128 bits)   east  M4, M6 70.18 to 81.77
-``fh_valid``             east  M4     78.77 to 78.79
-``apb_paddr`` (12 bits)  south M5     139.92 to 151.85
-``agg_tdata`` (64 bits)  south M7     139.97 to 151.39
-``apb_penable``          south M5     140.11 to 140.14
-``scan_en``              south M5     140.21 to 140.23
-``scan_in`` (16 bits)    south M5, M7 140.30 to 150.37
-``scan_out`` (16 bits)   south M7     140.74 to 151.01
-``agg_tvalid``           south M7     142.53 to 142.56
-``agg_tready``           south M7     144.06 to 144.10
-``apb_pwrite``           south M5     144.53 to 144.55
-``scan_mode``            south M7     144.58 to 144.61
-``apb_pwdata`` (32 bits) south M5     144.62 to 147.62
-``apb_pslverr``          south M5     147.70 to 147.72
-``apb_psel``             south M5     147.79 to 147.82
-``apb_pready``           south M5     147.89 to 147.91
-``apb_prdata`` (32 bits) south M5     147.98 to 150.98
-``agg_tlast``            south M7     150.21 to 150.24
+``dfe_data`` (128 bits)  west  M4, M6 70.18 to 81.72
+``dfe_valid``            west  M4     76.27 to 76.30
+``fh_data`` (128 bits)   east  M4, M6 70.18 to 81.72
+``fh_valid``             east  M4     76.85 to 76.87
+``scan_out`` (16 bits)   south M5     139.97 to 148.20
+``agg_tdata`` (64 bits)  south M5     140.02 to 148.49
+``scan_mode``            south M5     140.50 to 140.52
+``agg_tlast``            south M5     140.88 to 140.90
+``agg_tvalid``           south M5     140.98 to 141.00
+``apb_paddr`` (12 bits)  south M5, M7 141.12 to 151.71
+``scan_in`` (16 bits)    south M5, M7 141.25 to 148.97
+``apb_pwrite``           south M7     142.02 to 142.05
+``apb_pwdata`` (32 bits) south M7     142.14 to 146.14
+``apb_pslverr``          south M7     146.24 to 146.27
+``agg_tready``           south M5     146.26 to 146.28
+``apb_psel``             south M7     146.37 to 146.40
+``apb_pready``           south M7     146.50 to 146.53
+``apb_prdata`` (32 bits) south M7     146.62 to 150.62
+``scan_en``              south M5     148.66 to 148.68
+``apb_penable``          south M5     149.04 to 149.06
 ======================== ===== ====== ================
 
 Positions run along the edge from the block's origin (x on the north and south
-edges, y on the west and east ones), from the abstract of run aarau_ric_r15,
-sign-off run aarau_ric_signoff13. The keep-out spans x = 251.87 to 291.87 µm
+edges, y on the west and east ones), from the abstract of run aarau_ric_r18,
+sign-off run aarau_ric_signoff16. The keep-out spans x = 251.82 to 291.82 µm
 and y = 241.07 to 281.07 µm.
 
 .. end of generated pin map
@@ -139,27 +139,27 @@ writes the table again from the new package.
 
 .. generated clock latency, make handoff-doc
 
-============ ===================== ========= ======= ======= ============== ==============
-clock        entry                 registers mean SS mean FF flat range SS  flat range FF
-============ ===================== ========= ======= ======= ============== ==============
-``clk_d2``   clk_root pin, divider top       501.4   412.2   550.0 to 627.1 374.7 to 448.8
-``clk_d4``   clk_root pin, divider top       513.6   392.4   588.0 to 605.8 373.1 to 401.5
-``clk_root`` pin, north            top       464.3   294.5   187.7 to 601.8 134.9 to 385.5
-``pclk``     pin, north            top       373.0   283.3   349.7 to 541.4 202.4 to 433.4
-``scan_clk`` pin, north            top       498.1   354.0   -              -
-``clk_d2``   partition pin         partition 233.6   160.9   -              -
-``clk_d4``   partition pin         partition 246.3   159.8   -              -
-``clk_root`` partition pin         partition 235.9   161.0   -              -
-``scan_clk`` partition pin         partition 235.5   160.8   -              -
-============ ===================== ========= ======= ======= ============== ==============
+============ ===================== ========= ======= ======= ============= =============
+clock        entry                 registers mean SS mean FF flat range SS flat range FF
+============ ===================== ========= ======= ======= ============= =============
+``clk_d2``   clk_root pin, divider top       535.7   444.9   -             -
+``clk_d4``   clk_root pin, divider top       562.4   431.5   -             -
+``clk_root`` pin, north            top       507.0   326.9   -             -
+``pclk``     pin, north            top       346.2   263.3   -             -
+``scan_clk`` pin, north            top       522.8   375.0   -             -
+``clk_d2``   partition pin         partition 232.9   160.3   -             -
+``clk_d4``   partition pin         partition 246.2   159.8   -             -
+``clk_root`` partition pin         partition 233.6   159.0   -             -
+``scan_clk`` partition pin         partition 234.3   159.9   -             -
+============ ===================== ========= ======= ======= ============= =============
 
 Arrivals in ps at the register clock pins, counted from the block's clock pin,
 which for the divided clocks is clk_root's, through the divider and the clock
 mux. The mean is taken over one level's own registers, as the port budgets of
-its constraints count from it, for the top from run aarau_ric_r15, sign-off
-run aarau_ric_signoff13 and for the partition alone from sign-off run
-ric_antenna_signoff8. The flat range covers the top's registers and all four
-partitions together, from the clock report of run aarau_ric_r15.
+its constraints count from it, for the top from run aarau_ric_r18, sign-off
+run aarau_ric_signoff16 and for the partition alone from sign-off run
+ric_antenna_signoff11. The flat range covers the top's registers and all four
+partitions together, from the clock report of run aarau_ric_r18.
 
 .. end of generated clock latency
 
@@ -334,29 +334,29 @@ Power and IR drop
 ================================= ========= =====================
 figure                            aarau_ric ric_antenna, one copy
 ================================= ========= =====================
-total, mW                         128.67    10.89
-internal, mW                      35.39     7.21
-switching, mW                     7.97      3.57
-leakage, mW                       1.73      0.11
-clock network, mW                 7.29      2.92
-registers, mW                     9.32      3.67
-logic, mW                         7.08      4.30
-macros (SRAMs and partitions), mW 104.97    0.00
+total, mW                         129.44    10.93
+internal, mW                      35.80     7.24
+switching, mW                     8.16      3.58
+leakage, mW                       1.75      0.11
+clock network, mW                 7.66      2.91
+registers, mW                     9.37      3.67
+logic, mW                         7.30      4.34
+macros (SRAMs and partitions), mW 105.12    0.00
 workload length, ns               171099.14 171099.14
-energy over the workload, nJ      22014.71  1863.90
+energy over the workload, nJ      22146.65  1870.30
 ================================= ========= =====================
 
 ==== =============== ============== ============= ========
 rail level           worst drop, mV worst drop, % limit, %
 ==== =============== ============== ============= ========
-VDD  ``aarau_ric``   7.58           1.08          2
-VSS  ``aarau_ric``   12.90          1.84          2
+VDD  ``aarau_ric``   8.31           1.19          2
+VSS  ``aarau_ric``   12.60          1.80          2
 VDD  ``ric_antenna`` 3.30           0.47          1
 VSS  ``ric_antenna`` 4.46           0.64          1
 ==== =============== ============== ============= ========
 
-Power at TT over the workload run, run aarau_ric_r15, sign-off run
-aarau_ric_signoff13 and sign-off run ric_antenna_signoff8. The top's figure
+Power at TT over the workload run, run aarau_ric_r18, sign-off run
+aarau_ric_signoff16 and sign-off run ric_antenna_signoff11. The top's figure
 holds the four partitions (macro power). The SRAM share rests on typical-only
 models and is an estimate.
 
@@ -379,7 +379,7 @@ block has no capture mode of its own.
 chain clock    through        length inverts shift at 100 MHz, µs
 ===== ======== ============== ====== ======= ====================
 0     clk_root top            16     no      0.16
-1     clk_d2   top            10835  yes     108.35
+1     clk_d2   top            10858  no      108.58
 2     clk_d4   top            276    no      2.76
 3     pclk     top            118    no      1.18
 4     clk_root u_ant0 chain 0 1405   yes     14.05
@@ -396,25 +396,25 @@ chain clock    through        length inverts shift at 100 MHz, µs
 15    clk_d4   u_ant3 chain 2 446    no      4.46
 ===== ======== ============== ====== ======= ====================
 
-A full load takes the longest chain, 10,835 cycles or 108.35 µs. The lengths
+A full load takes the longest chain, 10,858 cycles or 108.58 µs. The lengths
 are the stitch's, each confirmed by the scan shift simulation of run
-aarau_ric_r15.
+aarau_ric_r18.
 
 .. end of generated scan chains
 
 Open items
 ----------
 
-The partition passes sign-off with the release bars (sign-off run
-ric_antenna_signoff8 of the release run). The top does not. Its figures
-come from the release run's aarau_ric_r15 and its sign-off run
-aarau_ric_signoff13, and the flat figures from the project's own timing of
-the same database with the partition's netlist and SPEF. At the top alone,
-hold passes in the functional mode at SS, TT and FF (+6.4 ps at worst), the
-routing is clean (DRC 0, LVS clean, no router violation), and clk_root's
-port register skew (33.2 ps against 40.7) and the clock slew (41.2 ps at TT
-against 60) pass. The *Aarau-RIC release 1.0 notes* give each item's
-reason and what would close it.
+The partition passes sign-off (sign-off run ric_antenna_signoff11; the
+release run's ric_antenna_signoff8 passed with the release bars). The top
+does not. Its figures come from run aarau_ric_r18 and its sign-off run
+aarau_ric_signoff16. At the top alone, setup passes at SS, TT and FF
+(+1.9 ps at SS), hold passes in the functional mode at SS, TT and FF
+(+8.0 ps at worst), the router leaves no violation, DRC is 0, and the
+clock port skew (clk_root 36.6 ps against 40.7) and the clock slew (38.1 ps
+at TT against 60) pass. The flat figures of the release run
+(aarau_ric_r15) were not read again on r18: the flat session stops on the
+two open nets below.
 
 .. list-table::
    :header-rows: 1
@@ -423,34 +423,32 @@ reason and what would close it.
    * - item
      - figure
      - limit
-   * - setup at SS
-     - -93.7 ps on 9 endpoints inside the top's RLS engine (lane 0's
-       complex multiply)
+   * - open nets
+     - 2 (``net17893``, ``net17894``, at the inputs of two slew buffers),
+       which also fail LVS and the parasitics check
      - 0
    * - hold, ``shift``, at SS
-     - -4.3 ps on two ``dfe_data`` inputs
+     - -5.3 ps on six ``dfe_data`` inputs
      - 0
-   * - slew at SS
-     - 82 pins over the slew limit, on the DFE input nets and long nets,
-       worst 0.735 ns
+   * - hold, ``shift``, at FF
+     - -16.3 ps on eight ``agg_tdata`` inputs
+     - 0
+   * - slew
+     - 1 pin at SS (0.426 ns), 7 at FF (clk_d2 leaf buffers' inputs, at
+       most 0.332 ns)
      - kit limits
-   * - setup, flat
-     - -16.1 ps at SS on one clk_root endpoint at the top, besides the
-       top's own miss
+   * - setup, flat (release run)
+     - -16.1 ps at SS on one clk_root endpoint at the top
      - 0
-   * - hold, ``func``, flat
+   * - hold, ``func``, flat (release run)
      - -15.5 ps at FF and -8.9 ps at SS inside the partitions on clk_d4
      - 0
-   * - hold, ``shift``, flat
+   * - hold, ``shift``, flat (release run)
      - -67.2 ps at SS and -48.1 ps at FF inside the partitions
      - 0
-   * - clk_root insertion at SS, flat
+   * - clk_root insertion at SS, flat (release run)
      - 601.8 ps
      - 595 ps
-   * - skew over both levels at SS, flat
+   * - skew over both levels at SS, flat (release run)
      - pclk 191.7 ps (clk_root 58.9 ps, clk_d2 77.1 ps, clk_d4 17.8 ps)
      - 100 ps
-
-The divided clocks' insertion (627.1 and 605.8 ps at SS for clk_d2 and
-clk_d4) and their offset against clk_root at crossing flops (60.1 ps at
-worst) are within their limits.

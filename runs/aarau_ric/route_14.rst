@@ -143,7 +143,9 @@ scan-sim-aarau_ric           14:22 - 14:36  pass (16 of 16 chains)
 own-checks                   14:46 - 14:50  fail (flat timing, crossing
                                             report, clock report)
 clock-budget                 14:50 - 14:51  fail
-handoff                      14:50 -        HANDOFF_RESULT
+handoff                      14:50 - 14:58  pass
+handoff-check                14:58 - 15:02  pass (check_package PASS)
+handoff-doc                  15:02 - 15:02  pass
 ============================ ============== ======
 
 Top sign-off
@@ -186,8 +188,14 @@ give no figure from r18.
 Left open
 ---------
 
-- The two open nets: which round left them open was not found; the
-  router reported no violation on them in any round.
+- The two open nets: read on the databases of r17's design, place and
+  design2 rounds and of each r18 round, ``net17893`` and ``net17894`` have
+  no wire and no global-route guide, from the design round on, while the
+  nets of the other 63 of its 65 slew buffers are routed. The slew step
+  makes its buffers with ``insert_buffer`` before the round's incremental
+  global route opens, and the detailed router routes only nets with
+  guides, so no round's router reported them. Why these two got no guide
+  was not found.
 - Shift hold at SS: the shift_ss round times each hold buffer where the
   resizer put it, driving the long wire to the register; the step that
   moves new cells off the blocks onto rows then takes it next to the

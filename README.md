@@ -81,7 +81,7 @@ rounds, and runs the new rounds slew, ports, shift, shift_ss and route with
 the flow of `37d99be` (`make signoff AR_ECO_FROM=eco_slew
 "AR_ECO_ROUNDS=ports shift shift_ss route"`, after a first start of the
 same command from `eco_design2` had run the slew round). It ran from 12:13
-to 15:10 UTC on 27 December 2026. Its sign-offs are ric_antenna_signoff11
+to 15:02 UTC on 27 December 2026. Its sign-offs are ric_antenna_signoff11
 and aarau_ric_signoff16.
 
 - The partition ric_antenna_eco_11, built from the mended RTL, gives
@@ -98,8 +98,8 @@ and aarau_ric_signoff16.
   gate simulation, coverage and mutant checks pass. It misses:
   - routing, LVS and parasitics: **2 nets open**, `net17893` and
     `net17894`, at the inputs of `ric_slew_buffer_56` and `_57`, two of
-    the buffers that the design round put beside drivers with no stronger
-    size; the router reported no violation on them;
+    the buffers that r17's design round put beside drivers with no
+    stronger size: the two nets were never routed (no wire, no guide);
   - shift hold: -5.3 ps at SS on 6 DFE inputs (`dfe_data[111]` into
     `u_sample_io.rx_data[111]` worst), and -16.3 ps at FF on 8 endpoints
     (`agg_tdata[37]` into `u_agg_rx.beat_data[37]` worst), aggregation
@@ -107,8 +107,12 @@ and aarau_ric_signoff16.
   - slew: 1 pin at SS and TT (`hold18076/A`, 426 ps at SS against 320),
     7 at FF (clk_d2 leaf buffers' inputs, at most 332 ps);
   - the record row.
-- The top's scan simulation passes (16 of 16 chains). The own checks and
-  the hand-off are in the table and the open list below.
+- The top's scan simulation passes (16 of 16 chains, 30,432 flops). Of
+  the own checks, utilization (52.5%) and SLVT share (12.2%) pass; flat
+  timing, the crossing report, the clock report and the clock budget stop
+  on the two open nets' missing parasitics. The hand-off package was
+  built from r18's databases and its check passes (check_package PASS);
+  the integration notes' tables come from it (`make handoff-doc`).
 - ECO rounds, each round's own extraction after its route; setup at SS
   from a probe of each round's database with the functional SDC:
 
@@ -289,13 +293,17 @@ Open items of run aarau_ric_r18 (sign-off aarau_ric_signoff16):
   `ric_slew_buffer_56` and `ric_slew_buffer_57` (on M1, at 88.6, 248.8 µm
   and 159.5, 71.7 µm) without reaching their drivers `_181806_/Y` and
   `_159016_/Y`. The two buffers are among the 65 that the design round put
-  beside drivers with no stronger size; every later round's router
-  reported no violation on their nets. The sign-off's routing, LVS and
-  parasitics checks fail on them, and the own flat timing, crossing report
-  and clock report stop on their missing parasitics, so those three have
-  no figures from r18. Which round left them open was not found. Tearing
-  up and routing the two nets again in a route round would mend them; it
-  was not run.
+  beside drivers with no stronger size. Read on each round's database,
+  the two nets have no wire and no global-route guide from r17's design
+  round on, while the nets of the other 63 such buffers are routed: the
+  slew step makes its buffers with `insert_buffer` before the round's
+  incremental global route opens, and the detailed router routes only
+  nets with guides, so it reported no violation on them. Why these two got
+  no guide was not found. The sign-off's routing, LVS and parasitics
+  checks fail on them, and the own flat timing, crossing report, clock
+  report and clock budget stop on their missing parasitics, so those have
+  no figures from r18. A route round that gives the two nets guides and
+  routes them would mend them; it was not run.
 - **Shift hold.** -5.3 ps at SS on 6 DFE inputs (`dfe_data[111]` into
   `u_sample_io.rx_data[111]` worst): the shift_ss round's repair closed
   its estimate to its 35 ps margin, and its route lost about 40 ps of it.
