@@ -66,7 +66,8 @@ The flow changes after the release (record
   top's 30 ps share of the crossing budget added to the 8 ps of uncertainty
   (`constraints/ric_antenna/func.sdc`);
 - the ECO rounds' default sequence has a second design round after the
-  place round (design, place, design2, ports, shift, shift_ss, route);
+  place round and, since r18, a slew round before the hold rounds
+  (design, place, design2, slew, ports, shift, shift_ss, route);
 - the partition's slew repair passes on a routed database that has no
   slew or capacitance violation unchanged.
 
@@ -140,7 +141,13 @@ and aarau_ric_signoff16.
   `b7d8bb2` finds too close to an obstruction on r17's floorplan
   (`apb_paddr[11]`, `scan_out[10]`, `dfe_data[0]`, `fh_data[0]`) one
   track away (`eco_pins.tcl`) and routed their nets again: the marker at
-  `apb_paddr[11]` is gone.
+  `apb_paddr[11]` is gone. The step serves floorplans placed before
+  `b7d8bb2`; one placed at this commit ends its pin groups 0.2 µm short of
+  the obstructions and has no pin to move.
+- r18 is not what `make signoff` gives from an empty build at this
+  commit: that run places the top's pins with the margin of `b7d8bb2`
+  and runs every round from the design round on. It has not been made
+  (about seven hours from an empty build in r17).
 
 ![aarau_ric_r18 routed](runs/aarau_ric/routed_18.png)
 
@@ -370,6 +377,7 @@ built-in slang front end), Verilator, Icarus Verilog and Python 3 with NumPy.
 | `make aarau_ric-cts` | the top's clock trunks, trees and repair after them |
 | `make aarau_ric-route` | the final partition abstract, then the top's route to GDS (the router stops after pass 7; `AR_ROUTE_LAST_PASS=N` sets another pass and skips the antenna repair) |
 | `make aarau_ric-eco` | ECO rounds on the routed top (slew at its cause on the SPEF, then slew and setup at SS, a place round that moves the cells of failing setup paths before the same repair and a second design round after it, a slew round that sizes up the drivers of the nets over the limit, a ports round for clk_root's port registers and far clock leaves with hold at FF under a setup guard, shift hold at FF and at SS, and a route round for what their routes left and for signal pins too close to an obstruction; a clock round can be named) to GDS, read again with the final partition LEF |
+| `make aarau_ric-routed-picture` | picture of a routed top on M6 and M7 (`AR_ROUTED_ODB`, the route's database by default; `AR_ROUTED_PICTURE`) |
 | `make aarau_ric-bumps` | the bumps' supply feed points for the IR check (`signoff/aarau_ric.bumps.toml`) |
 | `make aarau_ric-names` | a copy of an older routed top with the scan port buffers renamed, for the power and IR runs |
 | `make scan-sim-aarau_ric` | scan shift simulation through every chain of the top |
