@@ -73,7 +73,11 @@ whole sign-off steps are those of this start. The partition's sign-off ran
 in each start (SIGNOFF PASS each time, on the same database); the last is
 ric_antenna_signoff11. The databases of the stopped rounds were set aside
 under ``r18a_`` names in the build folder, r17's own later rounds under
-``r17_``.
+``r17_``. The later commits were pulled into r17's clone before each
+start; ``flow/aarau_ric/pins.tcl``, which ``b7d8bb2`` changed after r17's
+placement and which is a prerequisite of the top's placement, was given
+its old file date after each pull, so that make kept r17's placement, and
+r17's floorplan (pins placed before ``b7d8bb2``) is r18's.
 
 ECO rounds
 ----------
